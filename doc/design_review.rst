@@ -1,0 +1,91 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any RTL was written,
+by working concrete cases through it. Each fault found is listed below with
+the fix that the plan now carries and the test or run that covers it. A
+run that has not yet been made is marked as not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With all 64 slots full, a short candidate finishing early freed its
+       slot, so a 65th candidate entered a 64-deep order queue and results
+       left out of order.
+     - high
+     - A slot is freed, for the lane choice and for ``cand_ready``, only
+       when its entry leaves the head of the order queue.
+     - Bench run ``test=backpressure``.
+   * - R2
+     - The fourth solve of candidate N overlapped N+1's first pass, which
+       overwrote N's sums, chi-square and parameters.
+     - high
+     - The solver takes matrix, right-hand side, chi-square, weight sum,
+       flags and parameters together; the residual unit keeps its own
+       parameters; the hand-over waits while the solver is busy.
+     - Bench run ``test=lane_order`` (8, 0, 1 and 6 hits back to back in
+       every lane) and the lane's unit bench.
+   * - R3
+     - Top sinks were balanced to the taps rather than to the lanes'
+       registers, giving 1.2 ns of skew across the hierarchy.
+     - high
+     - Every top sink is balanced to the lanes' measured insertion.
+     - Insertion, tap-spread and skew script and the flat timing run at
+       ss and ff (not run yet: both follow the clock tree).
+   * - R4
+     - The residual's 9 products per measurement were on no multiplier, so
+       a candidate took 662 cycles a lane.
+     - medium
+     - ``trf_residual`` has three multipliers of its own.
+     - Cycle budget in the plan and ``FIGURE cycles_per_candidate`` of
+       bench run ``test=workload``.
+   * - R5
+     - The ``test_mode`` bypass sat before a scan register that drives the
+       lanes' reset, so shifting cleared the lanes.
+     - high
+     - ``test_mode`` selects ``rst_n`` at the last driver of every reset
+       net.
+     - Scan shift simulation through every chain (not run yet: chains are
+       stitched in the layout).
+   * - R6
+     - A header count disagreeing with ``cand_last`` overran a slot or
+       read an older candidate's hits.
+     - high
+     - At most eight hits and at most the header's count are stored, the
+       rest is dropped, and the mismatch is flagged.
+     - Bench run ``test=framing``.
+   * - R7
+     - The clock trunk's vertical leg on met5 crossed the met5 power
+       straps.
+     - high
+     - A 40 um west channel holds the vertical leg on met4; the
+       horizontal trunk uses a met5 track kept free of straps.
+     - Floorplan check in CI (keep-out of the west channel); routing
+       check of the routed top (not run yet).
+   * - R8
+     - Chains ended in a lock-up latch, which missed the ``func`` output
+       budget on ``scan_out``.
+     - medium
+     - A register drives every ``scan_out``.
+     - ``func`` setup at ss in sign-off and scan shift simulation (not run
+       yet: chains are stitched in the layout).
+   * - R9
+     - 60% utilization on the synthesized netlist became 67% with scan
+       cells and 74 to 77% after the tree and repair.
+     - medium
+     - The lane's 60% is counted with scan cells swapped in.
+     - Floorplan check in CI on the placed lane; the lane's global route
+       overflow (not run yet).
+   * - R10
+     - ``cand_ready`` fell only with every lane full, so hit words arriving
+       every cycle overran the skid buffer.
+     - low
+     - ``cand_ready`` is also low while a hit's writes are pending.
+     - Bench run ``test=stream``.

@@ -1,0 +1,185 @@
+Midnightblue-TRF plan
+=====================
+
+Midnightblue-TRF refits the track candidates of one tracker sector with a
+robust M-estimator and returns refined helix parameters in candidate order.
+Each trigger chip has one refitter, so the detector uses 24 of them. The
+block runs at 120.24 MHz, three times the 40.08 MHz bunch-crossing clock,
+in the sky130 high-density cells, and must sustain one candidate with 16
+measurements every 160 cycles.
+
+We split it into a top level, ``trf_top``, which holds the ten SRAMs and
+the logic that parses, dispatches and collects, and a lane partition,
+``trf_lane``, which is hardened once and placed four times. This document is
+the specification of both levels. The port behaviour is given in "Midnightblue-TRF
+interface" and the arithmetic in "Fixed-point fit"; the floorplan's
+derivation is in "Floorplan" and the port budgets in "Constraints".
+
+Data flow
+---------
+
+A packet arrives on the west edge as 64-bit words: a two-word header and one
+word for each hit. ``trf_input`` takes the words through a skid buffer,
+counts hits, stores at most eight and at most the header's count, and flags
+a count that disagrees with ``cand_last``. ``trf_dispatch`` picks the lane
+with the fewest occupied slots, reads the module's constants from both
+geometry banks in one cycle, and writes the candidate's context and three
+words for each hit into the lane's next slot of its hit bank. It then gives
+the lane a job. A hit word turns into three 32-bit writes, so ``cand_ready``
+falls while they are pending.
+
+A lane runs four passes of iteratively reweighted least squares on its
+candidate. In each pass ``trf_lane_fetch`` reads the stored hits,
+``trf_residual`` predicts each measurement from the current parameters and
+normalizes the residual by the hit's resolution, the lane reads the weight
+for that residual from its weight bank, and ``trf_mac_array`` accumulates
+the weighted 4x4 normal equations. ``trf_solver`` then solves them by a
+square-root-free Cholesky factorization and updates the parameters. After
+the fourth pass the lane returns a 128-bit result in four beats.
+
+``trf_collector`` keeps an order queue of the lane that holds each
+candidate and returns results in packet order on the east edge.
+``trf_config`` handles configuration packets behind a barrier: it waits
+until every earlier result has left, writes the geometry or weight tables,
+and returns an echo word. Candidates behind it wait.
+
+Units
+-----
+
+============== ====================================================================
+Unit           Function
+============== ====================================================================
+trf_input      west skid buffer, packet parser, framing flags
+trf_dispatch   lane choice, geometry read, slot writes, job issue, ``cand_ready``
+trf_config     configuration barrier, table writes, echo
+trf_bank_if    the top's registers between one lane and its two banks
+trf_collector  order queue (64), result buffer for each lane, east skid buffer
+trf_lane_ctrl  job handshake, pass sequencer, result beats
+trf_lane_fetch hit and weight read addresses, fixed-latency alignment
+trf_residual   prediction, residual, normalized residual, scaled row (3 multipliers)
+trf_mac_array  ``COLUMNS`` multipliers, sixteen 40-bit accumulators
+trf_solver     LDL^T solve with two multipliers and a reciprocal unit, update
+============== ====================================================================
+
+Memories
+--------
+
+Every memory is a 1RW+1R kit macro at the top level.
+
+============== ================================== ===== ================ ==============
+Bank           Macro                              Count RW port          R port
+============== ================================== ===== ================ ==============
+hit            sky130_sram_2kbyte_1rw1r_32x512_8  4     dispatcher       lane
+weight         sky130_sram_1kbyte_1rw1r_32x256_8  4     configuration    lane
+geometry       sky130_sram_2kbyte_1rw1r_32x512_8  2     configuration    dispatcher
+============== ================================== ===== ================ ==============
+
+A hit bank holds 16 slots of 32 words, which is the lane's depth: 8 words
+of context (3 used) and 24 words for eight hits of three words. With 16
+slots in each of four lanes, 64 candidates can be held, and the order queue
+is 64 deep to match. The weight bank holds one 64-step table for each of
+the four passes. The two geometry banks hold 512 modules, one 32-bit word
+each, and are read together in one cycle.
+
+The SRAMs present read data after the falling edge and have typical
+Liberty only. Each read therefore goes from the SRAM's output straight into
+a top register at the next rising edge, with half a period against an
+access time that is an estimate. Timing figures on these paths are marked
+as estimates.
+
+Lane read latency
+-----------------
+
+A lane read is four cycles from the lane's address register to its input
+register, against a limit of five:
+
+===== ===========================================================
+Cycle Register
+===== ===========================================================
+0     lane address register (``hit_rd_addr``, ``wgt_rd_addr``)
+1     top address register in ``trf_bank_if``
+2     SRAM input latch; data out after the falling edge
+3     top data register beside the SRAM
+4     lane input register
+===== ===========================================================
+
+Assertions in ``trf_lane_fetch`` and ``trf_bank_if`` check this latency in
+every bench run.
+
+Sizes
+-----
+
+The planned sizes, against which the first synthesis is compared in the
+run records:
+
+================== ============== ====================================
+Item               Planned        Derivation
+================== ============== ====================================
+lane cells         19,000         ten multipliers, 16 accumulators, solver
+top cells          20,000         parser, dispatcher, collector, bank interfaces
+total cells        96,000         4 lanes and the top
+hit and geometry   1.71 mm2       6 x 683.1 x 416.54 um
+weight banks       0.76 mm2       4 x 479.78 x 397.5 um
+lane outline       0.41 mm2       about 1223 x 336 um at 60% with scan cells
+die                about 5.5 mm2  about 2620 x 2130 um with the west channel
+================== ============== ====================================
+
+``COLUMNS`` is the sizing parameter: multiplier columns in each lane, 1 to
+6. The accumulation of a pass takes ``ceil(320 / COLUMNS)`` cycles, since a
+pass of 16 measurements needs 320 products on the columns.
+
+Clocking
+--------
+
+There is one clock, ``clk``, entering at the south-west corner, with no
+generated or virtual clock in any mode. The top's tree is scripted:
+
+- a trunk from the corner up a 40 um channel along the west edge on met4,
+  holding the trunk's buffers, then along the spine to the root at the die
+  centre on met5, in a track kept free of power straps;
+- H-tree arms on met5 to the two tile gaps, then met4 branches through the
+  gaps between each hit bank and weight bank;
+- four taps, one under each lane's bank-facing edge, each driving the
+  lane's ``clk`` pin and, from the same point, the tile's subtree of
+  ``trf_bank_if`` registers and SRAM clock pins.
+
+Every top sink is balanced to the lanes' registers, not to the taps, so
+the tile subtree and the spine's branch carry a delay equal to the lane's
+measured insertion. The planned insertion is about 2.5 ns of trunk, 1.2 ns
+of arms and branches and 1.5 ns inside a lane, 5.2 ns in all against the
+7.5 ns limit. The spread at the four taps is held to 150 ps and the skew
+over every register and SRAM clock pin of both levels to 0.8 ns.
+
+Each lane gates the clocks of its column pipelines, accumulators and
+solver with ``sky130_fd_sc_hd__sdlclkp`` behind ``trf_clock_gate``, whose
+test enable is ``scan_en``.
+
+Reset
+-----
+
+``rst_n`` asserts asynchronously. ``trf_reset_sync`` releases it after two
+registers on ``clk``, and a register behind it drives the top's control
+reset and each lane's ``rst_n``. The ``test_mode`` bypass follows that
+register. Datapath registers have no reset. The minimum reset length is
+three cycles, as the interface document states.
+
+Test
+----
+
+Every flip-flop is replaced by its muxed-D scan twin (``sdfxtp``,
+``sdfrtp``) after synthesis, and chains are stitched by location after
+global placement: two in each lane and eight at the top. Chain k runs from
+``scan_in[k]`` into chain k mod 2 of lane k/2, through a lock-up latch
+(``dlxtn``) in the top, and into a segment of top registers whose last
+register drives ``scan_out[k]``. In ``shift`` mode ``scan_en`` and
+``test_mode`` are 1, in ``func`` both are 0.
+
+Power
+-----
+
+Lanes have met1 rails and met4 straps with their supply pins on met4. The
+top has met4 straps over its standard-cell areas and met5 straps across the
+whole die, which join the lanes' met4 pins and the SRAMs' met4 rings. The
+supply is fed at the met5 strap ends on the west and east edges. The static
+drop limit of 3% on each rail is shared as 2% in the top and 1% inside a
+lane, because the two drops add. Each SRAM is taken at 5 mW.
