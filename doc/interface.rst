@@ -271,10 +271,11 @@ Port             Dir   Width Meaning
 ``scan_out``     out   2     scan chain outputs, tied to 0 until stitched
 ================ ===== ===== =================================================
 
-A read returns the word in the fourth cycle after the lane's address
-register is loaded: ``hit_rd_data`` in cycle t + 4 holds the word whose
-``hit_rd_addr`` and ``hit_rd_en`` left the lane's register in cycle t. The
-limit is five cycles. The weight bank port behaves the same way.
+A read takes four cycles from the lane's address register to its input
+register. The address and enable leave the lane's register in cycle t, the
+top presents the word on ``hit_rd_data`` from its data register in cycle
+t + 3, and the lane's input register holds it in cycle t + 4. The limit is
+five cycles. The weight bank port behaves the same way.
 
 A result is four beats, bits 31:0 of the result word first, with
 ``res_last`` on the fourth.

@@ -1,0 +1,29 @@
+// Wrapper of the kit's 256x32 1RW+1R SRAM macro.
+module trf_sram_256x32 (
+  input  logic        clk,
+  input  logic        rw_select_n,
+  input  logic        rw_write_n,
+  input  logic [3:0]  rw_mask,
+  input  logic [7:0]  rw_address,
+  input  logic [31:0] rw_write_data,
+  output logic [31:0] rw_read_data,
+  input  logic        r_select_n,
+  input  logic [7:0]  r_address,
+  output logic [31:0] r_read_data
+);
+
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+    .clk0   (clk),
+    .csb0   (rw_select_n),
+    .web0   (rw_write_n),
+    .wmask0 (rw_mask),
+    .addr0  (rw_address),
+    .din0   (rw_write_data),
+    .dout0  (rw_read_data),
+    .clk1   (clk),
+    .csb1   (r_select_n),
+    .addr1  (r_address),
+    .dout1  (r_read_data)
+  );
+
+endmodule
