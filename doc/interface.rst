@@ -198,10 +198,10 @@ result leaves the head of the order queue. The dispatcher and the lane
 therefore never use one address of a hit bank in the same cycle, and the
 dispatcher never writes outside the slot's 32 words.
 
-Occupancy. A slot is counted as occupied from the header until its entry
-leaves the head of the order queue, not when the lane finishes. With every
-lane at 16 occupied slots, ``cand_ready`` is 0. The order queue has 64
-entries and never holds more.
+Occupancy. A slot is counted as occupied from the candidate's header until
+its result is taken on ``fit_*``, not when the lane finishes. The order
+queue has 64 entries and never holds more, and with ``fit_ready`` held at 0
+exactly 64 candidate headers are taken.
 
 Order queue. Results leave in packet order. A lane that finishes early
 keeps its result until every earlier packet has left.
@@ -215,10 +215,14 @@ being written, and a weight bank is written only while every lane is idle.
 Geometry bank ports. The configuration writes a geometry bank only behind
 the barrier, so the dispatcher's reads never meet a write.
 
-Input flow control. ``cand_ready`` is 0 while a hit's three writes are
-pending, while every lane is full, while a configuration packet waits or
-writes, and during reset. Hit words may arrive back to back with
-``cand_valid`` held at 1, and none is lost.
+Input flow control. Words enter a four-word input buffer, and
+``cand_ready`` is 0 while that buffer is full. A hit takes three write
+cycles, so the buffer fills while hits arrive back to back, and none is
+lost with ``cand_valid`` held at 1. Between packets the rule is stricter:
+after the last word of a packet, no further word is taken while 64
+candidates occupy slots, or while a configuration packet has been taken and
+its echo has not yet been presented on ``fit_data``. ``cand_ready`` is also
+0 during reset and for three cycles after it.
 
 Banks never configured. Parameters, chi-square, weight sum and the
 singular flag of a candidate are unspecified where its fit read a geometry
