@@ -1,0 +1,272 @@
+// Residuals, normalized residuals, scaled rows and weight steps of each hit.
+module trf_residual #(
+  parameter int PHASES = 4                  // cycles between measurements
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  // read data
+  input  logic [31:0]             hit_word,
+  input  logic [2:0]              context_valid,
+  input  logic                    hit_first_word,
+  input  logic                    hit_last,
+  input  logic                    parameter_update,
+  input  logic [3:0][23:0]        update_parameters,
+
+  // weight read
+  output logic                    weight_request,
+  output logic [5:0]              weight_step,
+
+  // measurements
+  output logic                    measurement_load,
+  output logic                    measurement_valid,
+  output logic signed [3:0][17:0] measurement_row,
+  output logic signed [17:0]      measurement_residual,
+  output logic signed [3:0][23:0] parameters
+);
+
+  localparam int PHI_WEIGHT = 9;            // step of the r-phi weight request
+  localparam int Z_WEIGHT = PHI_WEIGHT + PHASES;
+  localparam int PHI_LOAD = PHI_WEIGHT + 5; // weight read latency and one cycle
+  localparam int Z_LOAD = PHI_LOAD + PHASES;
+  localparam int FLUSH_LOAD = Z_LOAD + PHASES;
+  localparam int STEPS = FLUSH_LOAD + 1;
+  localparam logic signed [17:0] ROW_MAX = 18'sh1ffff;
+  localparam logic signed [17:0] ROW_MIN = -18'sh20000;
+
+  logic [STEPS-1:0]       step;             // bit d: first word of a hit d cycles ago
+  logic [STEPS-1:0]       step_last;
+
+  logic [15:0]            radius;
+  logic signed [15:0]     slope;
+  logic signed [15:0]     measure_phi;
+  logic signed [15:0]     measure_z;
+  logic [15:0]            resolution_phi;
+  logic [15:0]            resolution_z;
+
+  logic signed [23:0]     predict_a;
+  logic signed [16:0]     predict_b;
+  logic signed [40:0]     predict_product;
+  logic signed [16:0]     row_a;
+  logic signed [16:0]     row_b;
+  logic signed [33:0]     row_product;
+  logic signed [17:0]     normalize_a;
+  logic signed [16:0]     normalize_b;
+  logic signed [34:0]     normalize_product;
+
+  logic signed [42:0]     prediction;
+  logic signed [17:0]     residual;
+  logic signed [17:0]     row_radius_phi;
+  logic signed [17:0]     row_slope_phi;
+  logic signed [17:0]     row_radius_z;
+  logic signed [17:0]     normalized;
+  logic [5:0]             step_next;
+  logic [5:0]             step_z;
+
+  logic signed [3:0][17:0] record_phi_row;
+  logic signed [17:0]      record_phi_residual;
+  logic signed [3:0][17:0] record_z_row;
+  logic signed [17:0]      record_z_residual;
+
+  // SATURATION
+  function automatic logic signed [17:0] saturate_row(input logic signed [42:0] value);
+    if (value > 43'(ROW_MAX)) begin
+      return ROW_MAX;
+    end
+    if (value < 43'(ROW_MIN)) begin
+      return ROW_MIN;
+    end
+    return value[17:0];
+  endfunction
+
+  function automatic logic signed [17:0] resolution_row(input logic [15:0] resolution);
+    return saturate_row(43'({resolution, 4'd0}));
+  endfunction
+
+  // HIT STEPS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+      step_last <= '0;
+    end else begin
+      step <= {step[STEPS-2:0], hit_first_word};
+      step_last <= {step_last[STEPS-2:0], hit_first_word && hit_last};
+    end
+  end
+
+  // PARAMETERS
+  always_ff @(posedge clk) begin
+    if (parameter_update) begin
+      parameters <= update_parameters;
+    end else begin
+      if (context_valid[1]) begin
+        parameters[0] <= {hit_word[15:0], 8'd0};
+        parameters[1] <= {hit_word[31:16], 8'd0};
+      end
+      if (context_valid[2]) begin
+        parameters[2] <= {hit_word[15:0], 8'd0};
+        parameters[3] <= {hit_word[31:16], 8'd0};
+      end
+    end
+  end
+
+  // HIT WORDS
+  // The three words of a hit arrive on consecutive cycles: r and q, the
+  // measurements, then the inverse resolutions.
+  always_ff @(posedge clk) begin
+    if (hit_first_word) begin
+      radius <= hit_word[15:0];
+      slope <= hit_word[31:16];
+    end
+    if (step[0]) begin
+      measure_phi <= hit_word[15:0];
+      measure_z <= hit_word[31:16];
+    end
+    if (step[1]) begin
+      resolution_phi <= hit_word[15:0];
+      resolution_z <= hit_word[31:16];
+    end
+  end
+
+  // PREDICTION PRODUCTS
+  // r times p1 and q times p2 for r-phi, then r times p3 for z.
+  always_ff @(posedge clk) begin
+    if (hit_first_word) begin
+      predict_a <= parameters[1];
+      predict_b <= $signed({1'b0, hit_word[15:0]});
+    end else if (step[0]) begin
+      predict_a <= parameters[2];
+      predict_b <= 17'(slope);
+    end else if (step[1]) begin
+      predict_a <= parameters[3];
+      predict_b <= $signed({1'b0, radius});
+    end
+  end
+
+  trf_lane_multiplier #(
+    .A_WIDTH (24),
+    .B_WIDTH (17)
+  ) u_predict (
+    .clk     (clk),
+    .a       (predict_a),
+    .b       (predict_b),
+    .product (predict_product)
+  );
+
+  // ROW PRODUCTS
+  // r and q times the r-phi resolution, then r times the z resolution.
+  always_ff @(posedge clk) begin
+    if (step[1]) begin
+      row_a <= $signed({1'b0, radius});
+      row_b <= $signed({1'b0, hit_word[15:0]});
+    end else if (step[2]) begin
+      row_a <= 17'(slope);
+      row_b <= $signed({1'b0, resolution_phi});
+    end else if (step[3]) begin
+      row_a <= $signed({1'b0, radius});
+      row_b <= $signed({1'b0, resolution_z});
+    end
+  end
+
+  trf_lane_multiplier #(
+    .A_WIDTH (17),
+    .B_WIDTH (17)
+  ) u_row (
+    .clk     (clk),
+    .a       (row_a),
+    .b       (row_b),
+    .product (row_product)
+  );
+
+  always_ff @(posedge clk) begin
+    if (step[4]) begin
+      row_radius_phi <= saturate_row(43'(row_product >>> 10));
+    end
+    if (step[5]) begin
+      row_slope_phi <= saturate_row(43'(row_product >>> 10));
+    end
+    if (step[6]) begin
+      row_radius_z <= saturate_row(43'(row_product >>> 10));
+    end
+  end
+
+  // RESIDUALS
+  always_ff @(posedge clk) begin
+    if (step[2]) begin
+      prediction <= 43'($signed({parameters[0], 14'd0})) + 43'(predict_product);
+    end else if (step[3]) begin
+      prediction <= prediction + 43'(predict_product);
+    end else if (step[4]) begin
+      prediction <= 43'($signed({parameters[2], 14'd0})) + 43'(predict_product);
+    end
+    if (step[4]) begin
+      residual <= saturate_row(43'(measure_phi) - (prediction >>> 22));
+    end else if (step[5]) begin
+      residual <= saturate_row(43'(measure_z) - (prediction >>> 22));
+    end
+  end
+
+  // NORMALIZED RESIDUALS
+  always_ff @(posedge clk) begin
+    if (step[5]) begin
+      normalize_a <= residual;
+      normalize_b <= $signed({1'b0, resolution_phi});
+    end else if (step[6]) begin
+      normalize_a <= residual;
+      normalize_b <= $signed({1'b0, resolution_z});
+    end
+  end
+
+  trf_lane_multiplier #(
+    .A_WIDTH (18),
+    .B_WIDTH (17)
+  ) u_normalize (
+    .clk     (clk),
+    .a       (normalize_a),
+    .b       (normalize_b),
+    .product (normalize_product)
+  );
+
+  // WEIGHT STEPS
+  // The step is taken from the product in the cycle it appears, so the r-phi
+  // weight read leaves one cycle earlier.
+  always_comb begin
+    normalized = saturate_row(43'(normalize_product >>> 2));
+    if (normalized == ROW_MIN) begin
+      step_next = 6'd63;
+    end else if (normalized[17]) begin
+      step_next = 18'(-normalized) > 18'd503 ? 6'd63 : 6'(18'(-normalized) >> 3);
+    end else begin
+      step_next = normalized > 18'sd503 ? 6'd63 : 6'(normalized >>> 3);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step[PHI_WEIGHT-1]) begin
+      record_phi_residual <= normalized;
+      record_phi_row[0] <= resolution_row(resolution_phi);
+      record_phi_row[1] <= row_radius_phi;
+      record_phi_row[2] <= row_slope_phi;
+      record_phi_row[3] <= '0;
+    end
+    if (step[PHI_WEIGHT]) begin
+      step_z <= step_next;
+      record_z_residual <= normalized;
+      record_z_row[0] <= '0;
+      record_z_row[1] <= '0;
+      record_z_row[2] <= resolution_row(resolution_z);
+      record_z_row[3] <= row_radius_z;
+    end
+  end
+
+  // OUTPUTS
+  always_comb begin
+    weight_request = step[PHI_WEIGHT-1] || step[Z_WEIGHT-1];
+    weight_step = step[PHI_WEIGHT-1] ? step_next : step_z;
+    measurement_load = step[PHI_LOAD-1] || step[Z_LOAD-1] || step_last[FLUSH_LOAD-1];
+    measurement_valid = step[PHI_LOAD-1] || step[Z_LOAD-1];
+    measurement_row = step[PHI_LOAD-1] ? record_phi_row : record_z_row;
+    measurement_residual = step[PHI_LOAD-1] ? record_phi_residual : record_z_residual;
+  end
+
+endmodule
