@@ -1,6 +1,6 @@
 // One fitting lane: reads, residuals, accumulation, solve and result.
 module trf_lane #(
-  parameter int COLUMNS = 5
+  parameter int COLUMNS = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
