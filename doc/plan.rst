@@ -115,18 +115,72 @@ run records:
 ================== ============== ====================================
 Item               Planned        Derivation
 ================== ============== ====================================
-lane cells         19,000         ten multipliers, 16 accumulators, solver
-top cells          20,000         parser, dispatcher, collector, bank interfaces
-total cells        96,000         4 lanes and the top
+lane cells         19,000         planned; 25,575 measured at COLUMNS = 4
+top cells          20,000         planned; 6,786 of its own measured
+total cells        96,000         planned; 109,086 measured before scan
 hit and geometry   1.71 mm2       6 x 683.1 x 416.54 um
 weight banks       0.76 mm2       4 x 479.78 x 397.5 um
 lane outline       0.41 mm2       about 1223 x 336 um at 60% with scan cells
 die                about 5.5 mm2  about 2620 x 2130 um with the west channel
 ================== ============== ====================================
 
+Cycle budget of a lane
+----------------------
+
+A measurement needs 20 products on the columns (four weighted row terms,
+the weighted residual, ten matrix terms, four right-hand-side terms and
+chi-square). Each measurement takes a fixed round of
+``P = ceil(20 / COLUMNS)`` cycles, so every accumulator is fed by one fixed
+column and needs no product multiplexer. Sixteen measurements take
+``16 P`` cycles, which equals the plan's ``ceil(320 / COLUMNS)`` at
+``COLUMNS`` of 1, 2, 4 and 5. The latencies below are those of the RTL, for
+an 8-hit candidate at ``COLUMNS`` = 4 (P = 5):
+
+=========================================== ============== =============
+Step                                        Cycles         Plan
+=========================================== ============== =============
+job taken to first pass (3 context reads)   8
+pass fill before the first measurement      21             about 24
+accumulation of 16 measurements             80             64 at 5 cols
+drain and hand-over to the solver           9
+one pass, ``25 + (2n + 1) P`` for n hits    110
+solve, hand-over to result                  60             at most 70
+result to the next pass                     1
+one candidate, fourth solve overlapped      632            562
+=========================================== ============== =============
+
+Four lanes then take 158 cycles a candidate by this budget, against the
+goal of 160. The bench's workload run measures 156 in steady state. A
+singular pivot ends a solve early, in 3 to 42 cycles.
+
+The solver has one multiplier, not the two of the first plan. Its latency
+is set by the dependent chain of four reciprocals and ten products, and a
+second multiplier would save one cycle for about 2,000 cells.
+
+Sizing
+------
+
 ``COLUMNS`` is the sizing parameter: multiplier columns in each lane, 1 to
-6. The accumulation of a pass takes ``ceil(320 / COLUMNS)`` cycles, since a
-pass of 16 measurements needs 320 products on the columns.
+6. The lane was synthesized at the ss corner at every value (run record
+"Lane sizing"):
+
+======== ======== =============== ====================== =================
+COLUMNS  Cells    P (cycles)      Lane cycles/candidate  Cycles/candidate,
+                                                         four lanes
+======== ======== =============== ====================== =================
+1        21,304   20              1652                   413
+2        23,042   10              972                    243
+3        24,120   7               768                    192
+4        25,575   5               632                    158 (156 run)
+5        27,177   4               564                    141 (140 run)
+6        27,913   4               564                    141
+======== ======== =============== ====================== =================
+
+No value reaches the planned 19,000 cells, because the solver alone takes
+about 10,100. The nearest, ``COLUMNS`` = 1, would cost two and a half times
+the goal of 160 cycles a candidate. We set ``COLUMNS`` = 4, the value
+nearest 19,000 cells that holds the goal. Its margin is small (156 against
+160), and ``COLUMNS`` = 5 would give 140 for 1,600 more cells a lane.
 
 Clocking
 --------
