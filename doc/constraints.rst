@@ -1,0 +1,146 @@
+Constraints
+===========
+
+Both levels are timed on one clock, ``clk``, in two modes. ``func`` runs it
+at 8.316 ns and ``shift`` at 40 ns. There is no generated or virtual clock
+in either mode. Each level has one SDC file for each mode in
+``constraints/``, and each file is arranged by clock, variation, mode,
+boundary and exceptions.
+
+=============== ========= ========== ============================================
+Level           Mode      Period     File
+=============== ========= ========== ============================================
+``trf_top``     func      8.316 ns   ``constraints/trf_top.func.sdc``
+``trf_top``     shift     40 ns      ``constraints/trf_top.shift.sdc``
+``trf_lane``    func      8.316 ns   ``constraints/trf_lane.func.sdc``
+``trf_lane``    shift     40 ns      ``constraints/trf_lane.shift.sdc``
+=============== ========= ========== ============================================
+
+Synthesis reads the ``func`` file of its level. Sign-off reads both modes at
+every corner.
+
+Clock and variation
+-------------------
+
+Every file sets an uncertainty of 0.25 ns for setup and 0.05 ns for hold,
+and derates of 5% early and late on cell and net delays. The SRAMs have a
+typical view only, so their cell delays are derated by 10% each way at the
+top. The lane's views, which the flow writes for each corner, take the 5%
+of the top.
+
+Modes
+-----
+
+``func`` holds ``scan_en`` and ``test_mode`` at 0 by case analysis, and
+``shift`` holds both at 1. In ``shift`` the scan enable also opens every
+clock gate through its test enable, and the reset bypass takes ``rst_n``
+straight to every reset pin. The lane has no ``test_mode`` port, since the
+bypass sits in the top, and only its ``scan_en`` is held.
+
+Top-level port budgets
+----------------------
+
+The budgets are the specification's and stand in the locked limits. They
+count from the mean clock arrival at the registers, through sign-off's
+``at_mean_arrival``. Every input is driven by ``sky130_fd_sc_hd__buf_4``,
+and every output carries 10 fF, or 20 fF on the east edge.
+
+================================== ======= ============ ============ ========
+Ports                              Edge    func, max    shift, max   min
+================================== ======= ============ ============ ========
+``cand_valid cand_data cand_last``  west    3.3 ns in    10 ns in     0 ns
+``cand_ready``                      west    3.3 ns out   10 ns out    0 ns
+``fit_ready``                       east    4.2 ns in    10 ns in     0 ns
+``fit_valid fit_data``              east    4.2 ns out   10 ns out    0 ns
+``scan_in``                         south   4.2 ns in    10 ns in     0 ns
+``scan_out``                        south   4.2 ns out   10 ns out    0 ns
+``rst_n``                           south   see below    10 ns in     0 ns
+``scan_en test_mode``               south   held         held
+================================== ======= ============ ============ ========
+
+Reset
+-----
+
+``rst_n`` asserts asynchronously. In ``func`` it reaches only the clear
+pins of the reset synchronizer and its driving registers, because the
+bypass is held off. It has no input delay there, and a
+``set_max_delay -ignore_clock_latency`` of 4.0 ns from the pin keeps its
+path bounded to within half a period, with hold cut by
+``set_false_path -hold``. Sign-off's crossing check takes it as a reset
+crossing into the synchronizer.
+
+In ``shift`` the bypass drives every reset pin straight from ``rst_n``, and
+the tester changes it on the clock. It is then an ordinary input with the
+10 ns budget of every port, and recovery and removal are timed at every
+reset pin.
+
+Lane port budgets
+-----------------
+
+Every lane port but ``clk``, ``rst_n`` and ``scan_en`` is driven by a
+register on one side of the boundary and taken into a register on the
+other. The period is therefore split between the two levels, and the lane
+is closed alone against its share.
+
+The lane's side of each crossing is short. Its boundary registers sit in
+skid buffers at its pins, so a lane input is a wire and perhaps a buffer to
+one register, and a lane output is a register's clock-to-output and a wire.
+The top's side is long. The job and result wires run from the dispatcher
+and collector near the die centre to the lane's bank-facing edge, about
+1 mm, and the read data comes from the register beside each SRAM. We give
+the top 60% of the period and the lane 40%:
+
+- input delay, max: 0.6 x 8.316 = 4.990 ns, so the lane has
+  8.316 - 4.990 - 0.25 = 3.076 ns, less setup, from its pin to its register;
+- output delay, max: 4.990 ns, so the lane's register must reach its pin
+  within the same 3.076 ns;
+- min: 0 ns on both, so each level keeps its own hold and takes no credit
+  from the other side's delay.
+
+``rst_n`` comes from the top's driving register for that lane, through the
+bypass multiplexer, which is a short path, and fans out inside the lane to
+every control register. We turn the share around for it: 40% outside
+(3.326 ns) and 60% for the lane's reset tree, timed as recovery and
+removal. In ``shift`` the same shares apply to the 40 ns period: 24 ns
+outside for every data port and 16 ns for ``rst_n``, whose outside part
+holds the top's 10 ns pin budget and the bypass.
+
+================================== ====== ================ ================ ========
+Lane ports                         Dir    func, max        shift, max       min
+================================== ====== ================ ================ ========
+``job_valid job_slot``             in     4.990 ns (60%)   24.0 ns (60%)    0 ns
+``hit_rd_data wgt_rd_data``        in     4.990 ns (60%)   24.0 ns (60%)    0 ns
+``res_ready scan_in``              in     4.990 ns (60%)   24.0 ns (60%)    0 ns
+``job_ready res_valid res_data``   out    4.990 ns (60%)   24.0 ns (60%)    0 ns
+``res_last scan_out``              out    4.990 ns (60%)   24.0 ns (60%)    0 ns
+``hit_rd_en hit_rd_addr``          out    4.990 ns (60%)   24.0 ns (60%)    0 ns
+``wgt_rd_en wgt_rd_addr``          out    4.990 ns (60%)   24.0 ns (60%)    0 ns
+``rst_n``                          in     3.326 ns (40%)   16.0 ns (40%)    0 ns
+``scan_en``                        in     held             held
+================================== ====== ================ ================ ========
+
+Lane inputs are driven by ``sky130_fd_sc_hd__buf_4`` and outputs carry
+10 fF. The budgets stand as shares of the period in the lane's sign-off
+configuration, whose locked limits have none.
+
+SRAM slew
+---------
+
+The SRAMs' Liberty limits the transition on their address and mask pins
+to 0.04 ns, the end of their tables, which no cell meets at any corner.
+Both top-level files set ``set_max_transition 0.5`` on the design, the
+limit that the same Liberty gives the SRAMs' other inputs, and the
+configuration lists the address and mask pins as macro pins held to it.
+Timing at these pins rests on extrapolated typical tables and is an
+estimate.
+
+What was checked
+----------------
+
+The early sign-off run on each level's synthesized netlist (run
+synth-first) passes the checks sdc, constrained and exceptions in both
+modes at every corner: 20 sdc items at each level, 19 constrained items at
+the lane and 12 at the top. The top's run had no lane Liberty yet, so
+paths into and out of the lanes were not judged there. Slack, clock
+arrivals and the budgets against the mean clock arrival are judged only in
+a whole run after layout, which has not been made.

@@ -1,0 +1,56 @@
+include = "signoff/trf_lane.limits.toml"
+design = "designs/trf_lane.json"
+
+[files]
+synth = "build/trf_lane/synth.v"
+def = "build/trf_lane/final.def"
+gds = "build/trf_lane/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/trf_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trf_lane.shift.sdc"]
+
+# PORT BUDGETS
+# Every port but clk, rst_n and scan_en runs register to register across the boundary, and the top's side
+# takes 60% of the period. rst_n comes from the top's driving register or its bypass, with 40% outside,
+# so the lane keeps the rest for its reset tree.
+[[timing.port]]
+name = "rst_n"
+input_pct = [0.0, 40.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# UNREAD PORT BITS
+[[allow]]
+what = "unread_input"
+names = ["wgt_rd_data[16]", "wgt_rd_data[17]", "wgt_rd_data[18]", "wgt_rd_data[19]", "wgt_rd_data[20]", "wgt_rd_data[21]", "wgt_rd_data[22]", "wgt_rd_data[23]", "wgt_rd_data[24]", "wgt_rd_data[25]", "wgt_rd_data[26]", "wgt_rd_data[27]", "wgt_rd_data[28]", "wgt_rd_data[29]", "wgt_rd_data[30]", "wgt_rd_data[31]"]
+reason = "a weight word carries the weight in bits 15:0, and bits 31:16 of the weight bank are not used"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# MACROS OF THE BENCH
+# The lane is tested where it stands, so the top's SRAMs run from their models.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]

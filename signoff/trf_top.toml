@@ -1,0 +1,50 @@
+include = "signoff/trf_top.limits.toml"
+design = "designs/trf_top.json"
+
+[files]
+synth = "build/trf_top/synth.v"
+def = "build/trf_top/final.def"
+gds = "build/trf_top/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/trf_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trf_top.shift.sdc"]
+
+# SRAM PINS
+[[timing.macro_pin]]
+name = ["u_*bank*.u_macro/addr0*", "u_*bank*.u_macro/addr1*", "u_*bank*.u_macro/wmask0*"]
+reason = "the SRAMs' Liberty limits address and mask slew to 0.04 ns, which no cell meets. The SDC holds every net to 0.5 ns, the limit of their other inputs"
+
+# RESET
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously at the pin and is released on clk by the reset synchronizer"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# MACROS
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[macro]]
+name = "trf_lane"
+lef = "build/trf_lane/views/trf_lane.lef"
+gds = "build/trf_lane/final.gds"
+lib = { slow = "build/trf_lane/views/trf_lane.ss_100C_1v60.lib", typical = "build/trf_lane/views/trf_lane.tt_025C_1v80.lib", fast = "build/trf_lane/views/trf_lane.ff_n40C_1v95.lib" }
