@@ -96,7 +96,8 @@ module trf_lane #(
   );
 
   trf_lane_skid #(
-    .WIDTH (33)
+    .WIDTH      (33),
+    .FLAG_RESET (1'b1)
   ) u_result_skid (
     .clk       (clk),
     .rst_n     (rst_n),

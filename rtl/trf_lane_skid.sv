@@ -1,6 +1,7 @@
 // Two-entry skid buffer with registered valid, ready and data on both sides.
 module trf_lane_skid #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit FLAG_RESET = 1'b0   // top data bit is a control flag with a reset
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -13,6 +14,8 @@ module trf_lane_skid #(
 );
 
   logic             skid_valid;
+  logic [WIDTH-2:0] out_payload;
+  logic             out_flag;
   logic [WIDTH-1:0] skid_data;
   logic             out_free;
   logic             in_take;
@@ -44,17 +47,46 @@ module trf_lane_skid #(
   end
 
   // DATA
+  logic load_from_skid;
+  logic load_from_input;
+  logic load_skid;
+
+  assign load_from_skid = skid_valid && out_ready;
+  assign load_from_input = !skid_valid && out_free && in_take;
+  assign load_skid = !skid_valid && !out_free && in_take;
+
   always_ff @(posedge clk) begin
-    if (skid_valid) begin
-      if (out_ready) begin
-        out_data <= skid_data;
-      end
-    end else if (out_free) begin
-      if (in_take) begin
-        out_data <= in_data;
-      end
-    end else if (in_take) begin
+    if (load_from_skid) begin
+      out_payload <= skid_data[WIDTH-2:0];
+    end else if (load_from_input) begin
+      out_payload <= in_data[WIDTH-2:0];
+    end
+    if (load_skid) begin
       skid_data <= in_data;
+    end
+  end
+
+  assign out_data = {out_flag, out_payload};
+
+  // TOP BIT
+  // A flag such as res_last is a control output, so it must be known from reset on.
+  if (FLAG_RESET) begin : g_flag_reset
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        out_flag <= 1'b0;
+      end else if (load_from_skid) begin
+        out_flag <= skid_data[WIDTH-1];
+      end else if (load_from_input) begin
+        out_flag <= in_data[WIDTH-1];
+      end
+    end
+  end else begin : g_flag_plain
+    always_ff @(posedge clk) begin
+      if (load_from_skid) begin
+        out_flag <= skid_data[WIDTH-1];
+      end else if (load_from_input) begin
+        out_flag <= in_data[WIDTH-1];
+      end
     end
   end
 
