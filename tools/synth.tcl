@@ -47,6 +47,11 @@ set options [list -top $top]
 foreach box $boxes {
     lappend options -blackbox $box
 }
+if {[info exists env(SYNTH_PARAMETERS)]} {
+    foreach parameter $env(SYNTH_PARAMETERS) {
+        lappend options -parameter $parameter
+    }
+}
 read_rtl {*}$options {*}$files
 
 # REGISTERS

@@ -52,3 +52,16 @@ tools-check:
 	@$(PNR) -version
 	@poppy --version
 	@$(EQUIV) --version
+
+# FOUR-STATE RESET AND SCAN SHIFT CHECKS
+CHECK_THREADS ?= 4
+
+# $(call xcheck_run,MODE,BENCH,LOG,FILES): MODE rtl or gates; passes on a last line XCHECK PASS
+define xcheck_run
+XCHECK_THREADS=$(CHECK_THREADS) bash tools/xcheck.sh $(1) $(2) $(3) $(4)
+endef
+
+# $(call scan_run,BENCH,LOG,FILES): a netlist on the kit's cell models; passes on a last line SCAN PASS
+define scan_run
+SCAN_THREADS=$(CHECK_THREADS) bash tools/scan.sh $(1) $(2) $(3)
+endef
