@@ -90,8 +90,76 @@ equiv-top: synth-top
 
 equiv: equiv-lane equiv-top
 
+# LANE SIZING
+# The lane synthesized at every COLUMNS, for the sizing table of the plan; outside CI.
+SIZING_COLUMNS := 1 2 3 4 5 6
+
+sizing-%: export SYNTH_PARAMETERS = COLUMNS=$*
+sizing-%:
+	$(call synth_level,trf_lane,constraints/trf_lane.func.sdc,build/sizing/columns$*,,$(LANE_FILES))
+
+sizing: $(addprefix sizing-,$(SIZING_COLUMNS))
+
+# FOUR-STATE RESET CHECK
+.PHONY: sizing xcheck xcheck-lane xcheck-top xcheck-gates xcheck-gates-lane xcheck-gates-top
+
+xcheck-lane:
+	$(call xcheck_run,rtl,trf_lane_xcheck_tb,build/xcheck/trf_lane.log,$(LANE_FILES) $(MODELS) tests/xcheck/trf_lane_xcheck_tb.sv)
+
+xcheck-top:
+	$(call xcheck_run,rtl,trf_xcheck_tb,build/xcheck/trf_top.log,$(TOP_FILES) $(MODELS) tests/xcheck/trf_xcheck_tb.sv)
+
+xcheck: xcheck-lane xcheck-top
+
+# SCAN NETLISTS
+# The latest placed or routed DEF of each level, written as Verilog for the gate-level checks.
+LANE_SCAN_DEF ?= $(LANE_PLACED)
+TOP_SCAN_DEF ?= $(TOP_PLACED)
+LANE_SCAN_NETLIST := build/scan/trf_lane.v
+TOP_SCAN_NETLIST := build/scan/trf_top.v
+KIT_LEFS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(sram).lef)
+
+# The kit's own clock gate model replaces the testbench's in netlists.
+CELL_MODELS := $(filter-out %sdlclkp_4.v,$(MODELS))
+
+# $(call def_netlist,DEF,LEFS,NETLIST)
+define def_netlist
+mkdir -p $(dir $(3))
+SCAN_DEF=$(1) SCAN_LEFS='$(2)' SCAN_NETLIST=$(3) openroad -exit -no_init -no_splash tests/scan/netlist.tcl \
+  > $(3).log 2>&1 || { tail -n 20 $(3).log; exit 1; }
+endef
+
+$(LANE_SCAN_NETLIST): $(LANE_SCAN_DEF) tests/scan/netlist.tcl
+	$(call def_netlist,$(LANE_SCAN_DEF),$(KIT_LEFS),$@)
+
+$(TOP_SCAN_NETLIST): $(TOP_SCAN_DEF) tests/scan/netlist.tcl
+	$(call def_netlist,$(TOP_SCAN_DEF),$(KIT_LEFS) build/trf_lane/views/trf_lane.lef $(SRAM_LEFS),$@)
+
+xcheck-gates-lane: $(LANE_SCAN_NETLIST)
+	$(call xcheck_run,gates,trf_lane_xcheck_tb,build/xcheck/trf_lane.gates.log,$(LANE_SCAN_NETLIST) tests/xcheck/trf_lane_xcheck_tb.sv)
+
+xcheck-gates-top: $(LANE_SCAN_NETLIST) $(TOP_SCAN_NETLIST)
+	$(call xcheck_run,gates,trf_xcheck_tb,build/xcheck/trf_top.gates.log,$(LANE_SCAN_NETLIST) $(TOP_SCAN_NETLIST) $(CELL_MODELS) tests/xcheck/trf_xcheck_tb.sv)
+
+xcheck-gates: xcheck-gates-lane xcheck-gates-top
+
+# SCAN SHIFT
+# Every chain is measured and flushed with rst_n inactive; the chains together must hold every scan cell.
+.PHONY: scan scan-lane scan-top
+scan_cells = $$(grep -o 'sky130_fd_sc_hd__sdf[a-z]*_[0-9]' $(1) | wc -l)
+
+scan-lane: $(LANE_SCAN_NETLIST)
+	$(call scan_run,trf_lane_scan_tb,build/scan/trf_lane.log,$(LANE_SCAN_NETLIST) tests/scan/trf_scan_checker.sv tests/scan/trf_lane_scan_tb.sv +registers=$(call scan_cells,$(LANE_SCAN_NETLIST)))
+
+scan-top: $(LANE_SCAN_NETLIST) $(TOP_SCAN_NETLIST)
+	$(call scan_run,trf_scan_tb,build/scan/trf_top.log,$(LANE_SCAN_NETLIST) $(TOP_SCAN_NETLIST) $(CELL_MODELS) tests/scan/trf_scan_checker.sv tests/scan/trf_scan_tb.sv +registers=$$((4 * $(call scan_cells,$(LANE_SCAN_NETLIST)) + $(call scan_cells,$(TOP_SCAN_NETLIST)))))
+
+scan: scan-lane scan-top
+
 # CONTINUOUS INTEGRATION
-ci: model-test sim bench synth $(FLOW_CI_TARGETS) early equiv
+ci: model-test sim xcheck bench synth $(FLOW_CI_TARGETS) early equiv
 
 # FULL SIGN-OFF
 # Outside CI: every level from its own build, the lane first because the top reads its views.
