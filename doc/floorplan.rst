@@ -1,0 +1,199 @@
+Floorplan
+=========
+
+The die is four tiles around a centre band. A tile is one lane with its hit
+bank and weight bank below it, so a lane reads both banks over a 40 um
+channel and never crosses the die. The centre band holds the two geometry
+banks, the input parser, the dispatcher and the configuration unit on the west
+side and the collector on the east side, so candidates enter on the west edge
+and results leave on the east edge. A 40 um channel along the west edge is
+kept for the clock trunk, which enters at the south-west corner. The scripts
+find every macro by its master and instance name, and derive every position
+below from the masters' sizes, so a new lane outline moves the whole top.
+
+Lane
+----
+
+The lane is hardened once and placed four times. Its width is set by the
+tile: the weight bank (479.78 um), the 60 um gap that carries the clock tap
+and the job and result wiring, and the hit bank (683.10 um) make 1222.88 um,
+which we round up to whole met4 tracks (0.92 um) so that a mirrored copy keeps
+its pins on the top's tracks. Its height gives 60% utilization of the core,
+counted after every flop has been swapped for its scan twin and before taps,
+clock tree and repair.
+
+================================ ===================== =======================
+Item                             Value                 Source
+================================ ===================== =======================
+cells from synthesis             30,021 (4,339 flops)  synthesized lane netlist
+cell area from synthesis         255,890 um2           synthesized lane netlist
+cell area with scan flops        283,035 um2           floorplan stage, +10.6%
+core width                       1214.40 um            1223.60 less 2 x 4.60
+rows                             143                   283,035 / 0.60 / 1214.40 / 2.72
+outline                          1223.60 x 399.84 um   143 rows, 5.44 um margins
+utilization of the core          59.9%                 floorplan stage
+================================ ===================== =======================
+
+The plan's estimate of 1223 x 336 um assumed about 19,000 cells. The lane
+synthesizes to 30,021, so it is 64 um taller and the die grows with it.
+
+Every signal pin of the lane is on its south edge, which faces the banks in
+all four copies. Pins sit over the port that they serve, on met2:
+
+=================================== =============== ============================
+Pins                                Span (um)       Reason
+=================================== =============== ============================
+``wgt_rd_*``                        100 to 429      weight bank read port
+``clk``, ``rst_n``                  509.9, 513.6    clock tap in the bank gap
+``job_*``, ``res_*``, ``scan_*``    439 to 619      wiring through the bank gap
+``hit_rd_*``                        659 to 1183     hit bank read port
+=================================== =============== ============================
+
+Spans are measured along the south edge from the lane's west end.
+
+Lanes route on met1 to met4 only. Taps (``tapvpwrvgnd_1``) are placed every
+13 um in a checkerboard, the kit's distance.
+
+Top
+---
+
+Columns, from west to east: a 11.04 um margin for the pins, the 40.48 um
+clock channel, the west lane column, a 39.56 um channel, the east lane column
+and the east margin. The die is therefore 2 x 11.04 + 40.48 + 2 x 1223.60 +
+39.56 = 2549.32 um wide. Banks are flush with the ends of their lane: the
+weight bank with the outer end, the hit bank with the inner end, which leaves
+60.72 um between them. The geometry banks sit under the hit banks' columns,
+39.56 um apart, and the clock root takes the gap between them.
+
+Rows, from south to north: the south lanes on the core's bottom edge, a
+channel, the south banks, a channel, the geometry banks, a channel, the north
+banks, a channel and the north lanes on the core's top edge. Each channel is
+at most 40 um and is narrowed to put every SRAM's top edge 0.8 um above a
+multiple of 6.9 um (one global routing cell of 15 met2 tracks), where SRAM
+columns have routed cleanly. The core height is a whole number of rows. The
+die is 2222.24 um high, so 5.67 mm2 in all against the plan's 5.5 mm2 for the
+smaller lane.
+
+==================== ============ ========================== ==========================
+Macro                Orientation  Lower left (um)            Faces
+==================== ============ ========================== ==========================
+``u_lane0``          R0           51.52, 1811.52             banks to the south
+``u_lane1``          MY           1314.68, 1811.52           banks to the south
+``u_lane2``          MX           51.52, 10.88               banks to the north
+``u_lane3``          R180         1314.68, 10.88             banks to the north
+``u_wgt_bank0..3``   as the lane  flush with outer lane end  read port to the lane
+``u_hit_bank0..3``   as the lane  flush with inner lane end  read port to the lane
+``u_geo_bank0``      R0           592.02, 902.16             west of the root
+``u_geo_bank1``      MY           1314.68, 902.16            east of the root
+==================== ============ ========================== ==========================
+
+A bank's read port is on its north edge in R0, so in every tile the read port
+faces the lane and the read-write port faces the spine, where the dispatcher
+and the configuration unit write.
+
+======================================= ========== ========
+Gap                                     Planned    Placed
+======================================= ========== ========
+west clock channel                      40         40.48
+lane to lane, hit to hit, geometry      at most 40 39.56
+north lanes to their banks              at most 40 37.42
+south lanes to hit banks                at most 40 36.04
+south lanes to weight banks             at most 40 34.38
+hit banks to geometry banks             at most 40 38.86
+weight bank to hit bank in a tile       60         60.72
+======================================= ========== ========
+
+Keep-outs:
+
+- The west clock channel and the clock root between the geometry banks hold
+  no logic. Soft blockages keep the global placer out, and every
+  legalization runs with hard blockages over them that are removed again,
+  because hard ones would make the taps in those rows illegal. The trunk's
+  own buffers will be placed there by the clock stage.
+- Soft blockages cover every gap between SRAMs, whose mouths congest when the
+  placer fills them.
+- Rows are cut 5 um around every macro.
+
+The track finder's stream (``cand_*``) enters on the west edge and the
+results (``fit_*``) leave on the east edge, both level with the centre band.
+``clk`` enters on met4 at the middle of the clock channel on the south edge,
+and ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` beside
+it within the channel.
+
+Power grid
+----------
+
+The lane has met1 rails under every row and met4 straps 1.6 um wide, VPWR and
+VGND alternating every 27.6 um (a pair every 55.2 um). The straps are the
+lane's supply pins. The top has the same rails and met4 straps over its
+standard-cell areas, and met5 straps 3.2 um wide across the whole die, VPWR
+and VGND alternating every 30.6 um (a pair every 61.2 um, 18 met5 tracks).
+They end on the west and east edges, where the supply is fed, and land on
+the lanes' met4 straps and the SRAMs' met4 rings. The first met4 pair of the
+top lies inside the west channel with a free band of 26 um between its two
+straps for the trunk's met4 leg, and the met5 offset puts the die's
+horizontal centre line midway between two straps, so the met5 trunk along
+the spine crosses no strap.
+
+The pitches follow from routing room rather than drop. We take a lane at
+37 mW, the placed lane's power at the slow corner with an input activity of
+0.1 (an estimate), or 21 mA. Inside the lane the straps are the sources, and
+a met1 rail (0.26 ohm/um) carries about 0.15 mA over 1214 um, so its drop
+between two straps 55.2 um apart is j r P^2 / 8 = 0.01 mV, far under the
+lane's 1% (18 mV). At the top we take four lanes, ten SRAMs at 5 mW and
+15 mW of top logic, about 213 mW or 118 mA, carried by 36 met5 straps of each
+net, 3.3 mA each. A strap of 2549 um at 0.0089 ohm/um fed from both ends
+drops 9.4 mV with its load spread evenly and 18.7 mV with it all at the
+middle, 0.5% to 1.0% against the top's 2% (36 mV). The straps take 6% of
+met4 and 10% of met5.
+
+Scan
+----
+
+Every flop is swapped for its muxed-D twin (``dfxtp`` to ``sdfxtp``,
+``dfrtp`` to ``sdfrtp``) under its own name right after the netlist is read,
+at both levels, with its scan enable on ``scan_en``. Until the chains are
+stitched by location after global placement, each scan data input reads its
+own flop's output.
+
+Results
+-------
+
+Each figure comes from the stage logs of ``make place-lane``, ``make
+place-top``, ``make clock-lane`` and ``make check-floorplan`` on the
+synthesized netlists and the committed constraints, at the slow corner
+(ss_100C_1v60) with 5% derates and 250 ps setup uncertainty, on 4 threads.
+Top timing reads the lanes through the placed lane's timing view, with an
+ideal clock, and the SRAMs through their typical view, so its figures are
+estimates.
+
+==================================== ============ ================
+Figure                               Lane         Top
+==================================== ============ ================
+cells after placement                30,514       11,807
+utilization of the free core         60.2%        12.5%
+setup WNS at placement               +0.445 ns    +0.763 ns
+setup TNS at placement               0            0
+==================================== ============ ================
+
+- The make run that rebuilt both levels from their netlists, with the lane's
+  views, its clock stage, the check and the picture, took 14.3 s.
+- A trial global route of the placed lane (met1 to met4, adjustments 0.6,
+  0.45, 0.2 and 0.15) left 544 tracks over the adjusted capacity on 530
+  cell edges, all with free tracks beyond it, and a WNS of -0.048 ns on its
+  wires, one endpoint. It was run by hand, not by make.
+- The lane's clock stage built a tree with 1.70 to 1.73 ns of insertion and
+  37 ps of skew, and ended at a WNS of +0.387 ns. The plan assumed 1.5 ns of
+  insertion inside a lane; the top's tree must be balanced to the measured
+  figure.
+- Sign-off's early run passes on both placed DEFs (taps, SDC, exceptions,
+  constrained endpoints), which is as far as it judges before routing.
+- The floorplan check passes on both levels. Run on a copy of the placed
+  top with ``u_lane1`` turned to R0, it failed on the orientation, on the
+  lane lying outside the die and on three channels, and exited with 1. An
+  earlier version of the top's keep-outs, with soft blockages alone, left 25
+  cells in the west channel and 16 in the clock root, which the check caught.
+
+Not done yet: scan chains are not stitched, the top's clock tree and every
+stage after placement at the top are unwritten, no level is routed, and the
+lane's views are taken from its placed database.

@@ -1,0 +1,61 @@
+set previous_stage ""
+source flow/trf_lane/setup.tcl
+source flow/lib/macros.tcl
+
+# SCAN CELLS
+# Flops are swapped before the core is sized, so that utilization counts them.
+swap_scan_flops scan_en
+
+# OUTLINE
+# A lane spans its weight bank, the 60 um gap that carries its clock tap and
+# job and result wiring, and its hit bank. Its width is a whole number of met4
+# tracks, so that a mirrored copy keeps its pins on the top's tracks.
+read_lef $kit/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+read_lef $kit/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+set weight_bank_width [lindex [macro_size sky130_sram_1kbyte_1rw1r_32x256_8] 0]
+set hit_bank_width [lindex [macro_size sky130_sram_2kbyte_1rw1r_32x512_8] 0]
+set bank_gap 60.0
+set width [format %.2f [expr {ceil(($weight_bank_width + $bank_gap + $hit_bank_width) / 0.92) * 0.92}]]
+
+# The height gives 60% utilization of the core by the scan netlist, before
+# taps, clock tree and repair.
+set utilization 0.60
+set row_height 2.72
+set margin_x 4.60
+set margin_y 5.44
+set cell_area [dict get [area_figures] cell_area]
+set core_width [expr {$width - 2 * $margin_x}]
+set rows [expr {round($cell_area / $utilization / $core_width / $row_height)}]
+set height [format %.2f [expr {$rows * $row_height + 2 * $margin_y}]]
+initialize_floorplan -site unithd \
+  -die_area [list 0 0 $width $height] \
+  -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]
+make_tracks
+puts [format "lane outline %.2f x %.2f um, %d rows, scan cell area %.0f um2" $width $height $rows $cell_area]
+
+# LAYERS
+set_routing_layers -signal met1-met4 -clock met1-met4
+
+# TAPS
+tapcell -distance 13 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
+
+# PINS
+# Every signal pin is on the south edge, which faces the banks in every copy.
+# The weight and hit read ports sit over their banks' read ports, and the
+# clock, reset, job, result and scan pins over the gap between the banks,
+# where the clock tap is.
+set gap_left $weight_bank_width
+set gap_right [expr {$weight_bank_width + $bank_gap}]
+set gap_centre [expr {($gap_left + $gap_right) / 2}]
+place_pin -pin_name clk -layer met2 -location [list [format %.2f $gap_centre] 0] -force_to_die_boundary
+place_pin -pin_name rst_n -layer met2 -location [list [format %.2f [expr {$gap_centre + 4}]] 0] -force_to_die_boundary
+set_io_pin_constraint -region bottom:100-[expr {int($gap_left) - 50}] \
+  -pin_names [get_ports {wgt_rd_*}]
+set_io_pin_constraint -region bottom:[expr {int($gap_left) - 40}]-[expr {int($gap_right) + 80}] \
+  -pin_names [get_ports {job_* res_* scan_*}]
+set_io_pin_constraint -region bottom:[expr {int($gap_right) + 120}]-[expr {int($width) - 40}] \
+  -pin_names [get_ports {hit_rd_*}]
+place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks
+
+report_stage floorplan
+save_stage floorplan

@@ -1,0 +1,132 @@
+set previous_stage ""
+source flow/trf_top/setup.tcl
+source flow/lib/macros.tcl
+
+# SCAN CELLS
+swap_scan_flops scan_en
+
+# SIZES
+set hit_master sky130_sram_2kbyte_1rw1r_32x512_8
+set weight_master sky130_sram_1kbyte_1rw1r_32x256_8
+lassign [macro_size trf_lane] lane_width lane_height
+lassign [macro_size $hit_master] hit_width hit_height
+lassign [macro_size $weight_master] weight_width weight_height
+
+# An SRAM routes cleanly when its top edge lies about 0.8 um above a
+# multiple of 6.9 um (15 met2 tracks, one global routing cell). This gives the
+# highest such top edge at or below a limit.
+proc aligned_top {limit} {
+  return [expr {6.9 * floor(($limit - 0.8) / 6.9) + 0.8}]
+}
+
+# COLUMNS
+# The west clock channel comes first, then the two lane columns. A lane is as
+# wide as its weight bank, the 60 um gap and its hit bank, so every bank is
+# flush with one end of its lane.
+set core_left 11.04
+set clock_channel 40.48
+set lane_gap 39.56
+set west_x [expr {$core_left + $clock_channel}]
+set east_x [expr {$west_x + $lane_width + $lane_gap}]
+set core_right [expr {$east_x + $lane_width}]
+
+# ROWS
+# South lanes sit on the core's bottom edge. Each band above them is placed
+# at most 40 um from the band below, lowered to put the SRAM top edges on
+# the routing grid.
+set channel 40.0
+set core_bottom 10.88
+set south_lane_top [expr {$core_bottom + $lane_height}]
+set south_hit_y [expr {[aligned_top [expr {$south_lane_top + $channel + $hit_height}]] - $hit_height}]
+set south_weight_y [expr {[aligned_top [expr {$south_lane_top + $channel + $weight_height}]] - $weight_height}]
+set south_hit_top [expr {$south_hit_y + $hit_height}]
+set geometry_y [expr {[aligned_top [expr {$south_hit_top + $channel + $hit_height}]] - $hit_height}]
+set geometry_top [expr {$geometry_y + $hit_height}]
+set north_top [aligned_top [expr {$geometry_top + $channel + $hit_height}]]
+set north_hit_y [expr {$north_top - $hit_height}]
+set north_weight_y [expr {$north_top - $weight_height}]
+set row_height 2.72
+set core_top [expr {$core_bottom + $row_height * floor(($north_top + $channel + $lane_height - $core_bottom) / $row_height)}]
+set north_lane_y [expr {$core_top - $lane_height}]
+
+# OUTLINE
+set die_width [format %.2f [expr {$core_right + $core_left}]]
+set die_height [format %.2f [expr {$core_top + $core_bottom}]]
+initialize_floorplan -site unithd \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom [format %.2f $core_right] [format %.2f $core_top]]
+make_tracks
+set_routing_layers -signal met1-met4 -clock met1-met4
+puts [format "top outline %.2f x %.2f um" $die_width $die_height]
+
+# TILES
+# Lane k sits over its banks, whose read ports face the lane and whose
+# read-write ports face the spine. Tile 0 is drawn in R0 at the north-west
+# corner; the east tiles are mirrored about y and the south tiles about x.
+set hit_east_x $east_x
+set weight_east_x [expr {$east_x + $lane_width - $weight_width}]
+set hit_west_x [expr {$west_x + $lane_width - $hit_width}]
+foreach {tile orientation lane_x lane_y hit_x hit_y weight_x weight_y} [list \
+  0 R0   $west_x $north_lane_y $hit_west_x $north_hit_y $west_x        $north_weight_y \
+  1 MY   $east_x $north_lane_y $hit_east_x $north_hit_y $weight_east_x $north_weight_y \
+  2 MX   $west_x $core_bottom  $hit_west_x $south_hit_y $west_x        $south_weight_y \
+  3 R180 $east_x $core_bottom  $hit_east_x $south_hit_y $weight_east_x $south_weight_y] {
+  place_fixed [find_macro trf_lane u_lane$tile] $lane_x $lane_y $orientation
+  place_fixed [find_macro $hit_master u_hit_bank$tile] $hit_x $hit_y $orientation
+  place_fixed [find_macro $weight_master u_wgt_bank$tile] $weight_x $weight_y $orientation
+}
+
+# The geometry banks flank the centre, under the hit banks' columns.
+place_fixed [find_macro $hit_master u_geo_bank0] $hit_west_x $geometry_y R0
+place_fixed [find_macro $hit_master u_geo_bank1] $hit_east_x $geometry_y MY
+
+# KEEP-OUTS
+# The clock trunk's vertical leg and its buffers own the west channel, and
+# the root owns the centre between the geometry banks. Soft blockages keep
+# the global placer out of them. Hard ones would make the taps in their rows
+# illegal, so each legalization adds them only while it runs.
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+proc dbu {value} {
+  global units
+  return [expr {round($value * $units)}]
+}
+proc soft_blockage {x1 y1 x2 y2} {
+  global block
+  [odb::dbBlockage_create $block [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]] setSoft
+}
+set centre_left [expr {$hit_west_x + $hit_width}]
+soft_blockage $core_left $core_bottom $west_x $core_top
+soft_blockage $centre_left $geometry_y $east_x $geometry_top
+
+# The placer fills the gaps between SRAMs, whose mouths then congest. Soft
+# blockages keep it out and leave the gaps to buffers and clock branches.
+foreach y [list $south_hit_y $north_hit_y] {
+  soft_blockage $centre_left $y $east_x [expr {$y + $hit_height}]
+  soft_blockage [expr {$west_x + $weight_width}] $y $hit_west_x [expr {$y + $hit_height}]
+  soft_blockage [expr {$hit_east_x + $hit_width}] $y $weight_east_x [expr {$y + $hit_height}]
+}
+foreach x [list $hit_west_x $hit_east_x] {
+  soft_blockage $x $south_hit_top [expr {$x + $hit_width}] $geometry_y
+  soft_blockage $x $geometry_top [expr {$x + $hit_width}] $north_hit_y
+}
+
+# TAPS
+# Rows are cut 5 um around every macro, which keeps cells off the SRAM and
+# lane pins.
+tapcell -distance 13 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x 5 -halo_width_y 5
+
+# PINS
+# The track finder's stream enters on the west edge and the output leaves on
+# the east edge, both level with the centre band. Clock, reset and scan enter
+# on the south edge under the west channel, where the trunk starts.
+set band_bottom [expr {int($geometry_y - $channel)}]
+set band_top [expr {int($geometry_top + $channel)}]
+place_pin -pin_name clk -layer met4 -location [list [format %.2f [expr {$core_left + $clock_channel / 2}]] 0] -force_to_die_boundary
+set_io_pin_constraint -region left:$band_bottom-$band_top -pin_names [get_ports {cand_*}]
+set_io_pin_constraint -region right:$band_bottom-$band_top -pin_names [get_ports {fit_*}]
+set_io_pin_constraint -region bottom:2-[expr {int($west_x) - 2}] -pin_names [get_ports {rst_n scan_* test_mode}]
+place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks
+
+report_stage floorplan
+save_stage floorplan

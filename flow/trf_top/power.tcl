@@ -1,0 +1,46 @@
+set previous_stage floorplan
+source flow/trf_top/setup.tcl
+
+# SUPPLY NETS
+# Cells, lanes and SRAMs share one supply; the SRAMs name it vccd1 and vssd1.
+add_global_connection -net VPWR -pin_pattern {^(VPWR|vccd1)$} -power
+add_global_connection -net VPWR -pin_pattern {^VPB$}
+add_global_connection -net VGND -pin_pattern {^(VGND|vssd1)$} -ground
+add_global_connection -net VGND -pin_pattern {^VNB$}
+global_connect
+set_voltage_domain -power VPWR -ground VGND
+
+# CORE GRID
+# met1 rails and met4 straps over the standard-cell areas, as in the lanes.
+# The first met4 pair lies inside the west channel, 27.6 um apart, so the
+# clock trunk's met4 leg has a free band of 26 um between them.
+# met5 straps run across the whole die to its west and east edges, where the
+# supply is fed. VPWR and VGND alternate every 30.6 um (9 met5 tracks), and
+# the offset puts the die's horizontal centre line, the clock spine, midway
+# between two straps.
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set spine_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $units}]
+set met5_pitch 61.2
+set met5_width 3.2
+set met5_offset [expr {fmod($spine_y - [$core yMin] / double($units) - $met5_pitch / 4 - $met5_width / 2, $met5_pitch / 2)}]
+define_pdn_grid -name top -pins met5
+add_pdn_stripe -grid top -layer met1 -width 0.48 -followpins
+add_pdn_stripe -grid top -layer met4 -width 1.60 -pitch 55.20 -offset 1.00
+add_pdn_stripe -grid top -layer met5 -width $met5_width -pitch $met5_pitch -offset $met5_offset -extend_to_boundary
+add_pdn_connect -grid top -layers {met1 met4}
+add_pdn_connect -grid top -layers {met4 met5}
+
+# MACRO GRIDS
+# The met5 straps land on the lanes' met4 strap pins and on the SRAMs' met4
+# rings.
+define_pdn_grid -name lanes -macro -cells {trf_lane}
+add_pdn_connect -grid lanes -layers {met4 met5}
+define_pdn_grid -name srams -macro -cells {sky130_sram_.*}
+add_pdn_connect -grid srams -layers {met4 met5}
+pdngen
+
+report_stage power
+save_stage power
