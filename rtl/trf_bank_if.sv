@@ -199,9 +199,10 @@ module trf_bank_if (
       hit_captured_q    <= hit_latched_q;
       weight_latched_q  <= !weight_r_select_n;
       weight_captured_q <= weight_latched_q;
-      assert (!hit_request_q[0] || hit_r_address == hit_request_address_q)
+      // Addresses use case equality, so one computed from unwritten table words (X in four states) matches itself.
+      assert (!hit_request_q[0] || hit_r_address === hit_request_address_q)
         else $error("hit bank address not at the macro one cycle after the lane port");
-      assert (!weight_request_q[0] || weight_r_address == weight_request_address_q)
+      assert (!weight_request_q[0] || weight_r_address === weight_request_address_q)
         else $error("weight bank address not at the macro one cycle after the lane port");
       assert (!hit_request_q[2] || hit_rd_data === hit_output_q)
         else $error("hit bank read data not taken straight from the macro");

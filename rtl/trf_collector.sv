@@ -92,9 +92,12 @@ module trf_collector (
   end
 
   // OUTPUT STAGE
+  // Each word carries its lane and whether it is a result, so the slot can be freed when it is taken.
   logic         output_ready;
   logic         output_load;
   logic [127:0] output_word;
+  logic         fit_result;
+  logic [1:0]   fit_lane;
 
   assign take         = !queue_empty && full_q[head_lane_q] && output_ready;
   assign echo_ready   = queue_empty && output_ready;
@@ -104,16 +107,16 @@ module trf_collector (
   assign output_empty = output_ready && !fit_valid;
 
   trf_skid_buffer #(
-    .WIDTH (128)
+    .WIDTH (131)
   ) u_output (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (output_load),
     .in_ready  (output_ready),
-    .in_data   (output_word),
+    .in_data   ({take, head_lane_q, output_word}),
     .out_valid (fit_valid),
     .out_ready (fit_ready),
-    .out_data  (fit_data)
+    .out_data  ({fit_result, fit_lane, fit_data})
   );
 
   // SLOT RELEASE
@@ -122,8 +125,9 @@ module trf_collector (
       free_valid <= 1'b0;
       free_lane  <= 2'd0;
     end else begin
-      free_valid <= take;
-      free_lane  <= head_lane_q;
+      free_valid <= fit_valid && fit_ready && fit_result;
+      if (fit_valid && fit_ready)
+        free_lane <= fit_lane;
     end
   end
 
@@ -136,6 +140,7 @@ module trf_collector (
         beat_count_q[lane] <= 2'd0;
     end else begin
       assert (!(push_valid && !take && count_q == 7'd64)) else $error("order queue overflow");
+      assert (!(echo_valid && echo_ready && fit_valid && !fit_ready)) else $error("echo queued behind an untaken word");
       for (int lane = 0; lane < 4; lane++) begin
         if (beat_valid[lane] && !full_q[lane]) begin
           beat_count_q[lane] <= beat_count_q[lane] + 2'd1;

@@ -6,6 +6,8 @@ module trf_input (
   output logic        cand_ready,
   input  logic [63:0] cand_data,
   input  logic        cand_last,
+  input  logic        slot_free,
+  input  logic        echo_load,
   output logic        event_valid,
   input  logic        event_ready,
   output logic        event_start,
@@ -64,20 +66,71 @@ module trf_input (
   assign head_last  = word_q[read_index_q][64];
   assign head_valid = fill_q != 3'd0;
 
-  // Ready is set one cycle ahead, so it must leave room for the word in the pin register and one more.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_index_q <= 2'd0;
       read_index_q  <= 2'd0;
       fill_q        <= 3'd0;
-      ready_q       <= 1'b0;
     end else begin
       write_index_q <= write_index_q + {1'b0, push};
       read_index_q  <= read_index_q + {1'b0, pop};
       fill_q        <= fill_next;
-      ready_q       <= fill_next + {2'b0, ready_q} <= 3'd3;
 `ifndef SYNTHESIS
       assert (!(push && !pop && fill_q == 3'd4)) else $error("input buffer overflow");
+`endif
+    end
+  end
+
+  // PACKET BOUNDARIES
+  // Candidates are counted from the buffer's input, so a header still in the buffer or the parser holds a slot.
+  logic       start_q;
+  logic [6:0] occupied_q;
+  logic       config_wait_q;
+  logic       header_push;
+  logic       candidate_push;
+  logic       config_push;
+  logic       start_next;
+  logic       config_wait_next;
+  logic       count_up;
+  logic       count_not_down;
+  logic       full_next;
+  logic       boundary_hold;
+  logic       ready_next;
+
+  assign header_push      = push && start_q;
+  assign candidate_push   = header_push && !pin_data_q[63];
+  assign config_push      = header_push && pin_data_q[63];
+  assign start_next       = push ? pin_last_q : start_q;
+  assign config_wait_next = config_push || (config_wait_q && !echo_load);
+
+  // 64 occupied after this edge, decoded from the present count to keep the adder out of the ready path
+  assign count_up       = candidate_push && !slot_free;
+  assign count_not_down = candidate_push || !slot_free;
+  assign full_next      = (occupied_q[6] && count_not_down) || (&occupied_q[5:0] && count_up);
+
+  // Ready is set one cycle ahead, so a word may be in flight while it is computed. That word can be a
+  // one-word configuration packet or the last word of the 64th candidate, so with ready at 1 the hold
+  // applies at any possible boundary, and the word after a header always waits a cycle.
+  assign boundary_hold = ready_q ? start_next || full_next || config_wait_next
+                                 : start_next && (full_next || config_wait_next);
+
+  // The buffer leaves room for the word in the pin register and one more.
+  assign ready_next = (fill_next + {2'b0, ready_q} <= 3'd3) && !boundary_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_q       <= 1'b1;
+      occupied_q    <= 7'd0;
+      config_wait_q <= 1'b0;
+      ready_q       <= 1'b0;
+    end else begin
+      start_q       <= start_next;
+      occupied_q    <= occupied_q + {6'd0, candidate_push} - {6'd0, slot_free};
+      config_wait_q <= config_wait_next;
+      ready_q       <= ready_next;
+`ifndef SYNTHESIS
+      assert (!(candidate_push && !slot_free && occupied_q[6])) else $error("more than 64 candidates taken");
+      assert (!(slot_free && !candidate_push && occupied_q == 7'd0)) else $error("slot freed with no candidate taken");
 `endif
     end
   end

@@ -45,6 +45,8 @@ module trf_top (
   logic [63:0] event_data;
   logic        dispatch_ready;
   logic        config_ready;
+  logic        free_valid;
+  logic        echo_load;
 
   trf_input u_input (
     .clk                (clk),
@@ -53,6 +55,8 @@ module trf_top (
     .cand_ready         (cand_ready),
     .cand_data          (cand_data),
     .cand_last          (cand_last),
+    .slot_free          (free_valid),
+    .echo_load          (echo_load),
     .event_valid        (event_valid),
     .event_ready        (event_ready),
     .event_start        (event_start),
@@ -69,7 +73,6 @@ module trf_top (
   // DISPATCH
   logic        config_busy;
   logic        dispatch_idle;
-  logic        free_valid;
   logic [1:0]  free_lane;
   logic        push_valid;
   logic [1:0]  push_lane;
@@ -126,6 +129,8 @@ module trf_top (
   logic         echo_valid;
   logic         echo_ready;
   logic [127:0] echo_data;
+
+  assign echo_load = echo_valid && echo_ready;
 
   trf_config u_config (
     .clk                  (clk),

@@ -231,6 +231,41 @@ module top_bench;
       fail($sformatf("result %h of candidate %0d differs from the lane's %h", word, packet.id, lane_result_by_id[packet.id]));
   endtask
 
+  // PACKET BOUNDARY CHECKS
+  // A packet may start only with fewer than 64 candidates holding slots and no configuration echo owed.
+  bit port_start = 1'b1;
+  int port_occupied = 0;
+  bit port_config_wait = 1'b0;
+  int port_headers = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      port_start = 1'b1;
+      port_occupied = 0;
+      port_config_wait = 1'b0;
+    end else begin
+      if (fit_valid && fit_data[127])
+        port_config_wait = 1'b0;
+      if (fit_valid && fit_ready && !fit_data[127])
+        port_occupied--;
+      if (cand_valid && cand_ready) begin
+        if (port_start) begin
+          if (port_occupied >= 64)
+            fail($sformatf("packet taken with %0d candidates holding slots", port_occupied));
+          if (port_config_wait)
+            fail("packet taken before the configuration echo ahead of it was presented");
+          if (cand_data[63]) begin
+            port_config_wait = 1'b1;
+          end else begin
+            port_occupied++;
+            port_headers++;
+          end
+        end
+        port_start = cand_last;
+      end
+    end
+  end
+
   // LANE MONITORS
   logic [127:0] assembly [4];
   int           beats [4];
@@ -338,6 +373,7 @@ module top_bench;
 
   // SCENARIOS
   int stalled;
+  int headers_before;
 
   initial begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -397,8 +433,10 @@ module top_bench;
       add_candidate(8, 8, 1'b0);
     drain(100000);
 
-    // results held until every lane holds 16 candidates
+    // results held until 64 candidates hold slots
     hold_output = 1'b1;
+    repeat (2) @(posedge clk);
+    headers_before = port_headers;
     for (int i = 0; i < 80; i++)
       add_random_candidate();
     stalled = 0;
@@ -406,8 +444,12 @@ module top_bench;
       @(posedge clk);
       stalled = cand_ready ? 0 : stalled + 1;
     end
-    if (u_top.u_collector.count_q != 64)
-      fail($sformatf("order queue holds %0d with output held, expected 64", u_top.u_collector.count_q));
+    if (port_headers - headers_before != 64)
+      fail($sformatf("%0d candidate headers taken with output held, expected 64", port_headers - headers_before));
+    if (u_top.u_input.occupied_q != 64)
+      fail($sformatf("input counts %0d occupied slots with output held, expected 64", u_top.u_input.occupied_q));
+    if (u_top.u_collector.count_q + u_top.fit_valid + !u_top.u_collector.u_output.in_ready != 64)
+      fail($sformatf("order queue holds %0d besides the output stage with output held", u_top.u_collector.count_q));
     hold_output = 1'b0;
     drain(100000);
 
