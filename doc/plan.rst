@@ -115,9 +115,9 @@ run records:
 ================== ============== ====================================
 Item               Planned        Derivation
 ================== ============== ====================================
-lane cells         19,000         planned; 25,575 measured at COLUMNS = 4
-top cells          20,000         planned; 6,786 of its own measured
-total cells        96,000         planned; 109,086 measured before scan
+lane cells         19,000         planned; 30,157 measured at COLUMNS = 4
+top cells          20,000         planned; 7,266 measured, with 14 macros
+total cells        96,000         planned; 127,894 measured before scan
 hit and geometry   1.71 mm2       6 x 683.1 x 416.54 um
 weight banks       0.76 mm2       4 x 479.78 x 397.5 um
 lane outline       0.41 mm2       about 1223 x 336 um at 60% with scan cells
@@ -161,26 +161,28 @@ Sizing
 ------
 
 ``COLUMNS`` is the sizing parameter: multiplier columns in each lane, 1 to
-6. The lane was synthesized at the ss corner at every value (run record
-"Lane sizing"):
+6. The lane was synthesized at the ss corner at every value by ``make
+sizing`` (run record "Lane sizing"):
 
 ======== ======== =============== ====================== =================
 COLUMNS  Cells    P (cycles)      Lane cycles/candidate  Cycles/candidate,
                                                          four lanes
 ======== ======== =============== ====================== =================
-1        21,304   20              1652                   413
-2        23,042   10              972                    243
-3        24,120   7               768                    192
-4        25,575   5               632                    158 (156 run)
-5        27,177   4               564                    141 (140 run)
-6        27,913   4               564                    141
+1        26,035   20              1652                   413
+2        27,011   10              972                    243
+3        28,570   7               768                    192
+4        30,157   5               632                    158 (156 run)
+5        30,533   4               564                    141 (140 run)
+6        32,069   4               564                    141
 ======== ======== =============== ====================== =================
 
-No value reaches the planned 19,000 cells, because the solver alone takes
-about 10,100. The nearest, ``COLUMNS`` = 1, would cost two and a half times
-the goal of 160 cycles a candidate. We set ``COLUMNS`` = 4, the value
-nearest 19,000 cells that holds the goal. Its margin is small (156 against
-160), and ``COLUMNS`` = 5 would give 140 for 1,600 more cells a lane.
+No value reaches the planned 19,000 cells. The solver alone takes about
+10,100, which the plan's estimate did not hold, and the registers are kept
+one for one with the RTL for sign-off's comparison. The nearest value,
+``COLUMNS`` = 1, would cost two and a half times the goal of 160 cycles a
+candidate. We set ``COLUMNS`` = 4, the value nearest 19,000 cells that holds
+the goal. Its margin is small (156 against 160), and ``COLUMNS`` = 5 would
+give 140 for about 380 more cells a lane.
 
 Clocking
 --------

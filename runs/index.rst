@@ -10,7 +10,11 @@ Run           Level  Date       Commit   Stage      WNS      TNS       Hold   Ov
 ============= ====== ========== ======== ========== ======== ========= ====== ======== ===== ========== ========
 synth-first   lane   2026-12-22 927c07f  synthesis  -1.048   -403.4    -      -        -     267,799    31,324
 synth-first   top    2026-12-22 927c07f  synthesis  -0.474   -5.43     -      -        -     2,562,797  7,116
+lane-sizing   lane   2026-12-22 082b91a  synthesis  -        -         -      -        -     256,142    30,157
+place-first   lane   2026-12-22 10cf8bf  placement  +0.445   0         -      -        -     -          30,514
+place-first   top    2026-12-22 10cf8bf  placement  +0.763   0         -      -        -     -          11,807
 ============= ====== ========== ======== ========== ======== ========= ====== ======== ===== ========== ========
 
 Records: synth-first (first synthesis of both levels, with the lane's units
-not yet committed at 927c07f).
+not yet committed at 927c07f), lane-sizing (the lane at every ``COLUMNS``;
+the row is ``COLUMNS`` = 4), place-first (both levels through placement).
