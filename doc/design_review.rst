@@ -21,7 +21,8 @@ run that has not yet been made is marked as not run.
        left out of order.
      - high
      - A slot is freed, for the lane choice and for ``cand_ready``, only
-       when its entry leaves the head of the order queue.
+       when its result is taken on ``fit_*``, after its entry has left the
+       head of the order queue.
      - Bench run ``test=backpressure``.
    * - R2
      - The fourth solve of candidate N overlapped N+1's first pass, which

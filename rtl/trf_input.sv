@@ -85,6 +85,9 @@ module trf_input (
   // Candidates are counted from the buffer's input, so a header still in the buffer or the parser holds a slot.
   logic       start_q;
   logic [6:0] occupied_q;
+  logic       full_q;           // 64 occupied
+  logic       one_left_q;       // 63 occupied
+  logic [6:0] occupied_next;
   logic       config_wait_q;
   logic       header_push;
   logic       candidate_push;
@@ -103,10 +106,11 @@ module trf_input (
   assign start_next       = push ? pin_last_q : start_q;
   assign config_wait_next = config_push || (config_wait_q && !echo_load);
 
-  // 64 occupied after this edge, decoded from the present count to keep the adder out of the ready path
+  // 64 occupied after this edge, from registered flags to keep the counter's adder out of the ready path
+  assign occupied_next  = occupied_q + {6'd0, candidate_push} - {6'd0, slot_free};
   assign count_up       = candidate_push && !slot_free;
   assign count_not_down = candidate_push || !slot_free;
-  assign full_next      = (occupied_q[6] && count_not_down) || (&occupied_q[5:0] && count_up);
+  assign full_next      = (full_q && count_not_down) || (one_left_q && count_up);
 
   // Ready is set one cycle ahead, so a word may be in flight while it is computed. That word can be a
   // one-word configuration packet or the last word of the 64th candidate, so with ready at 1 the hold
@@ -121,16 +125,20 @@ module trf_input (
     if (!rst_n) begin
       start_q       <= 1'b1;
       occupied_q    <= 7'd0;
+      full_q        <= 1'b0;
+      one_left_q    <= 1'b0;
       config_wait_q <= 1'b0;
       ready_q       <= 1'b0;
     end else begin
       start_q       <= start_next;
-      occupied_q    <= occupied_q + {6'd0, candidate_push} - {6'd0, slot_free};
+      occupied_q    <= occupied_next;
+      full_q        <= occupied_next == 7'd64;
+      one_left_q    <= occupied_next == 7'd63;
       config_wait_q <= config_wait_next;
       ready_q       <= ready_next;
 `ifndef SYNTHESIS
-      assert (!(candidate_push && !slot_free && occupied_q[6])) else $error("more than 64 candidates taken");
-      assert (!(slot_free && !candidate_push && occupied_q == 7'd0)) else $error("slot freed with no candidate taken");
+      assert (!(count_up && occupied_q == 7'd64)) else $error("more than 64 candidates taken");
+      assert (!(!count_not_down && occupied_q == 7'd0)) else $error("slot freed with no candidate taken");
 `endif
     end
   end
