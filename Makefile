@@ -27,7 +27,7 @@ TOP_LAST_NETLIST ?= $(TOP_SYNTH)
 FLOW_CI_TARGETS ?= place-lane place-top check-floorplan
 FLOW_SIGNOFF_TARGETS ?= $(FLOW_CI_TARGETS)
 
-.PHONY: cases model-test sim synth-lane synth-top synth early bench equiv equiv-lane equiv-top ci signoff
+.PHONY: cases model-test sim synth-lane synth-top synth early bench mutants equiv equiv-lane equiv-top ci signoff
 
 # MODEL
 cases:
@@ -80,6 +80,15 @@ bench:
 	  2>&1 | tee build/signoff-bench/trf_lane.log; test $${PIPESTATUS[0]} -eq 0
 	signoff run signoff/trf_top.toml --only lock,design,bench \
 	  2>&1 | tee build/signoff-bench/trf_top.log; test $${PIPESTATUS[0]} -eq 0
+
+# MUTANTS
+# The benches must catch the drawn mutants of each level; a survivor gets a better test.
+mutants:
+	mkdir -p build/signoff-mutants
+	signoff run signoff/trf_lane.toml --only mutants -j 4 --out build/signoff-mutants/trf_lane \
+	  2>&1 | tee build/signoff-mutants/trf_lane.log; test $${PIPESTATUS[0]} -eq 0
+	signoff run signoff/trf_top.toml --only mutants -j 4 --out build/signoff-mutants/trf_top \
+	  2>&1 | tee build/signoff-mutants/trf_top.log; test $${PIPESTATUS[0]} -eq 0
 
 # EQUIVALENCE
 equiv-lane: synth-lane
@@ -159,7 +168,7 @@ scan-top: $(LANE_SCAN_NETLIST) $(TOP_SCAN_NETLIST)
 scan: scan-lane scan-top
 
 # CONTINUOUS INTEGRATION
-ci: model-test sim xcheck bench synth $(FLOW_CI_TARGETS) early equiv
+ci: model-test sim xcheck bench mutants synth $(FLOW_CI_TARGETS) early equiv
 
 # FULL SIGN-OFF
 # Outside CI: every level from its own build, the lane first because the top reads its views.
