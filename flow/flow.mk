@@ -27,7 +27,12 @@ LANE_SETUP := $(FLOW_LIB) flow/trf_lane/setup.tcl $(LANE_SDC)
 LANE_FLOORPLAN_STAMP := $(call content_stamp,lane-floorplan,$(LANE_SETUP) flow/trf_lane/floorplan.tcl $(LANE_SYNTH))
 LANE_POWER_STAMP := $(call content_stamp,lane-power,$(LANE_SETUP) flow/trf_lane/power.tcl)
 LANE_PLACE_STAMP := $(call content_stamp,lane-place,$(LANE_SETUP) flow/trf_lane/place.tcl)
+LANE_SCAN_STAMP := $(call content_stamp,lane-scan,$(LANE_SETUP) flow/lib/stitch.tcl flow/trf_lane/scan.tcl)
 LANE_CLOCK_STAMP := $(call content_stamp,lane-clock,$(LANE_SETUP) flow/trf_lane/clock.tcl)
+LANE_GROUTE_STAMP := $(call content_stamp,lane-groute,$(LANE_SETUP) flow/trf_lane/groute.tcl)
+LANE_ROUTE_STAMP := $(call content_stamp,lane-route,$(LANE_SETUP) flow/trf_lane/route.tcl)
+LANE_FINAL_STAMP := $(call content_stamp,lane-final,$(LANE_SETUP) flow/trf_lane/final.tcl)
+LANE_GDS_STAMP := $(call content_stamp,lane-gds,flow/trf_lane/stream.py)
 
 build/trf_lane/floorplan.odb: $(LANE_SYNTH) $(LANE_FLOORPLAN_STAMP)
 	$(call pnr_stage,trf_lane,floorplan,$(LANE_SYNTH),$(LANE_SDC))
@@ -38,19 +43,52 @@ build/trf_lane/power.odb: build/trf_lane/floorplan.odb $(LANE_POWER_STAMP)
 build/trf_lane/place.odb: build/trf_lane/power.odb $(LANE_PLACE_STAMP)
 	$(call pnr_stage,trf_lane,place,$(LANE_SYNTH),$(LANE_SDC))
 
-build/trf_lane/clock.odb: build/trf_lane/place.odb $(LANE_CLOCK_STAMP)
+build/trf_lane/scan.odb: build/trf_lane/place.odb $(LANE_SCAN_STAMP)
+	$(call pnr_stage,trf_lane,scan,$(LANE_SYNTH),$(LANE_SDC))
+
+build/trf_lane/clock.odb: build/trf_lane/scan.odb $(LANE_CLOCK_STAMP)
 	$(call pnr_stage,trf_lane,clock,$(LANE_SYNTH),$(LANE_SDC))
+
+build/trf_lane/groute.odb: build/trf_lane/clock.odb $(LANE_GROUTE_STAMP)
+	$(call pnr_stage,trf_lane,groute,$(LANE_SYNTH),$(LANE_SDC))
+
+build/trf_lane/route.odb: build/trf_lane/groute.odb $(LANE_ROUTE_STAMP)
+	$(call pnr_stage,trf_lane,route,$(LANE_SYNTH),$(LANE_SDC))
+
+build/trf_lane/final.odb: build/trf_lane/route.odb $(LANE_FINAL_STAMP)
+	$(call pnr_stage,trf_lane,final,$(LANE_SYNTH),$(LANE_SDC))
+
+# Each stage writes its DEF beside its database.
+build/trf_lane/%.def: build/trf_lane/%.odb ;
+
+# The GDS is streamed from the final DEF with the kit's cell layouts, and
+# every pin shape is copied from the pin datatype (16) to the drawing one
+# (20), where the top's wires land on it.
+build/trf_lane/final.gds: build/trf_lane/final.def $(LANE_GDS_STAMP)
+	klayout -zz -r flow/trf_lane/stream.py -rd def_file=build/trf_lane/final.def -rd gds_file=$@ \
+	  > build/trf_lane/logs/stream.log 2>&1 || { tail -n 30 build/trf_lane/logs/stream.log; rm -f $@; exit 1; }
+	grep -h '^stream:' build/trf_lane/logs/stream.log
 
 floorplan-lane: build/trf_lane/floorplan.odb
 power-lane: build/trf_lane/power.odb
 place-lane: build/trf_lane/place.odb
+stitch-lane: build/trf_lane/scan.odb
 clock-lane: build/trf_lane/clock.odb
+groute-lane: build/trf_lane/groute.odb
+route-lane: build/trf_lane/route.odb
+final-lane: build/trf_lane/final.odb
+gds-lane: build/trf_lane/final.gds
+
+.PHONY: stitch-lane groute-lane route-lane final-lane gds-lane
+
+# The scan checks read the routed lane.
+LANE_SCAN_DEF := build/trf_lane/final.def
 
 # LANE VIEWS
-# The top reads the lane as a macro: its abstract and one timing view for
-# each corner, each written in a session of its own, from the placed lane
-# until the lane is routed.
-LANE_VIEW_STAGE := place
+# The top reads the lane as a macro: its abstract, its netlist and one
+# timing view for each corner, each written in a session of its own, from the
+# routed lane.
+LANE_VIEW_STAGE := final
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 LANE_VIEWS := build/trf_lane/views/trf_lane.lef $(foreach corner,$(VIEW_CORNERS),build/trf_lane/views/trf_lane.$(corner).lib)
 LANE_ABSTRACT_STAMP := $(call content_stamp,lane-abstract,flow/trf_lane/abstract.tcl)
@@ -66,7 +104,9 @@ build/trf_lane/views/trf_lane.%.lib: build/trf_lane/$(LANE_VIEW_STAGE).odb $(LAN
 	VIEW_STAGE=$(LANE_VIEW_STAGE) VIEW_CORNER=$* FLOW_SDC=$(LANE_SDC) $(PNR_RUN) flow/trf_lane/views.tcl \
 	  > build/trf_lane/logs/views.$*.log 2>&1 || { tail -n 30 build/trf_lane/logs/views.$*.log; exit 1; }
 
-views-lane: $(LANE_VIEWS)
+build/trf_lane/views/trf_lane.v: build/trf_lane/views/trf_lane.lef ;
+
+views-lane: $(LANE_VIEWS) build/trf_lane/views/trf_lane.v
 
 # TOP
 # The SRAMs' run-time views drop the 0.04 ns transition limit of their
@@ -82,6 +122,13 @@ TOP_SETUP := $(FLOW_LIB) flow/trf_top/setup.tcl $(TOP_SDC)
 TOP_FLOORPLAN_STAMP := $(call content_stamp,top-floorplan,$(TOP_SETUP) flow/trf_top/floorplan.tcl $(TOP_SYNTH))
 TOP_POWER_STAMP := $(call content_stamp,top-power,$(TOP_SETUP) flow/trf_top/power.tcl)
 TOP_PLACE_STAMP := $(call content_stamp,top-place,$(TOP_SETUP) flow/trf_top/place.tcl)
+TOP_STITCH_STAMP := $(call content_stamp,top-stitch,$(TOP_SETUP) flow/lib/stitch.tcl flow/trf_top/stitch.tcl)
+TOP_CLOCK_STAMP := $(call content_stamp,top-clock,$(TOP_SETUP) flow/trf_top/htree.tcl flow/trf_top/clock.tcl)
+TOP_HOLD_STAMP := $(call content_stamp,top-hold,$(TOP_SETUP) constraints/trf_top.shift.sdc flow/trf_top/htree.tcl flow/trf_top/hold.tcl)
+TOP_GROUTE_STAMP := $(call content_stamp,top-groute,$(TOP_SETUP) flow/trf_top/htree.tcl flow/trf_top/groute.tcl)
+TOP_ROUTE_STAMP := $(call content_stamp,top-route,$(TOP_SETUP) flow/trf_top/route.tcl)
+TOP_FINAL_STAMP := $(call content_stamp,top-final,$(TOP_SETUP) flow/trf_top/final.tcl)
+TOP_GDS_STAMP := $(call content_stamp,top-gds,flow/trf_top/stream.py)
 
 build/trf_top/floorplan.odb: $(TOP_SYNTH) $(LANE_VIEWS) $(SRAM_VIEWS) $(TOP_FLOORPLAN_STAMP)
 	$(call pnr_stage,trf_top,floorplan,$(TOP_SYNTH),$(TOP_SDC))
@@ -92,9 +139,92 @@ build/trf_top/power.odb: build/trf_top/floorplan.odb $(TOP_POWER_STAMP)
 build/trf_top/place.odb: build/trf_top/power.odb $(TOP_PLACE_STAMP)
 	$(call pnr_stage,trf_top,place,$(TOP_SYNTH),$(TOP_SDC))
 
+build/trf_top/stitch.odb: build/trf_top/place.odb $(TOP_STITCH_STAMP)
+	$(call pnr_stage,trf_top,stitch,$(TOP_SYNTH),$(TOP_SDC))
+
+# The tree is balanced to the insertion that the lane's clock stage reports.
+build/trf_top/clock.odb: build/trf_top/stitch.odb build/trf_lane/logs/clock.log $(TOP_CLOCK_STAMP)
+	$(call pnr_stage,trf_top,clock,$(TOP_SYNTH),$(TOP_SDC))
+
+# Hold is repaired in shift mode first, then in the functional mode with the
+# routes.
+build/trf_top/hold.odb: build/trf_top/clock.odb $(TOP_HOLD_STAMP)
+	$(call pnr_stage,trf_top,hold,$(TOP_SYNTH),constraints/trf_top.shift.sdc)
+
+build/trf_top/groute.odb: build/trf_top/hold.odb $(TOP_GROUTE_STAMP)
+	$(call pnr_stage,trf_top,groute,$(TOP_SYNTH),$(TOP_SDC))
+
+build/trf_top/route.odb: build/trf_top/groute.odb $(TOP_ROUTE_STAMP)
+	$(call pnr_stage,trf_top,route,$(TOP_SYNTH),$(TOP_SDC))
+
+build/trf_top/final.odb: build/trf_top/route.odb $(TOP_FINAL_STAMP)
+	$(call pnr_stage,trf_top,final,$(TOP_SYNTH),$(TOP_SDC))
+
+build/trf_top/%.def: build/trf_top/%.odb ;
+
+# The top's GDS holds the SRAMs' and the routed lane's layouts.
+build/trf_top/final.gds: build/trf_top/final.def build/trf_lane/final.gds $(TOP_GDS_STAMP)
+	klayout -zz -r flow/trf_top/stream.py -rd def=build/trf_top/final.def -rd gds=$@ \
+	  -rd lane_gds=build/trf_lane/final.gds -rd lane_lef=build/trf_lane/views/trf_lane.lef \
+	  > build/trf_top/logs/stream.log 2>&1 || { tail -n 30 build/trf_top/logs/stream.log; rm -f $@; exit 1; }
+	grep -h '^stream:' build/trf_top/logs/stream.log
+
 floorplan-top: build/trf_top/floorplan.odb
 power-top: build/trf_top/power.odb
 place-top: build/trf_top/place.odb
+stitch-top: build/trf_top/stitch.odb
+clock-top: build/trf_top/clock.odb
+hold-top: build/trf_top/hold.odb
+groute-top: build/trf_top/groute.odb
+route-top: build/trf_top/route.odb
+final-top: build/trf_top/final.odb
+gds-top: build/trf_top/final.gds
+
+.PHONY: stitch-top clock-top hold-top groute-top route-top final-top gds-top check-clock-top
+
+# The scan checks read the top's latest stage.
+TOP_SCAN_DEF := build/trf_top/groute.def
+
+# CLOCK CHECK
+# Tap spread, insertion, skew over both levels and hold cell area, on the
+# latest stage that has had hold repair.
+TOP_CLOCK_CHECK_STAGE := groute
+check-clock-top: build/trf_top/$(TOP_CLOCK_CHECK_STAGE).odb build/trf_lane/logs/clock.log flow/trf_top/check_clock.tcl
+	CHECK_DB=build/trf_top/$(TOP_CLOCK_CHECK_STAGE).odb LANE_CLOCK_LOG=build/trf_lane/logs/clock.log \
+	  CHECK_REPORT=build/trf_top/reports/check_clock.rpt FLOW_SDC=$(TOP_SDC) $(PNR_RUN) flow/trf_top/check_clock.tcl \
+	  > build/trf_top/logs/check_clock.log 2>&1; status=$$?; grep -h '^PASS\|^FAIL\|^CLOCK' build/trf_top/logs/check_clock.log; exit $$status
+
+# FLAT TIMING
+# Both levels as gates with their parasitics, one session for each mode and
+# corner: the top from its latest stage with a netlist and parasitics, the
+# lanes from their routed and extracted layout. A negative slack fails the
+# target unless signoff/pending lists it, and a listed one that passes fails
+# it too.
+TOP_FLAT_STAGE := groute
+FLAT_CORNERS := ss_100C_1v60 ff_n40C_1v95
+FLAT_MODES := func shift
+
+flat-timing: build/trf_top/$(TOP_FLAT_STAGE).odb build/trf_lane/final.v flow/flat_timing.tcl
+	mkdir -p build/flat
+	@failed=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=build/flat/$$mode.$$corner.rpt \
+	    FLAT_TOP_NETLIST=build/trf_top/$(TOP_FLAT_STAGE).v FLAT_TOP_SPEF=build/trf_top/$(TOP_FLAT_STAGE).$$corner.spef \
+	    FLAT_LANE_NETLIST=build/trf_lane/final.v FLAT_LANE_SPEF=build/trf_lane/final.$$corner.spef \
+	    $(PNR_RUN) flow/flat_timing.tcl > build/flat/$$mode.$$corner.log 2>&1 \
+	    || { tail -n 20 build/flat/$$mode.$$corner.log; exit 1; }; \
+	  for kind in setup hold; do \
+	    slack=$$(sed -n "s/^flat: $$mode $$corner $$kind worst slack \(.*\) ns$$/\1/p" build/flat/$$mode.$$corner.log); \
+	    item=trf_top:flat/$$mode/$$corner/$$kind; \
+	    if [ -z "$$slack" ]; then echo "$$item: no slack in build/flat/$$mode.$$corner.log"; failed=$$((failed + 1)); continue; fi; \
+	    if grep -q "^$$item\s" signoff/pending; then listed=yes; else listed=no; fi; \
+	    if awk "BEGIN { exit !($$slack < 0) }"; then \
+	      if [ $$listed = yes ]; then echo "$$item $$slack ns, a listed miss"; else echo "$$item $$slack ns FAILS"; failed=$$((failed + 1)); fi; \
+	    elif [ $$listed = yes ]; then echo "$$item $$slack ns passes but stands in signoff/pending"; failed=$$((failed + 1)); \
+	    else echo "$$item $$slack ns"; fi; \
+	  done; \
+	done; done; test $$failed -eq 0
+
+.PHONY: flat-timing
 
 # FLOORPLAN AND SCAN CHECK
 # Fails on a placed level that breaks the floorplan or scan targets.

@@ -13,8 +13,11 @@ synth-first   top    2026-12-22 927c07f  synthesis  -0.474   -5.43     -      - 
 lane-sizing   lane   2026-12-22 082b91a  synthesis  -        -         -      -        -     256,142    30,157
 place-first   lane   2026-12-22 10cf8bf  placement  +0.445   0         -      -        -     -          30,514
 place-first   top    2026-12-22 10cf8bf  placement  +0.763   0         -      -        -     -          11,807
+lane-route    lane   2026-12-22 b8237a6  routed     +0.227   0         +0.100 0        0     298,674    32,335
 ============= ====== ========== ======== ========== ======== ========= ====== ======== ===== ========== ========
 
 Records: synth-first (first synthesis of both levels, with the lane's units
 not yet committed at 927c07f), lane-sizing (the lane at every ``COLUMNS``;
-the row is ``COLUMNS`` = 4), place-first (both levels through placement).
+the row is ``COLUMNS`` = 4), place-first (both levels through placement),
+lane-route (the lane routed, filled and streamed, with sign-off's slacks and
+its drc count, on uncommitted flow scripts over b8237a6).

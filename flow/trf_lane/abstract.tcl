@@ -5,3 +5,6 @@ read_db $build_dir/$::env(VIEW_STAGE).odb
 # layers whole and shows only the pins.
 file mkdir $build_dir/views
 write_abstract_lef -bloat_occupied_layers $build_dir/views/trf_lane.lef
+
+# The netlist that goes with it, without fill and taps.
+write_verilog $build_dir/views/trf_lane.v

@@ -1,10 +1,11 @@
 # One corner a session: with several corners loaded, a fast view would take
 # the slow corner's clock-to-output and hide hold misses at the top.
 set corner $::env(VIEW_CORNER)
+set stage $::env(VIEW_STAGE)
 set build_dir build/trf_lane
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-read_db $build_dir/$::env(VIEW_STAGE).odb
+read_db $build_dir/$stage.odb
 
 # CONSTRAINTS
 # The driving cells name the slow library and would be counted into every
@@ -21,10 +22,25 @@ foreach line [split $text "\n"] {
   }
 }
 close $view_channel
+set ::clock_tree_built [expr {$stage ne "place"}]
 read_sdc $view_sdc
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# PARASITICS
+# The routed lane is extracted with the kit's rules for the corner's extreme
+# (maximum at the slow corner, minimum at the fast one); earlier stages are
+# estimated.
+if {$stage eq "final"} {
+  set extreme [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
+  extract_parasitics -ext_model_file $kit/../libs.tech/openlane/rules.openrcx.sky130A.$extreme.calibre
+  write_spef $build_dir/views/trf_lane.$corner.spef
+  read_spef $build_dir/views/trf_lane.$corner.spef
+} else {
+  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # VIEW
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met4
-estimate_parasitics -placement
 write_timing_model -library_name trf_lane_$corner -cell_name trf_lane $build_dir/views/trf_lane.$corner.lib
