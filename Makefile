@@ -32,6 +32,7 @@ FLOW_SIGNOFF_TARGETS ?= $(FLOW_CI_TARGETS)
 # MODEL
 cases:
 	python3 model/cases.py
+	python3 tb/extra_cases.py
 
 model-test:
 	python3 model/selftest.py

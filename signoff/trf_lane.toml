@@ -54,3 +54,19 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+# COVERAGE
+[[coverage.exclude]]
+module = "trf_lane_ctrl"
+text = ["if (sum_chi2[39]) begin"]
+reason = "every chi-square term is wu times u with wu of the sign of u, at most 2^34, so sixteen terms stay below 2^39 and the sum is never negative"
+
+[[coverage.exclude]]
+module = "trf_lane_ctrl"
+text = ["if (sum_weight[39:21] != 0) begin"]
+reason = "the weight sum of sixteen 16-bit weights is below 2^20, so the output never saturates"
+
+[[coverage.exclude]]
+module = "trf_lane_ctrl"
+text = ["hit_count <= hit_word[23:20] > 4'd8"]
+reason = "the parser stores at most eight hits, so the hits-stored field of a slot's context word never exceeds 8"

@@ -48,3 +48,24 @@ name = "trf_lane"
 lef = "build/trf_lane/views/trf_lane.lef"
 gds = "build/trf_lane/final.gds"
 lib = { slow = "build/trf_lane/views/trf_lane.ss_100C_1v60.lib", typical = "build/trf_lane/views/trf_lane.tt_025C_1v80.lib", fast = "build/trf_lane/views/trf_lane.ff_n40C_1v95.lib" }
+
+# COVERAGE
+[[coverage.exclude]]
+module = "trf_lane_ctrl"
+text = ["if (sum_chi2[39]) begin"]
+reason = "every chi-square term is wu times u with wu of the sign of u, at most 2^34, so sixteen terms stay below 2^39 and the sum is never negative"
+
+[[coverage.exclude]]
+module = "trf_lane_ctrl"
+text = ["if (sum_weight[39:21] != 0) begin"]
+reason = "the weight sum of sixteen 16-bit weights is below 2^20, so the output never saturates"
+
+[[coverage.exclude]]
+module = "trf_lane_ctrl"
+text = ["hit_count <= hit_word[23:20] > 4'd8"]
+reason = "the parser stores at most eight hits, so the hits-stored field of a slot's context word never exceeds 8"
+
+[[coverage.exclude]]
+module = "trf_config"
+text = ["if (echo_ready) begin"]
+reason = "the barrier holds a configuration packet until the output stage is empty, and nothing else enters it before the echo, so the echo is never offered while the output stage is full"

@@ -16,6 +16,8 @@ module trf_tb;
   localparam int STEADY_FROM = 32;
   localparam int REPORT_LIMIT = 10;
   localparam int SPARSE_GAP_PERCENT = 85;
+  localparam int SETTLE_CYCLES = 16;
+  localparam int CUT_WORDS = 3;
 
   // CLOCK
   real period_ns = 8.316;
@@ -78,6 +80,7 @@ module trf_tb;
   string       test_name = "";
   int unsigned seed = 1;
   int          stall_percent = 0;
+  int          stall_setting = 0;
   int          gap_percent = 0;
   logic [63:0] random_state = 64'h0;
 
@@ -97,6 +100,9 @@ module trf_tb;
   int   last_result_cycle = -1;
   int   first_take_cycle = -1;
   int   last_progress = 0;
+  int   word_limit = MAX_WORDS + 1;
+  int   packet_cycle [0:MAX_OUTPUTS];
+  int   output_cycle [0:MAX_OUTPUTS];
 
   // CONTROL
   bit   in_reset = 1'b1;
@@ -239,12 +245,29 @@ module trf_tb;
     return count;
   endfunction
 
+  // First word of packet number (from 0) of the current case
+  function automatic int packet_word(input int number);
+    int count;
+    bit start;
+    count = 0;
+    start = 1'b1;
+    for (int index = 1; index <= word_count; index++) begin
+      if (start) begin
+        if (count == number)
+          return index;
+        count = count + 1;
+      end
+      start = words[index][64];
+    end
+    return word_count + 1;
+  endfunction
+
   // DRIVE
   task automatic drive_inputs();
     rst_n = !in_reset;
 
     if (!word_pending) begin
-      if (word_index <= word_count && (in_reset || no_gaps || !chance(gap_percent)))
+      if (word_index <= word_count && word_index < word_limit && (in_reset || no_gaps || !chance(gap_percent)))
         word_pending = 1'b1;
     end
 
@@ -284,6 +307,7 @@ module trf_tb;
       complain($sformatf("%s output %0d: got %h expected %h mask %h (differing bits %h)",
                          case_name, output_index, fit_data, value, mask, (fit_data ^ value) & mask));
     end
+    output_cycle[output_index] = cycle;
     if (!value[127]) begin
       results_taken = results_taken + 1;
       if (results_taken == STEADY_FROM)
@@ -303,6 +327,7 @@ module trf_tb;
         complain($sformatf("packet %0d of %s taken while output %0d, ahead of its configuration packet's echo, was not yet taken",
                            packets_started, case_name, output_index));
       previous_config = word[63];
+      packet_cycle[packets_started] = cycle;
       packets_started = packets_started + 1;
       if (!word[63]) begin
         headers_taken = headers_taken + 1;
@@ -422,6 +447,20 @@ module trf_tb;
     while (output_index < echoes)
       step();
 
+    // A reset after the first words of the first candidate drops that packet, and the next word taken
+    // starts a packet again, so the candidate is sent once more from its header.
+    word_limit = packet_word(echoes) + CUT_WORDS;
+    while (word_index < word_limit)
+      step();
+    $display("cycle %0d: reset for %0d cycles after %0d words of the first candidate", cycle, RESET_QUIET_CYCLES,
+             CUT_WORDS);
+    word_index = packet_word(echoes);
+    word_limit = MAX_WORDS + 1;
+    packet_start = 1'b1;
+    packets_started = echoes;
+    headers_taken = 0;
+    apply_reset(RESET_QUIET_CYCLES);
+
     hold_output = 1'b1;
     fill_start = cycle;
     while (headers_taken < QUEUE_DEPTH) begin
@@ -508,6 +547,55 @@ module trf_tb;
     run_to_end();
   endtask
 
+  // The second case of a run follows the first without a reset, with the run's own stalls.
+  task automatic run_next_case();
+    switch_case();
+    stall_percent = stall_setting;
+    run_to_end();
+  endtask
+
+  // Lane choice seen through latency. A lane fits one candidate at a time, so a candidate given to a
+  // busy lane comes out a whole fit after the one ahead of it, and one given to an idle lane comes
+  // out about one lone latency after its header.
+  task automatic run_lane_choice();
+    int lone;
+    int spacing;
+    int latency;
+    switch_case();
+    stall_percent = 0;
+
+    // lone long candidate
+    word_limit = packet_word(1);
+    while (output_index < 1)
+      step();
+    lone = output_cycle[0] - packet_cycle[0];
+    $display("cycle %0d: lone candidate out %0d cycles after its header", cycle, lone);
+
+    // Every lane holds one slot when the fifth candidate arrives, so the tie gives it lane 0, behind the first.
+    word_limit = packet_word(6);
+    while (output_index < 6)
+      step();
+    spacing = output_cycle[5] - output_cycle[1];
+    $display("cycle %0d: tie, candidate 5 out %0d cycles after candidate 1", cycle, spacing);
+    if (spacing < lone / 2)
+      complain($sformatf("candidate 5 came out %0d cycles after candidate 1, less than half the lone latency of %0d, so it did not wait for lane 0",
+                         spacing, lone));
+
+    // Once the short candidate on lane 0 has left, that lane alone holds no slot.
+    word_limit = packet_word(10);
+    while (output_index < 7)
+      step();
+    repeat (SETTLE_CYCLES)
+      step();
+    word_limit = MAX_WORDS + 1;
+    run_to_end();
+    latency = output_cycle[10] - packet_cycle[10];
+    $display("fewest, candidate 10 out %0d cycles after its header", latency);
+    if (latency > lone + lone / 2)
+      complain($sformatf("candidate 10 came out %0d cycles after its header, more than 1.5 times the lone latency of %0d, so it waited behind a busy lane",
+                         latency, lone));
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -521,6 +609,7 @@ module trf_tb;
       default: stall_percent = 20;
     endcase
     void'($value$plusargs("stall_percent=%d", stall_percent));
+    stall_setting = stall_percent;
     gap_percent = stall_percent;
     void'($value$plusargs("gap_percent=%d", gap_percent));
     no_gaps = gap_percent == 0;
@@ -542,31 +631,54 @@ module trf_tb;
       "random": load_case("random");
       "workload": load_case("workload");
       "backpressure": load_case("backpressure");
-      "lane_order": load_case("lane_order");
+      "lane_order": begin
+        load_case("lane_choice");
+        stash_case();
+        load_case("lane_order");
+      end
       "framing": load_case("framing");
       "stream": load_case("stream");
-      "config": load_case("config");
+      "config": begin
+        load_case("tables");
+        stash_case();
+        load_case("config");
+      end
       "unconfigured": load_case("unconfigured");
       default: finish_fail({"unknown test '", test_name, "'"});
     endcase
 
     // start-up reset
     // rst_n falls before the first clock edge, so the asynchronous resets act on a known edge in
-    // four-state simulation too.
+    // four-state simulation too. The unconfigured run takes it through the test bypass, which
+    // skips the synchronizer, so its three quiet cycles are not checked.
+    test_mode = test_name == "unconfigured";
     #1;
     rst_n = 1'b0;
     in_reset = 1'b1;
     repeat (START_RESET_CYCLES)
       step();
     in_reset = 1'b0;
-    quiet_left = RESET_QUIET_CYCLES;
+    quiet_left = test_mode ? 0 : RESET_QUIET_CYCLES;
     rise_cycle = cycle;
+    if (test_mode) begin
+      repeat (RESET_QUIET_CYCLES + 1)
+        step();
+      test_mode = 1'b0;
+    end
 
     case (test_name)
       "backpressure": run_backpressure();
       "workload": run_workload();
       "reset_mid": run_reset_mid();
       "reset_min": run_reset_min();
+      "lane_order": begin
+        run_to_end();
+        run_lane_choice();
+      end
+      "config": begin
+        run_to_end();
+        run_next_case();
+      end
       default: run_to_end();
     endcase
 
