@@ -22,12 +22,17 @@ include flow/flow.mk
 
 LANE_PLACED ?= build/trf_lane/placed.def
 TOP_PLACED ?= build/trf_top/placed.def
-LANE_LAST_NETLIST ?= $(LANE_SYNTH)
-TOP_LAST_NETLIST ?= $(TOP_SYNTH)
-FLOW_CI_TARGETS ?= place-lane place-top check-floorplan
-FLOW_SIGNOFF_TARGETS ?= $(FLOW_CI_TARGETS)
+# The lane is taken to its GDS; the top goes as far as it routes today.
+LANE_LAST_NETLIST ?= build/trf_lane/final.v
+TOP_LAST_NETLIST ?= build/trf_top/groute.v
+FLOW_CI_TARGETS ?= gds-lane views-lane groute-top check-floorplan check-flow scan xcheck-gates
+FLOW_SIGNOFF_TARGETS ?= $(FLOW_CI_TARGETS) check-clock-top flat-timing
 
-.PHONY: cases model-test sim synth-lane synth-top synth early bench mutants equiv equiv-lane equiv-top ci signoff
+# Each stage writes its netlist beside its database.
+$(LANE_LAST_NETLIST): $(LANE_LAST_NETLIST:.v=.odb) ;
+$(TOP_LAST_NETLIST): $(TOP_LAST_NETLIST:.v=.odb) ;
+
+.PHONY: cases model-test sim synth-lane synth-top synth early bench mutants check-flow equiv equiv-lane equiv-top ci signoff
 
 # MODEL
 cases:
@@ -92,10 +97,10 @@ mutants:
 	  2>&1 | tee build/signoff-mutants/trf_top.log; test $${PIPESTATUS[0]} -eq 0
 
 # EQUIVALENCE
-equiv-lane: synth-lane
+equiv-lane: synth-lane $(LANE_LAST_NETLIST)
 	$(call equiv_level,trf_lane,$(LANE_LAST_NETLIST),build/syn/equiv-trf_lane,,$(LANE_FILES))
 
-equiv-top: synth-top
+equiv-top: synth-top $(TOP_LAST_NETLIST)
 	$(call equiv_level,trf_top,$(TOP_LAST_NETLIST),build/syn/equiv-trf_top,trf_lane,$(TOP_FILES))
 
 equiv: equiv-lane equiv-top
@@ -167,6 +172,12 @@ scan-top: $(LANE_SCAN_NETLIST) $(TOP_SCAN_NETLIST)
 	$(call scan_run,trf_scan_tb,build/scan/trf_top.log,$(LANE_SCAN_NETLIST) $(TOP_SCAN_NETLIST) $(CELL_MODELS) tests/scan/trf_scan_checker.sv tests/scan/trf_scan_tb.sv +registers=$$((4 * $(call scan_cells,$(LANE_SCAN_NETLIST)) + $(call scan_cells,$(TOP_SCAN_NETLIST)))))
 
 scan: scan-lane scan-top
+
+# FLOW CHECK
+# Fails on negative slack, or router violations of a routed level, at each level's last stage,
+# unless signoff/pending lists the miss under its flow- key.
+check-flow:
+	python3 scripts/check_flow.py build signoff/pending
 
 # CONTINUOUS INTEGRATION
 ci: model-test sim xcheck bench mutants synth $(FLOW_CI_TARGETS) early equiv

@@ -164,7 +164,7 @@ build/trf_top/%.def: build/trf_top/%.odb ;
 
 # The top's GDS holds the SRAMs' and the routed lane's layouts.
 build/trf_top/final.gds: build/trf_top/final.def build/trf_lane/final.gds $(TOP_GDS_STAMP)
-	klayout -zz -r flow/trf_top/stream.py -rd def=build/trf_top/final.def -rd gds=$@ \
+	klayout -zz -r flow/trf_top/stream.py -rd def_file=build/trf_top/final.def -rd gds_file=$@ \
 	  -rd lane_gds=build/trf_lane/final.gds -rd lane_lef=build/trf_lane/views/trf_lane.lef \
 	  > build/trf_top/logs/stream.log 2>&1 || { tail -n 30 build/trf_top/logs/stream.log; rm -f $@; exit 1; }
 	grep -h '^stream:' build/trf_top/logs/stream.log
@@ -187,10 +187,11 @@ TOP_SCAN_DEF := build/trf_top/groute.def
 
 # CLOCK CHECK
 # Tap spread, insertion, skew over both levels and hold cell area, on the
-# latest stage that has had hold repair.
+# latest stage that has had hold repair, with its slow corner's parasitics.
 TOP_CLOCK_CHECK_STAGE := groute
 check-clock-top: build/trf_top/$(TOP_CLOCK_CHECK_STAGE).odb build/trf_lane/logs/clock.log flow/trf_top/check_clock.tcl
-	CHECK_DB=build/trf_top/$(TOP_CLOCK_CHECK_STAGE).odb LANE_CLOCK_LOG=build/trf_lane/logs/clock.log \
+	CHECK_DB=build/trf_top/$(TOP_CLOCK_CHECK_STAGE).odb CHECK_SPEF=build/trf_top/$(TOP_CLOCK_CHECK_STAGE).ss_100C_1v60.spef \
+	  LANE_CLOCK_LOG=build/trf_lane/logs/clock.log \
 	  CHECK_REPORT=build/trf_top/reports/check_clock.rpt FLOW_SDC=$(TOP_SDC) $(PNR_RUN) flow/trf_top/check_clock.tcl \
 	  > build/trf_top/logs/check_clock.log 2>&1; status=$$?; grep -h '^PASS\|^FAIL\|^CLOCK' build/trf_top/logs/check_clock.log; exit $$status
 
@@ -214,7 +215,7 @@ flat-timing: build/trf_top/$(TOP_FLAT_STAGE).odb build/trf_lane/final.v flow/fla
 	    || { tail -n 20 build/flat/$$mode.$$corner.log; exit 1; }; \
 	  for kind in setup hold; do \
 	    slack=$$(sed -n "s/^flat: $$mode $$corner $$kind worst slack \(.*\) ns$$/\1/p" build/flat/$$mode.$$corner.log); \
-	    item=trf_top:flat/$$mode/$$corner/$$kind; \
+	    item=flat-$$mode-$$corner-$$kind; \
 	    if [ -z "$$slack" ]; then echo "$$item: no slack in build/flat/$$mode.$$corner.log"; failed=$$((failed + 1)); continue; fi; \
 	    if grep -q "^$$item\s" signoff/pending; then listed=yes; else listed=no; fi; \
 	    if awk "BEGIN { exit !($$slack < 0) }"; then \

@@ -14,10 +14,20 @@ lane-sizing   lane   2026-12-22 082b91a  synthesis  -        -         -      - 
 place-first   lane   2026-12-22 10cf8bf  placement  +0.445   0         -      -        -     -          30,514
 place-first   top    2026-12-22 10cf8bf  placement  +0.763   0         -      -        -     -          11,807
 lane-route    lane   2026-12-22 b8237a6  routed     +0.227   0         +0.100 0        0     298,674    32,335
+top-clock     top    2026-12-22 eb936cd  clock      -0.044   -0.04     -      -        -     176,020    14,670
+top-route     top    2026-12-22 eb936cd  groute     -0.682   -1.09     +0.126 900      -     185,362    16,107
+flat-timing   flat   2026-12-22 eb936cd  groute     -0.260   -0.26     +0.005 -        -     -          -
+lane-signoff  lane   2026-12-22 eb936cd  sign-off   +0.227   0         +0.100 0        0     298,694    32,335
 ============= ====== ========== ======== ========== ======== ========= ====== ======== ===== ========== ========
 
 Records: synth-first (first synthesis of both levels, with the lane's units
 not yet committed at 927c07f), lane-sizing (the lane at every ``COLUMNS``;
 the row is ``COLUMNS`` = 4), place-first (both levels through placement),
 lane-route (the lane routed, filled and streamed, with sign-off's slacks and
-its drc count, on uncommitted flow scripts over b8237a6).
+its drc count, on uncommitted flow scripts over b8237a6), top-clock (the
+top's scripted clock tree; hold is repaired in later stages), top-route (the
+top through hold repair and global routing, which keeps an overflow, so it
+is not detail routed; hold at the fast corner), flat-timing (both levels as
+gates, the top on global-route estimates and the lanes extracted; hold is
+the worst of both corners). The top's areas are its cells without the
+macros. These three ran on uncommitted flow scripts over eb936cd.

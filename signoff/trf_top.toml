@@ -34,6 +34,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_lane*"]
+reason = "a lock-up latch follows each lane's scan output at the top; it is open while the clock is low, so it holds the lane's bit through the high phase and the top's segment takes it at the next rising edge"
+
 # MACROS
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"

@@ -111,6 +111,12 @@ foreach x [list $hit_west_x $hit_east_x] {
   soft_blockage $x $geometry_top [expr {$x + $hit_width}] $north_hit_y
 }
 
+# The gaps between the two north lanes and between the two south lanes end
+# at the die's edge, so logic there could leave only along the channel by
+# the banks, which then congests. They stay empty.
+soft_blockage [expr {$west_x + $lane_width}] $core_bottom $east_x $south_lane_top
+soft_blockage [expr {$west_x + $lane_width}] $north_lane_y $east_x $core_top
+
 # TAPS
 # Rows are cut 5 um around every macro, which keeps cells off the SRAM and
 # lane pins.

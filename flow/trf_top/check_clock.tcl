@@ -1,0 +1,229 @@
+set database $::env(CHECK_DB)
+set lane_log $::env(LANE_CLOCK_LOG)
+set report $::env(CHECK_REPORT)
+source flow/trf_top/htree.tcl
+
+# LIMITS
+set tap_spread_limit 0.150
+set insertion_limit 7.5
+set skew_limit 0.8
+set hold_area_limit 2.0
+
+set failures 0
+set lines {}
+proc rule {name passed detail} {
+  global failures lines
+  set line "[expr {$passed ? "PASS" : "FAIL"}] $name: $detail"
+  puts $line
+  lappend lines $line
+  if {!$passed} {
+    incr failures
+  }
+}
+
+# DESIGN
+# The slow corner, as the tree was built, with the clock propagated and the
+# SDC read as after the tree. Parasitics come from the database's SPEF when
+# one is given, else from the placement.
+set kit $::env(PDK_ROOT)/sky130A/libs.ref
+read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
+  read_liberty build/trf_top/views/${sram}_TT_1p8V_25C.lib
+}
+read_liberty build/trf_lane/views/trf_lane.ss_100C_1v60.lib
+if {![file exists $database]} {
+  puts "FAIL clock: no database $database"
+  exit 1
+}
+read_db $database
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  read_spef $::env(CHECK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+set block [ord::get_db_block]
+
+# SINKS
+# Register clock pins and SRAM clock pins of the top, and each lane's clock
+# pin, behind which the lane's own tree adds its reported insertion.
+lassign [lane_insertion $lane_log] lane_early lane_late
+set top_sinks {}
+set lanes {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal] || [regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf\w*|dlygate\w*)_} $master]} {
+      continue
+    }
+    if {$master eq "trf_lane"} {
+      lappend lanes [$inst getName]
+    } else {
+      lappend top_sinks [iterm_name $iterm]
+    }
+  }
+}
+rule sinks [expr {[llength $lanes] == 4 && [llength $top_sinks] > 0}] \
+  "[llength $top_sinks] top sinks, [llength $lanes] lanes, lane insertion $lane_early to $lane_late ns from its clock stage"
+
+# TAPS
+# Each lane's clock pin is driven by its own tap in the top's tree.
+set taps {}
+set tap_lines {}
+foreach lane [lsort $lanes] {
+  set pin [sta::find_pin $lane/clk]
+  set driver {}
+  foreach iterm [[[[$block findInst $lane] findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getName]
+    }
+  }
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  dict set taps $lane [list $early $late]
+  lappend tap_lines [format "%-8s driven by %-10s early %.3f ns  late %.3f ns  mean %.3f ns" \
+    $lane $driver $early $late [expr {($early + $late) / 2}]]
+  if {![string match clk_tap* $driver]} {
+    rule tap_$lane 0 "clock pin driven by '$driver', not by a tap"
+  }
+}
+foreach line $tap_lines {
+  puts $line
+}
+set means [lmap {lane pair} $taps {expr {([lindex $pair 0] + [lindex $pair 1]) / 2}}]
+set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+rule tap_spread [expr {$spread <= $tap_spread_limit}] \
+  [format "%.3f ns between the taps' mean arrivals (limit %.3f)" $spread $tap_spread_limit]
+
+# INSERTION AND SKEW
+# Arrivals at every top sink and, for the lanes, at the clock pin plus the
+# lane's own reported insertion (earliest with early, latest with late).
+# Returns the earliest and latest, each as name and time.
+proc clock_extremes {top_sinks taps lane_early lane_late} {
+  set latest {}
+  set earliest {}
+  foreach name $top_sinks {
+    set pin [sta::find_pin $name]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$latest eq {} || $late > [lindex $latest 1]} {
+      set latest [list $name $late]
+    }
+    if {$earliest eq {} || $early < [lindex $earliest 1]} {
+      set earliest [list $name $early]
+    }
+  }
+  foreach lane [dict keys $taps] {
+    set pin [sta::find_pin $lane/clk]
+    set late [expr {[get_property $pin arrival_max_rise] + $lane_late}]
+    set early [expr {[get_property $pin arrival_min_rise] + $lane_early}]
+    if {$late > [lindex $latest 1]} {
+      set latest [list "$lane registers" $late]
+    }
+    if {$early < [lindex $earliest 1]} {
+      set earliest [list "$lane registers" $early]
+    }
+  }
+  return [list $earliest $latest]
+}
+
+set unreached 0
+foreach name $top_sinks {
+  set late [get_property [sta::find_pin $name] arrival_max_rise]
+  if {$late eq "" || abs($late) > 1e20} {
+    incr unreached
+  }
+}
+rule reached [expr {$unreached == 0}] "$unreached top sinks without a clock arrival"
+
+# Spread of each leaf of the tree, for the report.
+set leaf_lines {}
+foreach name $top_sinks {
+  set pin [sta::find_pin $name]
+  set net_name [get_full_name [get_nets -of_objects $pin]]
+  if {![regexp {(clk_(?:tile[0-9]|spine)\w*)$} $net_name -> leaf]} {
+    set leaf $net_name
+  }
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![info exists leaf_early($leaf)] || $early < $leaf_early($leaf)} {
+    set leaf_early($leaf) $early
+  }
+  if {![info exists leaf_late($leaf)] || $late > $leaf_late($leaf)} {
+    set leaf_late($leaf) $late
+  }
+  dict incr leaf_count $leaf
+}
+foreach leaf [lsort [array names leaf_early]] {
+  lappend leaf_lines [format "%-28s %5d sinks  early %.3f ns  late %.3f ns" $leaf [dict get $leaf_count $leaf] $leaf_early($leaf) $leaf_late($leaf)]
+}
+foreach line $leaf_lines {
+  puts $line
+}
+
+# Insertion is judged with the SDC's derates, late.
+lassign [clock_extremes $top_sinks $taps $lane_early $lane_late] earliest latest
+rule insertion [expr {[lindex $latest 1] <= $insertion_limit}] \
+  [format "latest %.3f ns at %s (limit %.1f)" [lindex $latest 1] [lindex $latest 0] $insertion_limit]
+set derated_skew [expr {[lindex $latest 1] - [lindex $earliest 1]}]
+set derated_detail [format "%.3f ns from %s to %s" $derated_skew [lindex $earliest 0] [lindex $latest 0]]
+
+# Skew is the tree's own: the top's derates are taken off, since on-chip
+# variation is judged by the setup and hold of the paths, with credit for
+# the shared clock path. The lane's range keeps its own derates, which makes
+# it wider than the lane's tree.
+unset_timing_derate
+lassign [clock_extremes $top_sinks $taps $lane_early $lane_late] earliest latest
+set skew [expr {[lindex $latest 1] - [lindex $earliest 1]}]
+rule skew [expr {$skew <= $skew_limit}] \
+  [format "%.3f ns from %s (%.3f) to %s (%.3f) (limit %.1f); with the SDC's derates and no shared-path credit %s" $skew \
+    [lindex $earliest 0] [lindex $earliest 1] [lindex $latest 0] [lindex $latest 1] $skew_limit $derated_detail]
+
+# HOLD BUFFERS
+# The flow renames the cells of its hold repair hold_N, and the repair names
+# those that it adds inside other steps holdN; their area against all logic
+# cells.
+set hold_area 0.0
+set hold_cells 0
+set cell_area 0.0
+set units [$block getDefUnits]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL} || [string match *decap* [$master getName]] || [string match *fill* [$master getName]]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^hold_?[0-9]+$} [$inst getName]]} {
+    incr hold_cells
+    set hold_area [expr {$hold_area + $area}]
+  }
+}
+set hold_share [expr {100.0 * $hold_area / $cell_area}]
+rule hold_area [expr {$hold_share < $hold_area_limit}] \
+  [format "%d hold cells, %.0f um2, %.2f%% of %.0f um2 of cells (limit %.1f%%)" $hold_cells $hold_area $hold_share $cell_area $hold_area_limit]
+
+# REPORT
+file mkdir [file dirname $report]
+set channel [open $report w]
+puts $channel "database $database, slow corner"
+foreach line [concat $tap_lines $leaf_lines] {
+  puts $channel $line
+}
+foreach line $lines {
+  puts $channel $line
+}
+close $channel
+
+if {$failures} {
+  puts "CLOCK CHECK FAILED: $failures rules"
+  exit 1
+}
+puts "CLOCK CHECK PASSED"

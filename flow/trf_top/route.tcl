@@ -1,0 +1,88 @@
+set previous_stage groute
+set corners {ss_100C_1v60 ff_n40C_1v95}
+set ::clock_tree_built 1
+source flow/trf_top/setup.tcl
+
+# GLOBAL ROUTE
+# The routes are made again from the saved database with the same layers
+# and adjustments. Without -allow_congestion the router stops on any
+# overflow, so no detailed route starts on a congested global route.
+set_routing_layers -signal met1-met4 -clock met1-met4
+foreach layer {met1 met2 met3 met4} {
+  set_global_routing_layer_adjustment $layer 0.0
+}
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/route.congestion.rpt
+
+# Nor does it start while setup misses by more than 3% of the period at the
+# slow corner on the global routes.
+estimate_parasitics -global_routing
+report_top_timing route_start
+set worst [expr {1e9 * [sta::worst_slack_scene [sta::find_scene ss_100C_1v60] max]}]
+if {$worst < -0.25} {
+  error [format "route: setup misses by %.3f ns at the slow corner; no detailed route" $worst]
+}
+
+# TRUNK GUIDES
+# The trunk, the arms and the branches run on met4 and met5: met4 up the
+# west channel and through the tile gaps, met5 along the spine in the band
+# that the power grid leaves free. The clock layer rule of a second global
+# route reaches only the nets that drive no sink, so the guides of those nets
+# are taken from it and every other net keeps the guides of the first.
+proc read_guide_file {file} {
+  set channel [open $file]
+  set guides [dict create]
+  set net {}
+  set lines {}
+  foreach line [split [read $channel] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "("} {
+      continue
+    } elseif {$line eq ")"} {
+      dict set guides $net $lines
+      set net {}
+      set lines {}
+    } elseif {$net eq {}} {
+      set net $line
+    } else {
+      lappend lines $line
+    }
+  }
+  close $channel
+  return $guides
+}
+
+set trunk_nets {clk clk_trunk_* clk_root clk_arm_* clk_branch_*}
+write_guides $build_dir/route.signal.guide
+set_routing_layers -signal met1-met4 -clock met4-met5
+global_route -allow_congestion
+write_guides $build_dir/route.trunk.guide
+set signal_guides [read_guide_file $build_dir/route.signal.guide]
+set trunk_guides [read_guide_file $build_dir/route.trunk.guide]
+set channel [open $build_dir/route.guide w]
+set taken 0
+dict for {net lines} $signal_guides {
+  foreach pattern $trunk_nets {
+    if {[string match $pattern $net]} {
+      set lines [dict get $trunk_guides $net]
+      incr taken
+      break
+    }
+  }
+  puts $channel $net
+  puts $channel "("
+  foreach line $lines {
+    puts $channel $line
+  }
+  puts $channel ")"
+}
+close $channel
+puts "trunk guides: $taken nets on met4 and met5"
+read_guides $build_dir/route.guide
+
+# DETAILED ROUTE
+detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
+  -output_drc $build_dir/reports/route.drc.rpt -verbose 1
+check_antennas -report_file $build_dir/reports/route.antenna.rpt
+
+report_stage route
+save_stage route

@@ -1,0 +1,93 @@
+import re
+import sys
+from pathlib import Path
+
+STAGES = ["final", "route", "groute", "clock", "stitch", "scan", "place"]
+SLACK_LINE = re.compile(
+    r"^(\w+): (\S+) setup worst slack (-?[\d.]+) ns, tns (-?[\d.]+) ns, hold worst slack (-?[\d.]+) ns$")
+VIOLATIONS = re.compile(r"Number of violations = (\d+)")
+
+
+def pending_keys(path):
+    keys = set()
+    if path.exists():
+        for line in path.read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
+def last_stage(build, level):
+    for stage in STAGES:
+        if (build / level / f"{stage}.odb").exists():
+            return stage
+    return None
+
+
+def check_level(build, level, misses, notes):
+    stage = last_stage(build, level)
+    if stage is None:
+        misses.append((f"flow-{level}-missing", "no stage database"))
+        return
+    log = build / level / "logs" / f"{stage}.log"
+    if not log.exists():
+        misses.append((f"flow-{level}-{stage}-log", f"{log} is missing"))
+        return
+    slack_lines = 0
+    for line in log.read_text().splitlines():
+        match = SLACK_LINE.match(line.strip())
+        if not match or match.group(1) != stage:
+            continue
+        slack_lines += 1
+        corner = match.group(2)
+        setup = float(match.group(3))
+        hold = float(match.group(5))
+        notes.append(f"{level} {stage} {corner}: setup {setup:+.3f} ns, hold {hold:+.3f} ns")
+        if setup < 0:
+            misses.append((f"flow-{level}-{stage}-setup-{corner}", f"setup {setup:+.3f} ns"))
+        if hold < 0:
+            misses.append((f"flow-{level}-{stage}-hold-{corner}", f"hold {hold:+.3f} ns"))
+    if slack_lines == 0:
+        misses.append((f"flow-{level}-{stage}-slack", f"no slack line in {log}"))
+    if stage in ("route", "final"):
+        route_log = build / level / "logs" / "route.log"
+        counts = VIOLATIONS.findall(route_log.read_text()) if route_log.exists() else []
+        if not counts:
+            misses.append((f"flow-{level}-drc", f"no violation count in {route_log}"))
+        elif int(counts[-1]) > 0:
+            misses.append((f"flow-{level}-drc", f"{counts[-1]} router violations"))
+        else:
+            notes.append(f"{level} route: 0 router violations")
+    else:
+        notes.append(f"{level} stops at {stage}: not routed")
+
+
+def main():
+    build = Path(sys.argv[1]) if len(sys.argv) > 1 else Path("build")
+    pending = pending_keys(Path(sys.argv[2]) if len(sys.argv) > 2 else Path("signoff/pending"))
+    misses = []
+    notes = []
+    for level in ("trf_lane", "trf_top"):
+        check_level(build, level, misses, notes)
+    for note in notes:
+        print(note)
+    failed = 0
+    listed = 0
+    for key, figure in misses:
+        if key in pending:
+            print(f"listed miss {key}: {figure}")
+            listed += 1
+        else:
+            print(f"FAIL {key}: {figure}")
+            failed += 1
+    missed_keys = {key for key, _ in misses}
+    for key in sorted(pending):
+        if key.startswith("flow-") and key not in missed_keys:
+            print(f"FAIL {key} stands in signoff/pending but nothing fails under it")
+            failed += 1
+    print(f"{listed} listed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
