@@ -22,10 +22,10 @@ include flow/flow.mk
 
 LANE_PLACED ?= build/trf_lane/placed.def
 TOP_PLACED ?= build/trf_top/placed.def
-# The lane is taken to its GDS; the top goes as far as it routes today.
+# Both levels are taken to their GDS.
 LANE_LAST_NETLIST ?= build/trf_lane/final.v
-TOP_LAST_NETLIST ?= build/trf_top/groute.v
-FLOW_CI_TARGETS ?= gds-lane views-lane groute-top check-floorplan check-flow scan xcheck-gates
+TOP_LAST_NETLIST ?= build/trf_top/final.v
+FLOW_CI_TARGETS ?= gds-lane views-lane gds-top check-floorplan check-flow scan xcheck-gates
 FLOW_SIGNOFF_TARGETS ?= $(FLOW_CI_TARGETS) check-clock-top flat-timing
 
 # Each stage writes its netlist beside its database.

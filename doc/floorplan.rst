@@ -67,24 +67,33 @@ weight bank with the outer end, the hit bank with the inner end, which leaves
 
 Rows, from south to north: the south lanes on the core's bottom edge, a
 channel, the south banks, a channel, the geometry banks, a channel, the north
-banks, a channel and the north lanes on the core's top edge. Each channel is
-at most 40 um and is narrowed to put every SRAM's top edge 0.8 um above a
+banks, a channel and the north lanes on the core's top edge. Every channel
+next to a lane is a channel between partitions, so it is at most 40 um. The
+two channels between the hit banks and the geometry banks lie between SRAMs
+and take the plan's SRAM gap of 60 um, like the gap between a tile's two
+banks. The south one carries the read-write ports of a hit bank and a
+geometry bank, the north one a hit bank's read-write port and a geometry
+bank's read port, all wired to the dispatcher and the configuration unit
+west of them. At 40 um the south one could not take them (run record "Top
+to GDS"). Each SRAM's top edge is put 0.8 um above a
 multiple of 6.9 um (one global routing cell of 15 met2 tracks), where SRAM
-columns have routed cleanly. The core height is a whole number of rows. The
-die is 2222.24 um high, so 5.67 mm2 in all against the plan's 5.5 mm2 for the
-smaller lane.
+columns have routed cleanly: a band next to a lane is lowered to the grid,
+and the geometry banks and the north banks take the grid line nearest to a
+60 um gap. The core height is a whole number of rows. The die is 2549.32 x
+2265.76 um, so 5.78 mm2 in all against the plan's 5.5 mm2 for the smaller
+lane.
 
 ==================== ============ ========================== ==========================
 Macro                Orientation  Lower left (um)            Faces
 ==================== ============ ========================== ==========================
-``u_lane0``          R0           51.52, 1811.52             banks to the south
-``u_lane1``          MY           1314.68, 1811.52           banks to the south
+``u_lane0``          R0           51.52, 1855.04             banks to the south
+``u_lane1``          MY           1314.68, 1855.04           banks to the south
 ``u_lane2``          MX           51.52, 10.88               banks to the north
 ``u_lane3``          R180         1314.68, 10.88             banks to the north
 ``u_wgt_bank0..3``   as the lane  flush with outer lane end  read port to the lane
 ``u_hit_bank0..3``   as the lane  flush with inner lane end  read port to the lane
-``u_geo_bank0``      R0           592.02, 902.16             west of the root
-``u_geo_bank1``      MY           1314.68, 902.16            east of the root
+``u_geo_bank0``      R0           592.02, 922.86             west of the root
+``u_geo_bank1``      MY           1314.68, 922.86            east of the root
 ==================== ============ ========================== ==========================
 
 A bank's read port is on its north edge in R0, so in every tile the read port
@@ -96,10 +105,10 @@ Gap                                     Planned    Placed
 ======================================= ========== ========
 west clock channel                      40         40.48
 lane to lane, hit to hit, geometry      at most 40 39.56
-north lanes to their banks              at most 40 37.42
+north lanes to their banks              at most 40 39.54
 south lanes to hit banks                at most 40 36.04
 south lanes to weight banks             at most 40 34.38
-hit banks to geometry banks             at most 40 38.86
+hit banks to geometry banks             60         59.56
 weight bank to hit bank in a tile       60         60.72
 ======================================= ========== ========
 
@@ -141,9 +150,9 @@ The pitches follow from routing room rather than drop. We take a lane at
 a met1 rail (0.26 ohm/um) carries about 0.15 mA over 1214 um, so its drop
 between two straps 55.2 um apart is j r P^2 / 8 = 0.01 mV, far under the
 lane's 1% (18 mV). At the top we take four lanes, ten SRAMs at 5 mW and
-15 mW of top logic, about 213 mW or 118 mA, carried by 36 met5 straps of each
-net, 3.3 mA each. A strap of 2549 um at 0.0089 ohm/um fed from both ends
-drops 9.4 mV with its load spread evenly and 18.7 mV with it all at the
+15 mW of top logic, about 213 mW or 118 mA, carried by 37 met5 straps of each
+net, 3.2 mA each. A strap of 2549 um at 0.0089 ohm/um fed from both ends
+drops 9.1 mV with its load spread evenly and 18.1 mV with it all at the
 middle, 0.5% to 1.0% against the top's 2% (36 mV). The straps take 6% of
 met4 and 10% of met5.
 
@@ -188,9 +197,17 @@ setup TNS at placement               0            0
   figure.
 - Sign-off's early run passes on both placed DEFs (taps, SDC, exceptions,
   constrained endpoints), which is as far as it judges before routing.
+- The top's column is from the first floorplan, with 40 um between the hit
+  banks and the geometry banks. With the 60 um SRAM gaps, ``make
+  place-top`` gives 15,699 cells, 14.2% of the free core, and a setup WNS
+  of -0.617 ns (TNS -1.30 ns) against the routed lane's view.
 - The floorplan check passes on both levels. Run on a copy of the placed
   top with ``u_lane1`` turned to R0, it failed on the orientation, on the
-  lane lying outside the die and on three channels, and exited with 1. An
+  lane lying outside the die and on three channels, and exited with 1. On a
+  copy of the wider floorplan with ``u_geo_bank0`` moved 20.7 um south and
+  ``u_hit_bank3`` 6 um north, it failed on four gaps (the lane 3 channel at
+  42.04 um, SRAM gaps of 80.26, 38.86 and 53.56 um) and on the clock
+  root's keep-out, which moved with the bank, and exited with 1. An
   earlier version of the top's keep-outs, with soft blockages alone, left 25
   cells in the west channel and 16 in the clock root, which the check caught.
 

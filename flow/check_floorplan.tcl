@@ -149,8 +149,11 @@ if {$level eq "trf_lane"} {
   rule macro_overlap [expr {[llength $overlaps] == 0}] "overlaps: [expr {[llength $overlaps] ? $overlaps : "none"}]"
 
   # CHANNELS
-  # Facing edges of neighbours: at most 40 um between partitions and in the
-  # channels, and the planned 60 um between a tile's weight and hit banks.
+  # Facing edges of neighbours. Every channel next to a lane, and the centre
+  # gap between the two columns, is at most 40 um. The SRAM gaps are held to
+  # the plan's 60 um: exactly, to within 1 um, between a tile's weight and
+  # hit banks, and within half a routing cell (3.45 um) between the hit banks
+  # and the geometry banks, whose top edges sit on the 6.9 um grid.
   proc gap {a b} {
     if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax]} {
       return [um [expr {max([$a yMin], [$b yMin]) - min([$a yMax], [$b yMax])}]]
@@ -160,26 +163,30 @@ if {$level eq "trf_lane"} {
     }
     return ""
   }
-  set neighbours {
+  set partition_gaps {
     lane0 lane1 lane2 lane3 hit0 hit1 hit2 hit3 geometry0 geometry1
     lane0 hit0 lane0 weight0 lane1 hit1 lane1 weight1
     lane2 hit2 lane2 weight2 lane3 hit3 lane3 weight3
-    hit0 geometry0 hit2 geometry0 hit1 geometry1 hit3 geometry1
   }
-  set wide {}
-  foreach {first second} $neighbours {
+  set sram_gaps {
+    weight0 hit0 1.0 weight1 hit1 1.0 weight2 hit2 1.0 weight3 hit3 1.0
+    hit0 geometry0 3.45 hit2 geometry0 3.45 hit1 geometry1 3.45 hit3 geometry1 3.45
+  }
+  set wrong {}
+  foreach {first second} $partition_gaps {
     set width [gap $macro($first) $macro($second)]
     if {$width eq "" || $width > 40.0} {
-      lappend wide "$first-$second [expr {$width eq "" ? "not facing" : [format %.2f $width]}]"
+      lappend wrong "$first-$second [expr {$width eq "" ? "not facing" : [format %.2f $width]}], at most 40"
     }
   }
-  foreach tile {0 1 2 3} {
-    set width [gap $macro(weight$tile) $macro(hit$tile)]
-    if {$width eq "" || abs($width - 60.0) > 1.0} {
-      lappend wide "weight$tile-hit$tile [expr {$width eq "" ? "not facing" : [format %.2f $width]}], planned 60"
+  foreach {first second tolerance} $sram_gaps {
+    set width [gap $macro($first) $macro($second)]
+    if {$width eq "" || abs($width - 60.0) > $tolerance} {
+      lappend wrong "$first-$second [expr {$width eq "" ? "not facing" : [format %.2f $width]}], planned 60"
     }
   }
-  rule channels [expr {[llength $wide] == 0}] "[expr {[llength $neighbours] / 2 + 4}] gaps, wrong: [expr {[llength $wide] ? $wide : "none"}]"
+  rule channels [expr {[llength $wrong] == 0}] \
+    "[expr {[llength $partition_gaps] / 2}] channels at most 40 um, [expr {[llength $sram_gaps] / 3}] SRAM gaps of 60 um, wrong: [expr {[llength $wrong] ? $wrong : "none"}]"
 
   # KEEP-OUTS
   # The west clock channel and the clock root hold no logic. Taps stay, and

@@ -182,13 +182,14 @@ gds-top: build/trf_top/final.gds
 
 .PHONY: stitch-top clock-top hold-top groute-top route-top final-top gds-top check-clock-top
 
-# The scan checks read the top's latest stage.
-TOP_SCAN_DEF := build/trf_top/groute.def
+# The scan checks and equivalence read the routed top.
+TOP_SCAN_DEF := build/trf_top/final.def
+TOP_LAST_NETLIST := build/trf_top/final.v
 
 # CLOCK CHECK
 # Tap spread, insertion, skew over both levels and hold cell area, on the
-# latest stage that has had hold repair, with its slow corner's parasitics.
-TOP_CLOCK_CHECK_STAGE := groute
+# routed top, with its slow corner's extracted parasitics.
+TOP_CLOCK_CHECK_STAGE := final
 check-clock-top: build/trf_top/$(TOP_CLOCK_CHECK_STAGE).odb build/trf_lane/logs/clock.log flow/trf_top/check_clock.tcl
 	CHECK_DB=build/trf_top/$(TOP_CLOCK_CHECK_STAGE).odb CHECK_SPEF=build/trf_top/$(TOP_CLOCK_CHECK_STAGE).ss_100C_1v60.spef \
 	  LANE_CLOCK_LOG=build/trf_lane/logs/clock.log \
@@ -197,11 +198,10 @@ check-clock-top: build/trf_top/$(TOP_CLOCK_CHECK_STAGE).odb build/trf_lane/logs/
 
 # FLAT TIMING
 # Both levels as gates with their parasitics, one session for each mode and
-# corner: the top from its latest stage with a netlist and parasitics, the
-# lanes from their routed and extracted layout. A negative slack fails the
-# target unless signoff/pending lists it, and a listed one that passes fails
-# it too.
-TOP_FLAT_STAGE := groute
+# corner: the top and the lanes from their routed and extracted layouts. A
+# negative slack fails the target unless signoff/pending lists it, and a
+# listed one that passes fails it too.
+TOP_FLAT_STAGE := final
 FLAT_CORNERS := ss_100C_1v60 ff_n40C_1v95
 FLAT_MODES := func shift
 

@@ -18,6 +18,8 @@ top-clock     top    2026-12-22 eb936cd  clock      -0.044   -0.04     -      - 
 top-route     top    2026-12-22 eb936cd  groute     -0.682   -1.09     +0.126 900      -     185,362    16,107
 flat-timing   flat   2026-12-22 eb936cd  groute     -0.260   -0.26     +0.005 -        -     -          -
 lane-signoff  lane   2026-12-22 eb936cd  sign-off   +0.227   0         +0.100 0        0     298,694    32,335
+top-gap60     top    2026-12-22 48fb395  routed     +0.182   0         +0.119 0        0     185,254    16,265
+flat-routed   flat   2026-12-22 48fb395  routed     +0.060   0         +0.119 -        -     -          -
 ============= ====== ========== ======== ========== ======== ========= ====== ======== ===== ========== ========
 
 Records: synth-first (first synthesis of both levels, with the lane's units
@@ -31,3 +33,9 @@ is not detail routed; hold at the fast corner), flat-timing (both levels as
 gates, the top on global-route estimates and the lanes extracted; hold is
 the worst of both corners). The top's areas are its cells without the
 macros. These three ran on uncommitted flow scripts over eb936cd.
+
+The rows top-gap60 (the top with 60 um SRAM gaps by the geometry banks, detail
+routed, filled and extracted; slacks from the final stage's extraction,
+hold at the fast corner; overflow at the route stage) and flat-routed
+(both levels routed and extracted; hold is the worst of both corners) come
+from the record top-route and ran on uncommitted flow scripts over 48fb395.

@@ -13,10 +13,14 @@ lassign [macro_size $hit_master] hit_width hit_height
 lassign [macro_size $weight_master] weight_width weight_height
 
 # An SRAM routes cleanly when its top edge lies about 0.8 um above a
-# multiple of 6.9 um (15 met2 tracks, one global routing cell). This gives the
-# highest such top edge at or below a limit.
+# multiple of 6.9 um (15 met2 tracks, one global routing cell). The first
+# proc gives the highest such top edge at or below a limit, the second the
+# one nearest to a target.
 proc aligned_top {limit} {
   return [expr {6.9 * floor(($limit - 0.8) / 6.9) + 0.8}]
+}
+proc nearest_aligned_top {target} {
+  return [expr {6.9 * round(($target - 0.8) / 6.9) + 0.8}]
 }
 
 # COLUMNS
@@ -31,18 +35,22 @@ set east_x [expr {$west_x + $lane_width + $lane_gap}]
 set core_right [expr {$east_x + $lane_width}]
 
 # ROWS
-# South lanes sit on the core's bottom edge. Each band above them is placed
-# at most 40 um from the band below, lowered to put the SRAM top edges on
-# the routing grid.
+# South lanes sit on the core's bottom edge, and every channel next to a lane
+# is at most 40 um. The hit banks face the geometry banks across SRAM gaps of
+# about 60 um, as wide as the gap between a tile's two banks, because the
+# ports on both sides of those gaps are wired to the dispatcher and the
+# configuration unit west of them; at 40 um the south gap overflowed. Each
+# band is lowered or raised to put the SRAM top edges on the routing grid.
 set channel 40.0
+set sram_gap 60.0
 set core_bottom 10.88
 set south_lane_top [expr {$core_bottom + $lane_height}]
 set south_hit_y [expr {[aligned_top [expr {$south_lane_top + $channel + $hit_height}]] - $hit_height}]
 set south_weight_y [expr {[aligned_top [expr {$south_lane_top + $channel + $weight_height}]] - $weight_height}]
 set south_hit_top [expr {$south_hit_y + $hit_height}]
-set geometry_y [expr {[aligned_top [expr {$south_hit_top + $channel + $hit_height}]] - $hit_height}]
+set geometry_y [expr {[nearest_aligned_top [expr {$south_hit_top + $sram_gap + $hit_height}]] - $hit_height}]
 set geometry_top [expr {$geometry_y + $hit_height}]
-set north_top [aligned_top [expr {$geometry_top + $channel + $hit_height}]]
+set north_top [nearest_aligned_top [expr {$geometry_top + $sram_gap + $hit_height}]]
 set north_hit_y [expr {$north_top - $hit_height}]
 set north_weight_y [expr {$north_top - $weight_height}]
 set row_height 2.72
