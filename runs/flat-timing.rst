@@ -13,14 +13,39 @@ stages see the lane only through its timing view.
 
   make flat-timing        # four sessions, 16 s on 4 threads
 
-The top is not yet routed, so its netlist and parasitics are those of its
-global-route stage (``build/trf_top/groute.v`` and the routes' estimates,
-``groute.CORNER.spef``); the lanes' are from their extraction
-(``build/trf_lane/final.v``, ``final.CORNER.spef``). The flow scripts were
-not yet committed (working tree on eb936cd).
+This record has two runs. The first, on commit eb936cd, read the top at
+its global-route stage (``groute.v`` and the routes' estimates), since the
+top did not yet route. The second, on commit ddbfa54, reads the routed and
+extracted top (``final.v``, ``final.CORNER.spef``). The lanes are from
+their extraction (``build/trf_lane/final.v``, ``final.CORNER.spef``) in
+both.
 
-Results
--------
+Routed top
+----------
+
+======= =============== ============ ============
+Mode    Corner          Setup (ns)   Hold (ns)
+======= =============== ============ ============
+func    ss_100C_1v60    +0.060       +0.389
+func    ff_n40C_1v95    +2.629       +0.119
+shift   ss_100C_1v60    +16.401      +0.389
+shift   ff_n40C_1v95    +18.550      +0.131
+======= =============== ============ ============
+
+Every slack is positive. The worst setup path of the clock's own group lies
+inside a lane (a column multiplier's high partial product into its product
+register, +0.060 ns in each of the four lanes). The scan input path that
+missed before now meets:
+
+::
+
+  Startpoint: scan_in[2] (input port clocked by clk)
+  Endpoint: u_lane1/u_mac_array.weighted_new[1][2]$_DFFE_PP_
+  Path Group: clk
+                                0.398   slack (MET)
+
+Global-route top
+----------------
 
 ======= =============== ============ ============ ==========================================
 Mode    Corner          Setup (ns)   Hold (ns)    Listed miss

@@ -101,8 +101,9 @@ proc place_clock_cell {inst x y {reach_um 40}} {
   $inst setPlacementStatus FIRM
 }
 
+# Nets take a suffix, because a netlist reader refuses a net and a cell of one name.
 proc clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   return $net
 }
@@ -290,7 +291,7 @@ proc clock_leaf {name source_net source_x source_y sinks {where {}}} {
   foreach iterm $sinks {
     $iterm connect $net
   }
-  return [dict create $name [list ${name}_leaf $name $sinks]]
+  return [dict create $name [list ${name}_leaf [$net getName] $sinks]]
 }
 
 # Bank and pin of an SRAM clock pin, such as hit_bank2_clk1.
@@ -422,7 +423,7 @@ proc build_htree {} {
   set leaves {}
   for {set tile 0} {$tile < 4} {incr tile} {
     lassign [dict get $taps $tile] tap_name tap_x tap_y
-    set tap_net [$block findNet clk_tap$tile]
+    set tap_net [$block findNet clk_tap${tile}_net]
     set spread_net [clock_net clk_tile${tile}_spread]
     clock_buffer clk_tile${tile}_spread $htree_trunk_master $tap_net $spread_net [expr {$tap_x - 6}] $tap_y
     set lane_box [[lindex $lanes $tile] getBBox]
@@ -545,7 +546,7 @@ proc find_leaves {} {
         }
       }
     }
-    dict set leaves $name [list [$inst getName] $name $sinks]
+    dict set leaves $name [list [$inst getName] [[[$inst findITerm X] getNet] getName] $sinks]
   }
   return $leaves
 }

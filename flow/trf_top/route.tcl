@@ -51,7 +51,7 @@ proc read_guide_file {file} {
   return $guides
 }
 
-set trunk_nets {clk clk_trunk_* clk_root clk_arm_* clk_branch_*}
+set trunk_nets {clk clk_trunk_* clk_root_net clk_arm_* clk_branch_*}
 write_guides $build_dir/route.signal.guide
 set_routing_layers -signal met1-met4 -clock met4-met5
 global_route -allow_congestion
