@@ -234,10 +234,10 @@ check-floorplan: build/trf_lane/place.odb build/trf_top/place.odb
 	CHECK_LEVEL=trf_top CHECK_DB=build/trf_top/place.odb $(PNR_RUN) flow/check_floorplan.tcl
 
 # PICTURE
-# OpenROAD draws the placed top from its DEF.
-build/trf_top/place.png: build/trf_top/place.odb flow/picture.tcl
-	PICTURE_DEF=build/trf_top/place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=3.5 QT_QPA_PLATFORM=offscreen \
+# OpenROAD draws the routed top from its DEF.
+build/trf_top/final.png: build/trf_top/final.odb flow/picture.tcl
+	PICTURE_DEF=build/trf_top/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=3.5 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash flow/picture.tcl > build/trf_top/logs/picture.log 2>&1 \
 	  || { tail -n 30 build/trf_top/logs/picture.log; exit 1; }
 
-picture: build/trf_top/place.png
+picture: build/trf_top/final.png
