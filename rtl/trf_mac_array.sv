@@ -247,10 +247,12 @@ module trf_mac_array #(
       operand_b[column] <= select_b[column];
     end
 
-    always_ff @(posedge column_clk or negedge rst_n) begin
+    // On the free clock with the gate's enable, so that a reset clears it
+    // even while the column clock is stopped.
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         tag_valid[column] <= '0;
-      end else begin
+      end else if (column_enable) begin
         tag_valid[column] <= {tag_valid[column][PIPELINE-2:0], select_valid[column]};
       end
     end
