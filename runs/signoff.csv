@@ -1,15 +1,15 @@
 name,figure,value
 trf_lane,bench_cycles_per_candidate,156
 trf_lane,bench_cycles_per_candidate_whole_run,158
-trf_lane,cell_area_um2,298694
+trf_lane,cell_area_um2,301022
 trf_lane,core_area_um2,472353
 trf_lane,die_area_um2,489244
 trf_lane,excepted_endpoints,0
 trf_lane,exceptions,2
-trf_lane,hold_slack_ns,0.100227
+trf_lane,hold_slack_ns,0.11546
 trf_lane,period_ns,8.316
-trf_lane,power_mw,28.5276
-trf_lane,setup_slack_ns,0.226549
-trf_lane,synth_cells,30157
+trf_lane,power_mw,28.6334
+trf_lane,setup_slack_ns,0.296356
+trf_lane,synth_cells,29425
 trf_lane,timed_endpoints,17846
-trf_lane,wire_length_um,1.05165e+06
+trf_lane,wire_length_um,1.02419e+06
