@@ -51,6 +51,9 @@ set_input_delay {*}$outside -max 4.2 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 4.2 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+# scan_en is held at 0 in this mode, and every scan_in reaches only scan data pins, whose mux then selects
+# the functional input, so no value on scan_in reaches a register's state; shift times these paths.
+set_false_path -setup -from [get_ports scan_in*]
 
 # RESET
 # rst_n asserts asynchronously and reaches only the synchronizer's clear pins here. Its delay stays bounded
