@@ -38,8 +38,9 @@ run that has not yet been made is marked as not run.
        registers, giving 1.2 ns of skew across the hierarchy.
      - high
      - Every top sink is balanced to the lanes' measured insertion.
-     - Insertion, tap-spread and skew script and the flat timing run at
-       ss and ff (not run yet: both follow the clock tree).
+     - ``make check-clock-top`` and ``make flat-timing`` at ss and ff. Flat
+       timing meets; skew across the hierarchy misses (0.965 ns on the
+       rebuild of commit 456a48a) and stands in the pending list.
    * - R4
      - The residual's 9 products per measurement were on no multiplier, so
        a candidate took 662 cycles a lane.
@@ -53,8 +54,8 @@ run that has not yet been made is marked as not run.
      - high
      - ``test_mode`` selects ``rst_n`` at the last driver of every reset
        net.
-     - Scan shift simulation through every chain (not run yet: chains are
-       stitched in the layout).
+     - ``make scan``: every chain of both levels flushed with ``rst_n``
+       inactive, patterns of both values; passes.
    * - R6
      - A header count disagreeing with ``cand_last`` overran a slot or
        read an older candidate's hits.
@@ -68,22 +69,22 @@ run that has not yet been made is marked as not run.
      - high
      - A 40 um west channel holds the vertical leg on met4; the
        horizontal trunk uses a met5 track kept free of straps.
-     - Floorplan check in CI (keep-out of the west channel); routing
-       check of the routed top (not run yet).
+     - Floorplan check in CI (keep-out of the west channel); sign-off's
+       routing check of the routed top finds no short.
    * - R8
      - Chains ended in a lock-up latch, which missed the ``func`` output
        budget on ``scan_out``.
      - medium
      - A register drives every ``scan_out``.
-     - ``func`` setup at ss in sign-off and scan shift simulation (not run
-       yet: chains are stitched in the layout).
+     - ``func`` setup at ss in sign-off's slack check of the top (passes)
+       and ``make scan``.
    * - R9
      - 60% utilization on the synthesized netlist became 67% with scan
        cells and 74 to 77% after the tree and repair.
      - medium
      - The lane's 60% is counted with scan cells swapped in.
-     - Floorplan check in CI on the placed lane; the lane's global route
-       overflow (not run yet).
+     - Floorplan check in CI on the placed lane (60.2%); the lane's global
+       route has no overflow (run record "Lane route").
    * - R10
      - ``cand_ready`` fell only with every lane full, so hit words arriving
        every cycle overran the skid buffer.

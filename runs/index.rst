@@ -20,6 +20,8 @@ flat-timing   flat   2026-12-22 eb936cd  groute     -0.260   -0.26     +0.005 - 
 lane-signoff  lane   2026-12-22 eb936cd  sign-off   +0.227   0         +0.100 0        0     298,694    32,335
 top-gap60     top    2026-12-22 48fb395  routed     +0.182   0         +0.119 0        0     185,254    16,265
 flat-routed   flat   2026-12-22 48fb395  routed     +0.060   0         +0.119 -        -     -          -
+lane-rebuild  lane   2026-12-22 e25fecc  sign-off   +0.049   0         +0.119 0        0     301,020    31,711
+top-rebuild   top    2026-12-22 456a48a  routed     -0.062   -0.29     +0.101 0        0     187,432    -
 ============= ====== ========== ======== ========== ======== ========= ====== ======== ===== ========== ========
 
 Records: synth-first (first synthesis of both levels, with the lane's units
@@ -39,3 +41,10 @@ routed, filled and extracted; slacks from the final stage's extraction,
 hold at the fast corner; overflow at the route stage) and flat-routed
 (both levels routed and extracted; hold is the worst of both corners) come
 from the record top-route and ran on uncommitted flow scripts over 48fb395.
+
+Rows lane-rebuild and top-rebuild follow the lane's RTL fix of commit
+e25fecc: the lane was rebuilt and signed off again (SIGNOFF PASS, record
+written), and the top was rebuilt on it with the ``func`` exception on
+``scan_in`` of commit 456a48a; the top's figures are its own final stage's,
+through the lane's view. Both are described in the README's Open section
+and in ``signoff/pending``; they have no record of their own yet.
