@@ -84,7 +84,7 @@ run that has not yet been made is marked as not run.
      - medium
      - The lane's 60% is counted with scan cells swapped in.
      - Floorplan check in CI on the placed lane (60.2%); the lane's global
-       route has no overflow (run record "Lane route").
+       route has no overflow (run record "Lane to GDS").
    * - R10
      - ``cand_ready`` fell only with every lane full, so hit words arriving
        every cycle overran the skid buffer.
