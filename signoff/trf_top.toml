@@ -27,6 +27,13 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n asserts asynchronously at the pin and is released on clk by the reset synchronizer"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "scan_en is held at 0 in func, so scan_in reaches only scan data pins, whose mux selects the functional input; the func constraints leave its setup untimed for that reason, and shift times it"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
