@@ -21,7 +21,7 @@ flops swapped to scan                4,339        3,147
 The lane's outline came out at 1223.60 x 399.84 um, taller than the plan's
 336 um, because the lane is 30,157 cells against 19,000 planned. The die
 follows at 2549.32 x 2222.24 um (5.67 mm2). Both levels are well inside the
-issue's bar of -0.42 ns (5% of the period) at placement, so no RTL change
+bar of -0.42 ns (5% of the period) at placement, so no RTL change
 was needed for timing at this stage.
 
 A trial global route of the placed lane, run by hand and not by make, left
