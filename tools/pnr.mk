@@ -1,0 +1,11 @@
+# OPTIONS OF THE ROUTER'S OWN
+# Stages read these from the environment, so that the layout's scripts keep
+# to OpenROAD's commands. A change here redoes the top's stages only.
+
+# Hold repair pads by default ends that already meet the hold margin too;
+# this option keeps it to those that miss.
+export PNR_HOLD_MISSED_ONLY := -hold_missed_only
+
+# The tree builder allows 10% of the period as skew inside each tree unless
+# told otherwise; the top's leaf trees get a tighter bound.
+export PNR_CTS_SKEW_LIMIT := -max_skew 0.15
