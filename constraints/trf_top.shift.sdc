@@ -3,16 +3,28 @@ create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
+# DUTY CYCLE
+# The clock's high time may lie anywhere from 45% to 55% of the period, so the falling edge moves by 5% of
+# the period either way. Paths between the two edges (SRAM read data, lock-up latches) carry that much more.
+set duty_shift [expr {0.05 * 40.0}]
+foreach {launch capture} {-rise_from -fall_to -fall_from -rise_to} {
+  set_clock_uncertainty -setup [expr {0.25 + $duty_shift}] $launch [get_clocks clk] $capture [get_clocks clk]
+  set_clock_uncertainty -hold [expr {0.05 + $duty_shift}] $launch [get_clocks clk] $capture [get_clocks clk]
+}
+
 # VARIATION
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAMs have a typical view only, so their delays carry 10% each way instead of 5%.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+# The SRAMs have a typical view only. Their arcs take the factors that the specification states for them,
+# 2.2 at the slow corner and 0.6 at the fast one, each with 10% for the single view on top, at every corner.
+# Their setup checks take the slow factor; their hold checks stay as the view gives them.
+foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
+  set_timing_derate -early 0.54 -cell_delay [get_lib_cells */$sram]
+  set_timing_derate -late 2.42 -cell_delay [get_lib_cells */$sram]
+  set_timing_derate -late 2.42 -cell_check [get_lib_cells */$sram]
+}
 
 # MODE
 # Shift holds the scan enable on, which also opens every clock gate, and the reset bypass on, so that

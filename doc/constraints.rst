@@ -23,10 +23,38 @@ Clock and variation
 -------------------
 
 Every file sets an uncertainty of 0.25 ns for setup and 0.05 ns for hold,
-and derates of 5% early and late on cell and net delays. The SRAMs have a
-typical view only, so their cell delays are derated by 10% each way at the
-top. The lane's views, which the flow writes for each corner, take the 5%
-of the top.
+and derates of 5% early and late on cell and net delays. The lane's views,
+which the flow writes for each corner, take the 5% of the top.
+
+Duty cycle. The specification lets the high time of ``clk`` lie anywhere
+from 45% to 55% of the period, so the falling edge may move by 5% of the
+period either way, 0.416 ns in ``func`` and 2.0 ns in ``shift``. The top's
+files add that to the uncertainty of every path from one edge to the other,
+by ``set_clock_uncertainty`` between the rising and falling edges of
+``clk``. Such paths exist only at the top: SRAM read data, which leaves the
+macro after the falling edge, and the lock-up latches after each lane's
+scan output. The lane has none, so its files carry no such term.
+
+SRAM corners. The SRAMs have a typical Liberty view only. Their delay arcs
+and timing checks are scaled at every corner by factors that we state for
+them: 2.2 for the slow corner and 0.6 for the fast one, each with the 10%
+that sign-off asks of a single view, so 2.42 late and 0.54 early. The
+factors come from the kit's own cells. At the middle of their tables, the
+slow corner's delay over the typical one is 1.95 (``clkbuf_4``, fall) to
+2.20 (``mux2_1``, rise) for ``inv_1``, ``buf_2``, ``nand2_1``, ``mux2_1``,
+``xor2_1``, ``clkbuf_4``, ``dfxtp_1``, ``dfrtp_1`` and ``dlxtn_1``, and
+the fast corner's is 0.61 to 0.88. The same factors apply at the typical
+corner, which is therefore timed as if it were the slow one on these arcs.
+The SRAMs' setup checks take the slow factor. Their hold checks stay as
+the view gives them (-0.056 ns): an early factor below one on a check is a
+relief in sign-off's reading, though it brings this negative value toward
+zero.
+
+Half-period budget. An SRAM read is launched at the falling edge and taken
+at the next rising edge by the data register beside the macro. In ``func``
+that leaves 4.158 - 0.416 - 0.25 = 3.492 ns for the macro's clock-to-output,
+the wire and the register's setup. The Liberty gives 0.383 to 0.529 ns of
+clock-to-output, 1.28 ns at the most after the slow factor.
 
 Modes
 -----
@@ -57,6 +85,28 @@ Ports                              Edge    func, max    shift, max   min
 ``rst_n``                           south   see below    10 ns in     0 ns
 ``scan_en test_mode``               south   held         held
 ================================== ======= ============ ============ ========
+
+Scan inputs in ``func``
+-----------------------
+
+``func`` cuts setup from every ``scan_in`` port, because with ``scan_en``
+at 0 a scan flop's next state ignores its scan data pin. ``make
+check-scan-inputs`` proves on the routed netlists of both levels that
+nothing else is reached. It follows each ``scan_in`` bit through buffers,
+inverters, latches from D to Q and the lanes' ``scan_in`` ports, and fails
+on any load but a scan data pin, a ``scan_out`` port or an antenna diode,
+and on any flop reached whose scan enable does not come from ``scan_en``
+through buffers without inversion. The cell classes come from the kit's
+Liberty, by pin direction and function. An unknown cell, an unparsed line or
+a missing file fails. ``make check-scan-inputs-bad`` runs it on seven edited
+netlists, each of which must fail with its expected message, and on one
+harmless edit, which must pass. On the routed top the eight ports reach
+eight scan data pins, the head of one lane chain each, and the eight scan
+enables trace back to ``scan_en``.
+
+The check is structural and says nothing of timing. These paths are timed
+in ``shift``, and hold from ``scan_in`` is still timed in ``func``. It reads
+the router's netlist, not the GDS, and trusts the cells' Liberty functions.
 
 Reset
 -----

@@ -290,3 +290,8 @@ Clocks
 There is one clock, ``clk``, in both modes. No clock is divided or
 generated, and every register of both levels is clocked by ``clk``, some
 through the lanes' clock gates, whose test enable is ``scan_en``.
+
+The high time of ``clk`` lies between 45% and 55% of its period in both
+modes, as a clock multiplier gives it. The SRAMs present read data after
+the falling edge and the scan lock-up latches are open while ``clk`` is
+low, so these paths get half a period less 5% of a period.

@@ -83,9 +83,11 @@ each, and are read together in one cycle.
 
 The SRAMs present read data after the falling edge and have typical
 Liberty only. Each read therefore goes from the SRAM's output straight into
-a top register at the next rising edge, with half a period against an
-access time that is an estimate. Timing figures on these paths are marked
-as estimates.
+a top register at the next rising edge, with half a period less the clock's
+duty-cycle range against an access time that is an estimate. The
+constraints scale the SRAMs' arcs by stated factors for the slow and fast
+corners (Constraints, Clock and variation), and timing figures on these
+paths are still marked as estimates.
 
 Lane read latency
 -----------------
