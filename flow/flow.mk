@@ -118,7 +118,26 @@ build/trf_top/views/%_TT_1p8V_25C.lib: $(SRAM_LIBRARY)/%_TT_1p8V_25C.lib
 	mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
-TOP_SETUP := $(FLOW_LIB) flow/trf_top/setup.tcl $(TOP_SDC)
+# The SRAMs' LEFs give their inputs no gate area, so the router's antenna
+# check passes any wire into them. The run-time copies give each input the
+# gate area of a small cell, 0.06 um2, and sign-off reads the same copies.
+SRAM_LEFS := $(foreach sram,$(SRAMS),build/trf_top/views/$(sram).lef)
+
+build/trf_top/views/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef
+	mkdir -p $(@D)
+	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+
+# The kit's cell LEF gives the antenna diode a gate area on its pin, which
+# counts it as a gate and hides the nets that sign-off, reading the cells
+# without it, finds over the ratio. The run-time copy drops it.
+CELL_LEF_VIEW := build/trf_top/views/sky130_fd_sc_hd.lef
+
+$(CELL_LEF_VIEW): $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+	mkdir -p $(@D)
+	awk '/^MACRO sky130_fd_sc_hd__diode_2$$/ {diode = 1} /^END sky130_fd_sc_hd__diode_2$$/ {diode = 0} \
+	  !(diode && /ANTENNAGATEAREA/)' $< > $@
+
+TOP_SETUP := $(FLOW_LIB) flow/trf_top/setup.tcl $(TOP_SDC) tools/pnr.mk
 TOP_FLOORPLAN_STAMP := $(call content_stamp,top-floorplan,$(TOP_SETUP) flow/trf_top/floorplan.tcl $(TOP_SYNTH))
 TOP_POWER_STAMP := $(call content_stamp,top-power,$(TOP_SETUP) flow/trf_top/power.tcl)
 TOP_PLACE_STAMP := $(call content_stamp,top-place,$(TOP_SETUP) flow/trf_top/place.tcl)
@@ -130,7 +149,7 @@ TOP_ROUTE_STAMP := $(call content_stamp,top-route,$(TOP_SETUP) flow/trf_top/rout
 TOP_FINAL_STAMP := $(call content_stamp,top-final,$(TOP_SETUP) flow/trf_top/final.tcl)
 TOP_GDS_STAMP := $(call content_stamp,top-gds,flow/trf_top/stream.py)
 
-build/trf_top/floorplan.odb: $(TOP_SYNTH) $(LANE_VIEWS) $(SRAM_VIEWS) $(TOP_FLOORPLAN_STAMP)
+build/trf_top/floorplan.odb: $(TOP_SYNTH) $(LANE_VIEWS) $(SRAM_VIEWS) $(SRAM_LEFS) $(CELL_LEF_VIEW) $(TOP_FLOORPLAN_STAMP)
 	$(call pnr_stage,trf_top,floorplan,$(TOP_SYNTH),$(TOP_SDC))
 
 build/trf_top/power.odb: build/trf_top/floorplan.odb $(TOP_POWER_STAMP)

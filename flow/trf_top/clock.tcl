@@ -14,8 +14,11 @@ set leaf_nets {}
 dict for {name leaf} $leaves {
   lappend leaf_nets [lindex $leaf 1]
 }
+# The spine's leaf alone holds some 2,100 registers across the centre band;
+# the router's own bound on skew inside a tree, if it has one, is set tight.
 clock_tree_synthesis -clk_nets $leaf_nets -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  {*}$::env(PNR_CTS_SKEW_LIMIT)
 set_propagated_clock [all_clocks]
 
 # BALANCE

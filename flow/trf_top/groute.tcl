@@ -7,10 +7,14 @@ source flow/trf_top/htree.tcl
 
 # HOLD
 # Hold in the functional mode; the stage before repaired it in shift mode.
+# Both repairs here pad only the ends that miss the 0.1 ns margin. By
+# default the router also pads ends that already meet it, which after the
+# chains are set again took 715 cells for 133 ends, most of them scan hops
+# under 38 ps short, and put the hold cells over their 2% of the area.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 estimate_parasitics -placement
 report_top_timing hold
-repair_hold
+repair_hold {*}$::env(PNR_HOLD_MISSED_ONLY)
 legalize_top
 check_placement
 
@@ -53,7 +57,7 @@ set locked [lock_clock_sinks]
 repair_design
 repair_timing -setup -setup_margin 0.1
 unlock_cells $locked
-repair_hold
+repair_hold {*}$::env(PNR_HOLD_MISSED_ONLY)
 legalize_top
 global_route -end_incremental -congestion_report_file $build_dir/reports/groute.congestion.rpt
 check_placement
@@ -72,6 +76,51 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement
+
+# SLEW
+# The reset bypass select is constant under the SDC's test_mode case, so
+# repair leaves its net alone, yet sign-off holds every net to the SDC's
+# slew limit in each mode. A last pass runs with test_mode free, after the
+# diodes.
+global_route -start_incremental
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports test_mode]
+repair_design
+read_constraints
+keep_clock_tree
+set locked [lock_clock_sinks]
+repair_timing -setup -setup_margin 0.1
+unlock_cells $locked
+
+# PORT BUFFERS
+# Every switching input meets a buffer or an inverter first. Repair can
+# leave an input on logic (fit_ready met a nand2), and buffer_ports would
+# buffer the other inputs once more, at a cost in setup, so only the bare
+# ones get a buffer, kept from later repair.
+set port_buffer sky130_fd_sc_hd__buf_4
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {__(buf|clkbuf|inv|clkinv|dlygate4sd[0-9])_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    # Brackets in a cell name would not survive the netlist and parasitics.
+    set name port_[string map {[ _ ] _} [$port getName]]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name $name
+    set_dont_touch [get_cells ${name}*]
+    puts "port buffer: [$port getName]"
+  }
+}
+
+legalize_top
+global_route -end_incremental -congestion_report_file $build_dir/reports/groute.congestion.rpt
 check_placement
 estimate_parasitics -global_routing
 report_top_timing groute

@@ -135,14 +135,15 @@ proc clock_leg {prefix input x1 y1 x2 y2 spacing} {
   return $net
 }
 
-# Repeaters every spacing um along a path of x y points, each at a free site
-# near its place; where there is none, as over an SRAM, the wire runs on to
-# the next. Returns the last net.
+# Repeaters along a path of x y points, the first beside its source, so that
+# a spreading buffer with many feeds drives short wires only, and then every
+# spacing um, each at a free site near its place; where there is none, as
+# over an SRAM, the wire runs on to the next. Returns the last net.
 proc clock_feed {prefix input points spacing} {
   global htree_trunk_master
   set net $input
   set index 0
-  set travelled 0.0
+  set travelled $spacing
   set step 20.0
   set last_x [lindex $points 0]
   set last_y [lindex $points 1]
@@ -284,7 +285,7 @@ proc clock_leaf {name source_net source_x source_y sinks {where {}}} {
     set x [expr {$source_x + 6}]
     set y $source_y
   } else {
-    set input [clock_feed ${name}_feed $source_net [list $source_x $source_y $x $source_y $x $y] 900.0]
+    set input [clock_feed ${name}_feed $source_net [list $source_x $source_y $x $source_y $x $y] 400.0]
   }
   set net [clock_net $name]
   clock_buffer ${name}_leaf $htree_trunk_master $input $net $x $y 150
@@ -440,7 +441,14 @@ proc build_htree {} {
         lappend far $iterm
       }
     }
-    set leaves [dict merge $leaves [clock_leaf clk_tile$tile $tap_net $tap_x $tap_y $near -at_source]]
+    # The registers along the lane's edge span its width; one leaf at the tap
+    # made a tree that came up to 0.54 ns later than the lanes' registers, so
+    # they are cut into groups with a leaf at each group's centre.
+    set group 0
+    foreach cluster [sink_clusters $near 350.0] {
+      set leaves [dict merge $leaves [clock_leaf clk_tile${tile}_near$group $spread_net $tap_x $tap_y $cluster]]
+      incr group
+    }
     set group 0
     foreach cluster [sink_clusters $far 250.0] {
       set leaves [dict merge $leaves [clock_leaf clk_tile${tile}_far$group $spread_net $tap_x $tap_y $cluster]]
@@ -457,7 +465,11 @@ proc build_htree {} {
       lappend spine_registers $iterm
     }
   }
-  set leaves [dict merge $leaves [clock_leaf clk_spine $spread_net $root_x [expr {$spine_y - 12}] $spine_registers -at_source]]
+  set group 0
+  foreach cluster [sink_clusters $spine_registers 500.0] {
+    set leaves [dict merge $leaves [clock_leaf clk_spine_group$group $spread_net $root_x $spine_y $cluster]]
+    incr group
+  }
 
   puts [format "htree: root at %.1f %.1f, tile gaps at x %.1f and %.1f, %d spine sinks, %s tile sinks, %d leaves" \
     $root_x $spine_y $west_gap $east_gap [llength $spine_sinks] \
@@ -605,16 +617,17 @@ proc unlock_cells {cells} {
   }
 }
 
-# Hold repair at both corners with 0.1 ns in hand for the routed wires. Its
-# new cells are named hold_N, so that the clock check can weigh them, and
-# kept from later setup repair, which otherwise removes them as buffers.
-proc repair_hold {} {
+# Hold repair at both corners with 0.1 ns in hand for the routed wires, and
+# the router's own options, if any, after it. Its new cells are named
+# hold_N, so that the clock check can weigh them, and kept from later setup
+# repair, which otherwise removes them as buffers.
+proc repair_hold {args} {
   set block [ord::get_db_block]
   set locked [lock_clock_sinks]
   foreach inst [$block getInsts] {
     set before([$inst getName]) 1
   }
-  repair_timing -hold -hold_margin 0.1
+  repair_timing -hold -hold_margin 0.1 {*}$args
   set count 0
   foreach inst [$block getInsts] {
     if {![info exists before([$inst getName])]} {

@@ -12,6 +12,10 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -routability_driven -density 0.40
 
 # REPAIR
+# Each tie output gets a tie cell of its own beside its load: a shared one
+# far from the reset synchronizer left 1.3 ns of slew on its input.
+repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/HI
+repair_tie_fanout -separation 2 sky130_fd_sc_hd__conb_1/LO
 estimate_parasitics -placement
 repair_design
 

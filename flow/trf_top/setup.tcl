@@ -27,9 +27,9 @@ foreach corner $corners {
 # DESIGN
 if {$previous_stage eq ""} {
   read_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-  read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+  read_lef $build_dir/views/sky130_fd_sc_hd.lef
   foreach sram $srams {
-    read_lef $kit/sky130_sram_macros/lef/$sram.lef
+    read_lef $build_dir/views/$sram.lef
   }
   read_lef build/trf_lane/views/trf_lane.lef
   read_verilog $::env(FLOW_NETLIST)

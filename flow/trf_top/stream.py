@@ -16,7 +16,7 @@ config = options.lefdef_config
 config.lef_files = [
     os.path.join(kit, "sky130_fd_sc_hd", "techlef", "sky130_fd_sc_hd__nom.tlef"),
     os.path.join(kit, "sky130_fd_sc_hd", "lef", "sky130_fd_sc_hd.lef"),
-] + [os.path.join(kit, "sky130_sram_macros", "lef", f"{sram}.lef") for sram in srams] + [os.path.abspath(lane_lef)]
+] + [os.path.abspath(os.path.join("build", "trf_top", "views", f"{sram}.lef")) for sram in srams] + [os.path.abspath(lane_lef)]
 config.read_lef_with_def = False
 
 # MACRO LAYOUTS
@@ -29,6 +29,10 @@ for path in [os.path.join(kit, "sky130_fd_sc_hd", "gds", "sky130_fd_sc_hd.gds")]
     macro.read(path)
     layouts.append(macro)
 config.macro_layouts = layouts
+# The SRAMs' LEFs name no FOREIGN cell, and the reader would draw them from
+# their LEF pins and obstructions. Every macro is taken from the layouts
+# above instead.
+config.macro_resolution_mode = 2
 
 layout = pya.Layout()
 layout.read(def_file, options)
