@@ -3,6 +3,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := synth
 
 include tools/tools.mk
+include tools/pnr.mk
 include flow/stamp.mk
 
 # DESIGNS
@@ -19,13 +20,14 @@ TOP_SYNTH := build/trf_top/synth.v
 
 # The physical flow adds its stages and may name its own placed and final views.
 include flow/flow.mk
+include scripts/scan_inputs.mk
 
 LANE_PLACED ?= build/trf_lane/placed.def
 TOP_PLACED ?= build/trf_top/placed.def
 # Both levels are taken to their GDS.
 LANE_LAST_NETLIST ?= build/trf_lane/final.v
 TOP_LAST_NETLIST ?= build/trf_top/final.v
-FLOW_CI_TARGETS ?= gds-lane views-lane gds-top check-floorplan check-flow scan xcheck-gates
+FLOW_CI_TARGETS ?= gds-lane views-lane gds-top check-floorplan check-flow scan xcheck-gates check-scan-inputs check-scan-inputs-bad
 FLOW_SIGNOFF_TARGETS ?= $(FLOW_CI_TARGETS) check-clock-top flat-timing
 
 # Each stage writes its netlist beside its database.
@@ -115,6 +117,32 @@ sizing-%:
 
 sizing: $(addprefix sizing-,$(SIZING_COLUMNS))
 
+# TABLE WRITE WINDOW
+# Every table write select must fall inside a configuration packet's window, from its header to three
+# cycles after its echo is taken, which the bench tracks at the ports. The check runs beside every bench
+# run; window-bad shows it failing on a bench whose window closes early and on a forced select.
+WINDOW_CHECK := tests/window/trf_window_check.sv
+
+window:
+	mkdir -p build/window
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  args=$${run//,/ }; name=$${run//+/}; log=build/window/$${name//[=,]/_}.log; \
+	  ( $(call sim_run,trf_tb --top trf_window_check,$(TOP_FILES) $(MODELS) $(BENCH_FILES) $(WINDOW_CHECK),$$args,$$log) ) \
+	    || failed=$$((failed + 1)); \
+	done; \
+	echo "$$failed of $(words $(BENCH_RUNS)) runs failed the window check"; test $$failed -eq 0
+
+window-bad:
+	mkdir -p build/window/bad
+	python3 tests/window/make_short.py tb/trf_tb.sv build/window/bad/trf_tb.sv
+	@if ( $(call sim_run,trf_tb --top trf_window_check,$(TOP_FILES) $(MODELS) build/window/bad/trf_tb.sv $(WINDOW_CHECK),+test=config,build/window/bad/short.log) ) > /dev/null; \
+	  then echo "window check passed a window that closes early"; exit 1; fi
+	grep -q 'outside every configuration window' build/window/bad/short.log
+	@if ( $(call sim_run,trf_tb --top trf_window_check --top trf_force_select,$(TOP_FILES) $(MODELS) $(BENCH_FILES) $(WINDOW_CHECK) tests/window/trf_force_select.sv,+test=random,build/window/bad/forced.log) ) > /dev/null; \
+	  then echo "window check passed a forced table write"; exit 1; fi
+	grep -q 'outside every configuration window' build/window/bad/forced.log
+	@echo "window check fails on both bad inputs"
+
 # FOUR-STATE RESET CHECK
 .PHONY: sizing xcheck xcheck-lane xcheck-top xcheck-gates xcheck-gates-lane xcheck-gates-top
 
@@ -180,7 +208,7 @@ check-flow:
 	python3 scripts/check_flow.py build signoff/pending
 
 # CONTINUOUS INTEGRATION
-ci: model-test sim xcheck bench mutants synth $(FLOW_CI_TARGETS) early equiv
+ci: model-test sim window window-bad xcheck bench mutants synth $(FLOW_CI_TARGETS) early equiv
 
 # FULL SIGN-OFF
 # Outside CI: every level from its own build, the lane first because the top reads its views.

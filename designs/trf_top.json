@@ -43,7 +43,8 @@
       "+test=reset_mid",
       "+test=reset_min",
       "+test=unconfigured",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=reset_points"
     ]
   },
   "spec": "doc/interface.rst",

@@ -238,7 +238,26 @@ Datapath registers and the SRAMs are not reset. While ``rst_n`` is 0, and
 for three cycles after it rises, ``cand_ready`` and ``fit_valid`` are 0.
 Every packet in flight, every queued result and every half-received packet
 is dropped, and the first word accepted after reset is taken as the first
-word of a packet. Table contents written before the reset stay valid.
+word of a packet, a header, whatever its bits. The block does not look for
+the end of the packet it was receiving.
+
+The track finder therefore abandons its own unfinished packet when
+``rst_n`` falls, and starts again with a header once ``cand_ready`` is 1. A
+sender that went on with the rest of an abandoned packet would have its
+next word taken as a header: a hit word with bit 63 at 1 as a configuration
+header, whose data words would overwrite a table.
+
+Tables and reset. A reset leaves the geometry and weight tables as they
+were, except while a configuration packet is in progress, from the
+acceptance of its header until three cycles after its echo is taken on
+``fit_*``. The last table write reaches the macros within that time. A
+reset inside that window drops the rest of the packet and may leave the
+word being written undefined, since the write select can change inside the
+macro's setup window when ``rst_n`` falls just before an edge. The table
+that the packet loads is then undefined as a whole, and must be loaded again
+by a configuration packet before any candidate that reads it. Outside the
+window every table write select is already inactive, and the reset keeps it
+so, so no table word changes.
 
 The minimum reset length is 3 cycles of ``clk`` with ``clk`` running. It
 covers the two-register synchronizer, the register behind it that drives

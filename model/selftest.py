@@ -218,6 +218,22 @@ def test_top():
     value, mask = partial.packet(model.candidate_packet(1, [1, 2, 3, 4], [(3, 1, 2), (20, 5, 6)]))
     expect(mask == model.UNCONFIGURED_MASK, "unwritten weight of pass 3 masks the fit")
 
+    # reset: the table of an open configuration packet becomes unwritten as a whole
+    kept = configured_model()
+    probe = model.candidate_packet(4, [1, 2, 3, 4], [(3, 1, 2), (20, 5, 6)])
+    before = kept.packet(probe)
+    kept.reset()
+    kept.reset([model.candidate_packet(5, [1, 2, 3, 4], [(7, 1, 2)])[:2]])
+    expect(kept.packet(probe) == before, "tables kept through a reset outside every window")
+    kept.reset([model.geometry_packet(cases.STANDARD_GEOMETRY, 100, 4, 6)[:2]])
+    expect(not any(kept.geometry_written) and all(kept.weight_written)
+           and kept.packet(probe)[1] == model.UNCONFIGURED_MASK, "reset in a geometry window")
+    kept.packet(model.geometry_packet(cases.STANDARD_GEOMETRY, 0, 128, 7))
+    expect(kept.packet(probe) == before, "geometry loaded again after the reset")
+    kept.reset([model.weight_packet(cases.STANDARD_WEIGHTS, 0, 256, 8)])
+    expect(all(kept.geometry_written[:128]) and not any(kept.weight_written)
+           and kept.packet(probe)[1] == model.UNCONFIGURED_MASK, "reset in a weight window")
+
 
 # CASE FILES
 
@@ -268,8 +284,44 @@ def test_case_files():
             expect(compare(expected[:-1], actual), name + ": missing word not caught")
 
 
+# RESET CASES
+
+def test_reset_cases():
+    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tb"))
+    import reset_cases
+    with tempfile.TemporaryDirectory() as first, tempfile.TemporaryDirectory() as second:
+        with open(os.devnull, "w") as quiet:
+            stdout = sys.stdout
+            sys.stdout = quiet
+            try:
+                reset_cases.main([first])
+                reset_cases.main([second])
+            finally:
+                sys.stdout = stdout
+        names = sorted(os.listdir(first))
+        expect(names == ["reset_points.exp.hex", "reset_points.in.hex", "reset_points.reset.hex"],
+               "reset case files {}".format(names))
+        for name in names:
+            expect(filecmp.cmp(os.path.join(first, name), os.path.join(second, name), shallow=False),
+                   "{} differs between two runs".format(name))
+            expect(filecmp.cmp(os.path.join(first, name), os.path.join(folder, name), shallow=False),
+                   "tests/cases/{} is not what tb/reset_cases.py writes".format(name))
+
+    # each reset entry lies inside the case, in order, with its outputs counted
+    inputs = read_hex(os.path.join(folder, "reset_points.in.hex"))
+    outputs = read_hex(os.path.join(folder, "reset_points.exp.hex"))
+    entries = read_hex(os.path.join(folder, "reset_points.reset.hex"))
+    previous = 0
+    for entry in entries:
+        first, last, count = entry >> 64, (entry >> 48) & 0xFFFF, entry & 0xFFFF
+        expect(previous < first <= last <= len(inputs) and count <= len(outputs),
+               "reset entry {:020x} out of order".format(entry))
+        previous = last
+
+
 def main():
-    for test in (test_packing, test_fit, test_top, test_case_files):
+    for test in (test_packing, test_fit, test_top, test_case_files, test_reset_cases):
         before = len(failures)
         test()
         print("{}: {}".format(test.__name__, "pass" if len(failures) == before else "FAIL"))

@@ -420,8 +420,8 @@ def decode_echo(value):
 # TOP
 
 class TrfModel:
-    """trf_top at packet level. Tables survive reset(); nothing else is kept
-    between packets."""
+    """trf_top at packet level. Tables survive reset() but for the one that an
+    open configuration packet loads; nothing else is kept between packets."""
 
     def __init__(self):
         self.geometry = [0] * GEOMETRY_WORDS      # 64 bits, bank 1 above bank 0
@@ -429,8 +429,18 @@ class TrfModel:
         self.weights = [0] * WEIGHT_WORDS
         self.weight_written = [False] * WEIGHT_WORDS
 
-    def reset(self):
-        pass
+    def reset(self, open_packets=()):
+        """A reset. open_packets holds each configuration packet whose window
+        was open, from its header taken until three cycles after its echo is
+        taken, as the words of it that were taken. The table that such a
+        packet loads is then unwritten as a whole. Other packets are ignored."""
+        for words in open_packets:
+            if not words or not field(words[0][0], 63, 63):
+                continue
+            if field(words[0][0], 56, 56):
+                self.weight_written = [False] * WEIGHT_WORDS
+            else:
+                self.geometry_written = [False] * GEOMETRY_WORDS
 
     def packet(self, words):
         if field(words[0][0], 63, 63):

@@ -285,6 +285,96 @@ def rail_candidates(generator, geometry, weights, count):
     return chosen, seen
 
 
+# PREDICTION PROBES
+
+# The prediction multiplier forms r * p1 and q * p2 of an r-phi row and r * p3 of a z row.
+MULTIPLIED = ((1, 2), (3,))
+PROBE_MODULES = (126, 127)
+PROBE_DIRECTIONS = (1, -1)
+PROBE_RESOLUTIONS = (256, 128)
+
+
+def low_bit_error(parameter, term):
+    """What bit 3 of the multiplier's low partial product, inverted, adds to parameter * term."""
+    return -8 if (parameter * (term & 0xFF)) & 8 else 8
+
+
+def no_error(parameter, term):
+    return 0
+
+
+def fit_fields(hdr_p, hits, weights, error):
+    """Result fields of a fit whose prediction products are each moved by error(p[i], h[i])."""
+    p = [value << 8 for value in hdr_p]
+    rows = model.measurements(hits)
+    singular = False
+    for t in range(model.PASSES):
+        sums = model.Sums()
+        for index, (m, h, s) in enumerate(rows):
+            exact = sum(h[i] * p[i] for i in range(4))
+            moved = exact + sum(error(p[i], h[i]) for i in MULTIPLIED[index % 2])
+            _, u, g, k = model.residual(m - ((moved >> 22) - (exact >> 22)), h, s, p)
+            sums.add(weights[(t << 6) | k] & 0xFFFF, g, u)
+        p, pass_singular = model.solve(sums.A, sums.b, p)
+        singular = singular or pass_singular
+    return [model.sat((value + 128) >> 8, 16) for value in p], model.chi2_out(sums.chi2), \
+        model.wsum_out(sums.wsum), singular
+
+
+def probe_weights():
+    """The standard table with step 63 weighing nothing in passes 0 to 2 and fully in pass 3."""
+    table = list(cases.STANDARD_WEIGHTS)
+    for t in range(model.PASSES):
+        table[(t << 6) | 63] = 32767 if t == model.PASSES - 1 else 0
+    return table
+
+
+def probe_terms(p, direction):
+    """First (r, q) whose r-phi prediction at p the multiplier error moves in direction.
+
+    A lone product moved by 8 only flips its bit 3, which the sum shares, so the z row never moves.
+    The r-phi sum moves by 16 where both products have the same bit 3."""
+    for r in range(2000, 16000):
+        for q in range(-3000, 3001):
+            total = (p[0] << 14) + r * p[1] + q * p[2]
+            error = low_bit_error(p[1], r) + low_bit_error(p[2], q)
+            if ((total + error) >> 22) - (total >> 22) == direction:
+                return r, q
+    return None
+
+
+def probe_candidate(generator, weights, module, direction):
+    """A track on layers 0 to 6 and a probe hit on module, whose r and q put its pass-3 r-phi
+    prediction sum within 16 of a multiple of 2^22. The probe's residuals stay at step 63, so it
+    weighs nothing before pass 3 and the parameters of pass 3 do not depend on it."""
+    while True:
+        truth = model.random_truth(generator)
+        modules = model.layer_modules(generator, model.LAYERS - 1)
+        hits = model.track_hits(generator, truth, modules, cases.STANDARD_GEOMETRY)
+        start = model.first_fit(generator, truth, 2)
+        history = model.fit(start, model.expand_hits(hits, cases.STANDARD_GEOMETRY), weights)["passes"]
+        p = history[2]["p"]
+        found = probe_terms(p, direction)
+        if found is None:
+            continue
+        r, q = found
+        sums = ((p[0] << 14) + r * p[1] + q * p[2], (p[2] << 14) + r * p[3])
+        m_phi, m_z = [(total >> 22) + generator.choice((-1, 1)) * generator.randint(40, 120) for total in sums]
+        probe = (m_phi, m_z, r, q) + PROBE_RESOLUTIONS
+        parameters = [[value << 8 for value in start]] + [passed["p"] for passed in history[:3]]
+        steps = [model.residual(m, h, s, passed)[3] for passed in parameters
+                 for m, h, s in model.measurements([probe])]
+        if steps != [model.STEPS - 1] * len(steps):
+            continue
+        expanded = model.expand_hits(hits, cases.STANDARD_GEOMETRY) + [probe]
+        exact = model.fit(start, expanded, weights)
+        assert exact["passes"][2]["p"] == p
+        fields = (exact["p_out"], exact["chi2_out"], exact["wsum_out"], exact["singular"])
+        assert fit_fields(start, expanded, weights, no_error) == fields
+        if fit_fields(start, expanded, weights, low_bit_error) != fields:
+            return (r, q) + PROBE_RESOLUTIONS, start, hits + [(module, m_phi, m_z)]
+
+
 # TABLES CASE
 
 def case_tables():
@@ -319,6 +409,25 @@ def case_tables():
         len(found), len(divisors), sorted(multiples)))
 
     cases.configure_standard(case)
+
+    weights = probe_weights()
+    changed = [address for address, value in enumerate(weights) if value != cases.STANDARD_WEIGHTS[address]]
+    geometry = dict(cases.STANDARD_GEOMETRY)
+    found = []
+    for module, direction in zip(PROBE_MODULES, PROBE_DIRECTIONS):
+        terms, start, hits = probe_candidate(generator, weights, module, direction)
+        geometry[module] = terms
+        found.append((start, hits))
+    for address in changed:
+        case.add(model.weight_packet(weights, address, 1, case.config_id()))
+    case.add(model.geometry_packet(geometry, PROBE_MODULES[0], len(PROBE_MODULES), case.config_id()))
+    add_copies(found, 4)
+    for address in changed:
+        case.add(model.weight_packet(cases.STANDARD_WEIGHTS, address, 1, case.config_id()))
+    case.add(model.geometry_packet(cases.STANDARD_GEOMETRY, PROBE_MODULES[0], len(PROBE_MODULES), case.config_id()))
+    summary.append("{} probe candidates, r and q {}".format(
+        len(found), ", ".join("{} {}".format(*geometry[module][:2]) for module in PROBE_MODULES)))
+
     assert case.model.weights == cases.standard_model().weights
     assert case.model.geometry == cases.standard_model().geometry
     return case, summary

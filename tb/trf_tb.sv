@@ -18,6 +18,8 @@ module trf_tb;
   localparam int SPARSE_GAP_PERCENT = 85;
   localparam int SETTLE_CYCLES = 16;
   localparam int CUT_WORDS = 3;
+  localparam int MAX_RESETS = 64;
+  localparam int WINDOW_AFTER_ECHO = 3;
 
   // CLOCK
   real period_ns = 8.316;
@@ -72,6 +74,8 @@ module trf_tb;
   int           output_count = 0;
   int           next_word_count = 0;
   int           next_output_count = 0;
+  logic [79:0]  resets [0:MAX_RESETS];
+  int           reset_count = 0;
   string        case_dir = "tests/cases";
   string        case_name = "";
   string        next_case_name = "";
@@ -100,6 +104,7 @@ module trf_tb;
   int   last_result_cycle = -1;
   int   first_take_cycle = -1;
   int   last_progress = 0;
+  int   last_take_cycle = -1;
   int   word_limit = MAX_WORDS + 1;
   int   packet_cycle [0:MAX_OUTPUTS];
   int   output_cycle [0:MAX_OUTPUTS];
@@ -114,6 +119,13 @@ module trf_tb;
   bit   hold_output = 1'b0;
   bit   waiting = 1'b0;
   int   burst_left = 0;
+  bit   reset_inside = 1'b0;
+
+  // CONFIGURATION WINDOWS
+  // A configuration packet's window runs from the cycle after its header is taken to the third
+  // cycle after its echo is taken, or to the cycle in which a reset falls.
+  int   windows_waiting = 0;
+  int   window_last_cycle = -1;
 
   // OUTPUT MONITOR
   bit           previous_valid = 1'b0;
@@ -182,6 +194,20 @@ module trf_tb;
       if ($isunknown(outputs[index]))
         finish_fail($sformatf("output %0d of %s is not a case output", index, name));
     $display("case %s: %0d words, %0d outputs", name, word_count, output_count);
+  endtask
+
+  // Each entry is {first word, last word taken, anchor, delay, length, inside, outputs}.
+  task automatic load_resets(input string name);
+    resets[0] = '1;
+    $readmemh({case_dir, "/", name, ".reset.hex"}, resets);
+    if ($isunknown(resets[0]) || resets[0] > 80'(MAX_RESETS))
+      finish_fail({"cannot read ", case_dir, "/", name, ".reset.hex"});
+    reset_count = int'(resets[0]);
+    for (int index = 1; index <= reset_count; index++)
+      if ($isunknown(resets[index]) || resets[index][79:64] == 16'd0 || resets[index][63:48] < resets[index][79:64]
+          || int'(resets[index][63:48]) > word_count || resets[index][47:40] > 8'd1)
+        finish_fail($sformatf("reset %0d of %s is not a reset entry", index, name));
+    $display("case %s: %0d resets", name, reset_count);
   endtask
 
   // The second case of a reset run waits here until the reset.
@@ -308,6 +334,10 @@ module trf_tb;
                          case_name, output_index, fit_data, value, mask, (fit_data ^ value) & mask));
     end
     output_cycle[output_index] = cycle;
+    if (value[127] && windows_waiting > 0) begin
+      windows_waiting = windows_waiting - 1;
+      window_last_cycle = cycle + WINDOW_AFTER_ECHO;
+    end
     if (!value[127]) begin
       results_taken = results_taken + 1;
       if (results_taken == STEADY_FROM)
@@ -327,6 +357,8 @@ module trf_tb;
         complain($sformatf("packet %0d of %s taken while output %0d, ahead of its configuration packet's echo, was not yet taken",
                            packets_started, case_name, output_index));
       previous_config = word[63];
+      if (word[63])
+        windows_waiting = windows_waiting + 1;
       packet_cycle[packets_started] = cycle;
       packets_started = packets_started + 1;
       if (!word[63]) begin
@@ -337,6 +369,7 @@ module trf_tb;
     end
     if (first_take_cycle < 0)
       first_take_cycle = cycle;
+    last_take_cycle = cycle;
     packet_start = word[64];
     word_index = word_index + 1;
     words_taken = words_taken + 1;
@@ -413,7 +446,16 @@ module trf_tb;
       finish_fail($sformatf("watchdog: run longer than %0d cycles", RUN_LIMIT));
   endtask
 
-  task automatic apply_reset(input int length);
+  // A reset ends every configuration window in the cycle in which rst_n falls. The case's expected
+  // results keep the tables only for a reset outside every window.
+  task automatic apply_reset(input int length, input bit inside_expected = 1'b0);
+    reset_inside = windows_waiting > 0 || cycle <= window_last_cycle;
+    if (reset_inside != inside_expected)
+      complain($sformatf("reset %s a configuration window, where %s expects it %s", reset_inside ? "inside" : "outside",
+                         case_name, inside_expected ? "inside" : "outside"));
+    if (reset_inside)
+      window_last_cycle = cycle;
+    windows_waiting = 0;
     in_reset = 1'b1;
     repeat (length)
       step();
@@ -547,6 +589,76 @@ module trf_tb;
     run_to_end();
   endtask
 
+  // Resets at the points of the case's schedule. Every output ahead of a reset's packet is taken
+  // first, and the packet then goes in back to back up to its last word before the reset, with
+  // fit_ready low unless the reset counts from its echo. The next word, a header, is presented
+  // through the reset.
+  task automatic run_reset_points();
+    int first;
+    int last;
+    bit from_echo;
+    int delay;
+    int length;
+    bit in_window;
+    int outputs_before;
+    int anchor_cycle;
+    int target;
+    bit gaps_off;
+    string where;
+    gaps_off = no_gaps;
+    for (int index = 1; index <= reset_count; index++) begin
+      first = int'(resets[index][79:64]);
+      last = int'(resets[index][63:48]);
+      from_echo = resets[index][40];
+      delay = int'(resets[index][39:32]);
+      length = int'(resets[index][31:24]);
+      in_window = resets[index][16];
+      outputs_before = int'(resets[index][15:0]);
+
+      word_limit = first;
+      while (word_index < first || output_index < outputs_before - int'(from_echo))
+        step();
+      if (output_index != outputs_before - int'(from_echo))
+        complain($sformatf("%0d outputs taken ahead of reset %0d, %0d expected", output_index, index,
+                           outputs_before - int'(from_echo)));
+
+      no_gaps = 1'b1;
+      hold_output = !from_echo;
+      word_limit = last + 1;
+      while (word_index <= last)
+        step();
+      no_gaps = gaps_off;
+      while (output_index < outputs_before)
+        step();
+      anchor_cycle = from_echo ? output_cycle[outputs_before - 1] : last_take_cycle;
+      target = anchor_cycle + 1 + delay;
+      if (cycle > target)
+        complain($sformatf("reset %0d due at cycle %0d, already passed", index, target));
+      while (cycle < target)
+        step();
+      if (output_index != outputs_before)
+        complain($sformatf("%0d outputs taken before reset %0d, %0d expected", output_index, index, outputs_before));
+
+      where = in_window ? "inside" : "outside";
+      if (from_echo)
+        $display("cycle %0d: reset %0d for %0d cycles, echo of a configuration packet of %0d words taken at cycle %0d, %s a configuration window",
+                 cycle, index, length, last - first + 1, anchor_cycle, where);
+      else if (words[first][63])
+        $display("cycle %0d: reset %0d for %0d cycles, word %0d of a configuration packet taken at cycle %0d, %s a configuration window",
+                 cycle, index, length, last - first, anchor_cycle, where);
+      else
+        $display("cycle %0d: reset %0d for %0d cycles, word %0d of a candidate packet taken at cycle %0d, %s a configuration window",
+                 cycle, index, length, last - first, anchor_cycle, where);
+      hold_output = 1'b0;
+      word_limit = MAX_WORDS + 1;
+      packets_started = output_index;
+      packet_start = 1'b1;
+      previous_config = 1'b0;
+      apply_reset(length, in_window);
+    end
+    run_to_end();
+  endtask
+
   // The second case of a run follows the first without a reset, with the run's own stalls.
   task automatic run_next_case();
     switch_case();
@@ -644,6 +756,10 @@ module trf_tb;
         load_case("config");
       end
       "unconfigured": load_case("unconfigured");
+      "reset_points": begin
+        load_case("reset_points");
+        load_resets("reset_points");
+      end
       default: finish_fail({"unknown test '", test_name, "'"});
     endcase
 
@@ -671,6 +787,7 @@ module trf_tb;
       "workload": run_workload();
       "reset_mid": run_reset_mid();
       "reset_min": run_reset_min();
+      "reset_points": run_reset_points();
       "lane_order": begin
         run_to_end();
         run_lane_choice();
