@@ -91,3 +91,54 @@ run that has not yet been made is marked as not run.
      - low
      - ``cand_ready`` is also low while a hit's writes are pending.
      - Bench run ``test=stream``.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave three more
+cases. Each was run on the design as it then stood; none needed a change to
+the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - SRAM read data leaves the macro after the falling edge and has half a
+       period, timed on a typical-only view and an ideal 50% clock, so a
+       slower macro or a skewed clock would pass a clean slow-corner report.
+     - medium
+     - The specification allows a high time of 45% to 55%, and the top's
+       constraints add 5% of the period to every path between the two
+       edges. The SRAMs' arcs take stated factors of 2.42 late and 0.54
+       early at every corner (Constraints, Clock and variation).
+     - Sign-off's slack check and ``make flat-timing`` with these
+       constraints, both modes, ss and ff.
+   * - S2
+     - After a reset in the middle of a packet, a sender that went on with
+       the rest would have a hit word taken as a header, and as a
+       configuration header if bit 63 is set.
+     - medium
+     - The specification states that the first word after reset is always
+       a header and that the track finder abandons its unfinished packet.
+       The design already behaved so.
+     - Bench run ``test=reset_points``: a reset after each of the nine
+       words of an eight-hit candidate, the sender starting again.
+   * - S3
+     - A reset falling during a table write can leave that word undefined,
+       while the specification said that tables survive a reset.
+     - medium
+     - Tables survive a reset outside a configuration packet's window, from
+       its header to three cycles after its echo is taken; a reset inside
+       it leaves that table undefined until it is loaded again. The model
+       follows the rule.
+     - Bench run ``test=reset_points`` (six resets inside windows, three in
+       a table write cycle, each with a reload; two outside with none) and
+       ``make window``, which checks every table write against the window
+       in every bench run.
+

@@ -25,17 +25,22 @@ clock tree and repair.
 ================================ ===================== =======================
 Item                             Value                 Source
 ================================ ===================== =======================
-cells from synthesis             30,021 (4,339 flops)  synthesized lane netlist
-cell area from synthesis         255,890 um2           synthesized lane netlist
-cell area with scan flops        283,035 um2           floorplan stage, +10.6%
+cells from synthesis             29,425 (4,339 flops)  synthesized lane netlist
+cell area from synthesis         256,372 um2           synthesized lane netlist
+cell area with scan flops        283,517 um2           floorplan stage, +10.6%
 core width                       1214.40 um            1223.60 less 2 x 4.60
-rows                             143                   283,035 / 0.60 / 1214.40 / 2.72
+rows                             143                   283,517 / 0.60 / 1214.40 / 2.72
 outline                          1223.60 x 399.84 um   143 rows, 5.44 um margins
-utilization of the core          59.9%                 floorplan stage
+utilization of the core          60.0%                 floorplan stage
 ================================ ===================== =======================
 
+The figures are those of the frozen RTL (see Outline at RTL freeze below),
+built by ``make floorplan-lane`` and read from the synthesis summary and
+the floorplan stage's log. The first outline was set from 30,021 cells and
+283,035 um2 before the lane's last RTL change, and gave the same 143 rows.
+
 The plan's estimate of 1223 x 336 um assumed about 19,000 cells. The lane
-synthesizes to 30,021, so it is 64 um taller and the die grows with it.
+synthesizes to 29,425, so it is 64 um taller and the die grows with it.
 
 Every signal pin of the lane is on its south edge, which faces the banks in
 all four copies. Pins sit over the port that they serve, on met2:
@@ -214,3 +219,18 @@ setup TNS at placement               0            0
 Not done yet: scan chains are not stitched, the top's clock tree and every
 stage after placement at the top are unwritten, no level is routed, and the
 lane's views are taken from its placed database.
+
+Outline at RTL freeze
+---------------------
+
+The outline is derived from measured areas of the frozen RTL, with the lane
+at 60% utilization of its core at the start, counted with scan flops. The
+lane is 1223.60 x 399.84 um, as above. The die's width is the two margins,
+the clock channel, two lanes and the channel between them:
+2 x 11.04 + 40.48 + 2 x 1223.60 + 39.56 = 2549.32 um. Its height is the
+two lanes, the four banks of the two tiles in a column, the geometry banks
+and the channels between them, placed on the SRAM grid as described under
+Top: 2265.76 um. The die is 2549.32 x 2265.76 um, 5.78 mm2, and ``make
+check-floorplan`` passes on it. A change to the lane's cell area moves the
+lane's height by whole rows and the die's height by twice that, and the
+scripts derive every position from the masters' sizes.

@@ -22,6 +22,13 @@ top-gap60     top    2026-12-22 48fb395  routed     +0.182   0         +0.119 0 
 flat-routed   flat   2026-12-22 48fb395  routed     +0.060   0         +0.119 -        -     -          -
 lane-rebuild  lane   2026-12-22 e25fecc  sign-off   +0.049   0         +0.119 0        0     301,020    31,711
 top-rebuild   top    2026-12-22 456a48a  routed     -0.062   -0.29     +0.101 0        0     187,432    -
+top-close-1   top    2026-12-23 f3ee38c  routed     +0.439   0         +0.039 0        0     179,203    15,462
+top-close-2   top    2026-12-23 f3ee38c  routed     +0.460   0         +0.006 0        0     176,653    15,234
+top-close-3   top    2026-12-23 f3ee38c  routed     +0.654   0         +0.052 0        0     176,661    15,236
+top-close-4   top    2026-12-23 cf7e6f2  routed     +0.614   0         +0.039 0        0     180,483    15,410
+flat-close    flat   2026-12-23 c40ab01  routed     +0.049   0         +0.039 -        -     -          -
+lane-signoff2 lane   2026-12-23 c40ab01  sign-off   +0.296   0         +0.115 0        0     301,022    31,711
+top-signoff   top    2026-12-23 c40ab01  sign-off   +0.595   0         +0.043 0        0     180,673    15,410
 ============= ====== ========== ======== ========== ======== ========= ====== ======== ===== ========== ========
 
 Records: synth-first (first synthesis of both levels, with the lane's units
@@ -46,5 +53,13 @@ Rows lane-rebuild and top-rebuild follow the lane's RTL fix of commit
 e25fecc: the lane was rebuilt and signed off again (SIGNOFF PASS, record
 written), and the top was rebuilt on it with the ``func`` exception on
 ``scan_in`` of commit 456a48a; the top's figures are its own final stage's,
-through the lane's view. Both are described in the README's Open section
-and in ``signoff/pending``; they have no record of their own yet.
+through the lane's view. They have no record of their own.
+
+Rows top-close-1 to top-close-4, flat-close, lane-signoff2 and top-signoff
+come from the record top-closure. The first three top runs ran on
+uncommitted flow changes over f3ee38c, the fourth on the flow of commit
+cf7e6f2; their slacks are the final stage's, hold at the fast corner.
+lane-signoff2 and top-signoff are the whole sign-off runs of both levels
+(SIGNOFF PASS, records written to ``runs/signoff.csv``) on the layouts
+built from commit c40ab01; the lane's layout was rebuilt by make with its
+flow unchanged, because its bench inputs had changed.

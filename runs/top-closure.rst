@@ -1,0 +1,149 @@
+Top closure
+===========
+
+The routed top of the first pass missed its clock checks (skew across the
+hierarchy 0.965 ns, hold cells 4.18% of its cell area) and four sign-off
+checks (slew, a port without a buffer, the SRAMs' layouts in LVS, and the
+record). These runs took it to a layout whose clock checks, flat timing and
+sign-off pass. Every run was made with ``make gds-top check-clock-top`` on
+4 threads, from the floorplan on (about 2.5 minutes each), with the lane's
+layout and views as built. The first three ran on uncommitted changes over
+f3ee38c; the last is the flow of commits ea6dc7b to cf7e6f2. The
+constraints of commit a9afe39 (duty cycle, SRAM factors) were in place from
+the first run.
+
+::
+
+  make gds-top check-clock-top
+  make flat-timing
+  signoff run signoff/trf_top.toml --only antenna,parasitics,electrical,sdc,power,ir,lvs --out build/signoff-top-check/trf_top
+  signoff run signoff/trf_top.toml --record
+
+Runs
+----
+
+=================================== ========== ========== ========== ========== ======
+Figure                              1          2          3          4          Limit
+=================================== ========== ========== ========== ========== ======
+setup WNS ss, final stage (ns)      +0.439     +0.460     +0.654     +0.614     0
+hold WNS ff, final stage (ns)       +0.039     +0.006     +0.052     +0.039     0
+tap spread (ps)                     37         163        16         12         150
+latest top sink (ns)                6.574      5.929      5.803      6.564      7.5
+skew across the hierarchy (ns)      0.813      0.588      0.441      0.677      0.8
+hold cells, share of cell area      1.53%      0.82%      0.82%      0.93%      2%
+top cells                           15,462     15,234     15,236     15,410     -
+=================================== ========== ========== ========== ========== ======
+
+1. Hold repair limited to the endpoints that miss its margin, and a bound of
+   0.15 ns on the skew inside each leaf tree, both options of the router's
+   own in ``tools/pnr.mk``. Hold cells fell from 1,193 to 405. The clock
+   check still failed on skew: the leaf of tile 1's registers ended 0.54 ns
+   after the lanes' registers, because one leaf driver at the tap fed
+   registers spread along the lane's whole 1.2 mm edge, and no delay chain
+   can make a leaf earlier.
+2. The registers near each tap and the spine's 2,137 registers cut into
+   groups of at most 350 and 500 um, each with its own leaf at its centre,
+   fed from the spreading buffer. Every leaf then balanced to within 0.1 ns
+   of the target, and skew fell to 0.588 ns, but the taps spread by 163 ps:
+   the east arm was routed on met1 to met4 along a detour 200 um north of
+   the spine. Its met5 guide lay one routing cell above the free met5
+   tracks, and the route stage blocked met5 everywhere but in the guides.
+3. Each trunk guide on met5 opened by one routing cell above and below.
+   Both arms then lie on met5 (717 and 740 um) and every clock rule passes.
+   The whole sign-off run on this layout passed slack, gate simulation,
+   LVS (the SRAMs now come from their own layouts, see below) and DRC, and
+   failed on six antenna nets, parasitics and power on 18 port buffers
+   whose names held brackets, slew on 71 pins (the new feeds and a shared
+   tie cell), and an early derate below one on the SRAMs' hold checks.
+4. The route stage runs OpenROAD's antenna check on its DEF and puts a
+   diode beside each pin that it names (one round, the scan inputs of lanes
+   0 and 1); the feeds start with a repeater beside the spreading buffer and
+   repeat every 400 um; tie cells are placed at their loads; port buffer
+   names carry no brackets; the SRAMs' hold checks keep their own values.
+   The sign-off checks that had failed all passed in an ``--only`` run
+   (electrical then failed only on its pending row, which was removed).
+
+Layout faults found
+-------------------
+
+- The GDS drew the SRAMs from their LEF pins and obstructions: their LEFs
+  name no FOREIGN cell, so the reader did not take their layouts. The
+  stream now takes every macro from its layout (``stream: ... 0 empty
+  cells``), and LVS's comparison of each macro with its own GDS passes.
+- The router's antenna check passes nets that OpenROAD's check, which
+  sign-off runs, finds over the ratio. It skips pins with no gate area (64
+  of the lane's inputs) and weighs diodes differently. OpenROAD's check now
+  runs inside the route stage.
+- The SRAMs' LEFs give their inputs no gate area, so no check judged the
+  wires into them. Run-time copies give each input 0.06 um2, and sign-off
+  reads the same copies.
+
+Flat timing
+-----------
+
+``make flat-timing`` on run 4 (both levels routed and extracted, 16 s):
+
+======= ============== ========== ==========
+Mode    Corner         Setup (ns) Hold (ns)
+======= ============== ========== ==========
+func    ss_100C_1v60   +0.049     +0.202
+func    ff_n40C_1v95   +1.764     +0.039
+shift   ss_100C_1v60   +14.953    +0.202
+shift   ff_n40C_1v95   +16.022    +0.039
+======= ============== ========== ==========
+
+The worst setup path lies inside a lane's solver multiplier, as in the
+lane's own run; the worst hold path is a scan hop at the top::
+
+  Startpoint: u_lane2/u_solver.y_operand[9]$_DFFE_PP_
+  Endpoint: u_lane2/u_solver.u_multiplier.product_low[33]$_DFF_P_
+                       5.960    5.960   clock network delay (propagated)
+                              13.397   data arrival time
+                      5.370   13.686   clock network delay (propagated)
+                     -0.250   13.436   clock uncertainty
+                      0.461   13.897   clock reconvergence pessimism
+                     -0.451   13.446   library setup time
+                                0.049   slack (MET)
+
+  Startpoint: u_bank_if3.u_result.data_q[18]$_DFFE_PP_
+  Endpoint: u_collector.order_q[32][0]$_DFFE_PP_ (SCD)
+                       2.038    2.038   clock network delay (propagated)
+                               2.245   data arrival time
+                       2.296    2.296   clock network delay (propagated)
+                      -0.063    2.206   library hold time
+                                0.039   slack (MET)
+
+Sign-off
+--------
+
+With the layout of run 4 and the lane rebuilt by make (its flow unchanged;
+its inputs to sign-off had changed with the bench), both levels were signed
+off whole, the lane first, each with ``--record``, on commit c40ab01:
+
+::
+
+  SIGNOFF PASS trf_lane: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+  SIGNOFF PASS trf_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The lane's run took 7 minutes, the top's 8. Excerpts of the top's run::
+
+  PASS  antenna      1 of 1 items passed, 44 s
+  PASS  electrical   19 of 19 items passed, 64 s
+  PASS  slack        48 of 48 items passed, 64 s
+  PASS  gatesim      24 of 24 items passed, 87 s
+  PASS  ir           2 of 2 items passed, 232 s
+  PASS  mutants      2 of 2 items passed, 328 s
+  PASS  lvs          12 of 12 items passed, 333 s
+  PASS  drc          3 of 3 items passed, 494 s
+  PASS  levels       1 of 1 items passed, 0 s
+  figures: ... setup_slack_ns=0.59529 hold_slack_ns=0.04346 ... power_mw=261.94
+
+Its figures also give a clock latency of 5.89 ns and a clock skew of
+0.799 ns by sign-off's own measure, and a static IR drop of 0.096%
+(1.74 mV). The mutant draw left four survivors at the top (three of 30,
+one of 20 in control) and four in the lane (one of 30, three of 20); the
+mutant of the prediction multiplier that the tables case now shows is no
+longer among them.
+
+Not done: ``make signoff`` as one command from a clean checkout (its parts
+were run one by one as above), and a second run at another thread count.
