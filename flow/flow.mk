@@ -145,7 +145,8 @@ TOP_STITCH_STAMP := $(call content_stamp,top-stitch,$(TOP_SETUP) flow/lib/stitch
 TOP_CLOCK_STAMP := $(call content_stamp,top-clock,$(TOP_SETUP) flow/trf_top/htree.tcl flow/trf_top/clock.tcl)
 TOP_HOLD_STAMP := $(call content_stamp,top-hold,$(TOP_SETUP) constraints/trf_top.shift.sdc flow/trf_top/htree.tcl flow/trf_top/hold.tcl)
 TOP_GROUTE_STAMP := $(call content_stamp,top-groute,$(TOP_SETUP) flow/trf_top/htree.tcl flow/trf_top/groute.tcl)
-TOP_ROUTE_STAMP := $(call content_stamp,top-route,$(TOP_SETUP) flow/trf_top/route.tcl)
+TOP_ROUTE_STAMP := $(call content_stamp,top-route,$(TOP_SETUP) flow/trf_top/routing.tcl flow/trf_top/htree.tcl flow/trf_top/antenna_check.tcl flow/trf_top/route.tcl)
+TOP_ECO_STAMP := $(call content_stamp,top-eco,$(TOP_SETUP) flow/trf_top/routing.tcl flow/trf_top/htree.tcl flow/trf_top/antenna_check.tcl flow/trf_top/eco.tcl)
 TOP_FINAL_STAMP := $(call content_stamp,top-final,$(TOP_SETUP) flow/trf_top/final.tcl)
 TOP_GDS_STAMP := $(call content_stamp,top-gds,flow/trf_top/stream.py)
 
@@ -176,7 +177,12 @@ build/trf_top/groute.odb: build/trf_top/hold.odb $(TOP_GROUTE_STAMP)
 build/trf_top/route.odb: build/trf_top/groute.odb $(TOP_ROUTE_STAMP)
 	$(call pnr_stage,trf_top,route,$(TOP_SYNTH),$(TOP_SDC))
 
-build/trf_top/final.odb: build/trf_top/route.odb $(TOP_FINAL_STAMP)
+# The ECO stage repairs slew and load that remain on the extracted routes,
+# and routes the changed nets again; with none left it only saves the stage.
+build/trf_top/eco.odb: build/trf_top/route.odb $(TOP_ECO_STAMP)
+	$(call pnr_stage,trf_top,eco,$(TOP_SYNTH),$(TOP_SDC))
+
+build/trf_top/final.odb: build/trf_top/eco.odb $(TOP_FINAL_STAMP)
 	$(call pnr_stage,trf_top,final,$(TOP_SYNTH),$(TOP_SDC))
 
 build/trf_top/%.def: build/trf_top/%.odb ;
@@ -196,10 +202,11 @@ clock-top: build/trf_top/clock.odb
 hold-top: build/trf_top/hold.odb
 groute-top: build/trf_top/groute.odb
 route-top: build/trf_top/route.odb
+eco-top: build/trf_top/eco.odb
 final-top: build/trf_top/final.odb
 gds-top: build/trf_top/final.gds
 
-.PHONY: stitch-top clock-top hold-top groute-top route-top final-top gds-top check-clock-top
+.PHONY: stitch-top clock-top hold-top groute-top route-top eco-top final-top gds-top check-clock-top
 
 # The scan checks and equivalence read the routed top.
 TOP_SCAN_DEF := build/trf_top/final.def

@@ -2,10 +2,14 @@ import re
 import sys
 from pathlib import Path
 
-STAGES = ["final", "route", "groute", "clock", "stitch", "scan", "place"]
+STAGES = ["final", "eco", "route", "groute", "clock", "stitch", "scan", "place"]
 SLACK_LINE = re.compile(
     r"^(\w+): (\S+) setup worst slack (-?[\d.]+) ns, tns (-?[\d.]+) ns, hold worst slack (-?[\d.]+) ns$")
 VIOLATIONS = re.compile(r"Number of violations = (\d+)")
+DRIVE_LINE = re.compile(r"^final: slew (\d+) pins over, capacitance (\d+) pins over$")
+# Levels whose final stage reports slew and load on its extracted wires; the
+# lane's sign-off covers its own in the electrical check.
+DRIVE_LEVELS = ("trf_top",)
 
 
 def pending_keys(path):
@@ -49,9 +53,13 @@ def check_level(build, level, misses, notes):
             misses.append((f"flow-{level}-{stage}-hold-{corner}", f"hold {hold:+.3f} ns"))
     if slack_lines == 0:
         misses.append((f"flow-{level}-{stage}-slack", f"no slack line in {log}"))
-    if stage in ("route", "final"):
+    if stage in ("route", "eco", "final"):
         route_log = build / level / "logs" / "route.log"
         counts = VIOLATIONS.findall(route_log.read_text()) if route_log.exists() else []
+        # A level's ECO stage routes again only when it changes something.
+        eco_log = build / level / "logs" / "eco.log"
+        if stage != "route" and eco_log.exists():
+            counts += VIOLATIONS.findall(eco_log.read_text())
         if not counts:
             misses.append((f"flow-{level}-drc", f"no violation count in {route_log}"))
         elif int(counts[-1]) > 0:
@@ -60,6 +68,17 @@ def check_level(build, level, misses, notes):
             notes.append(f"{level} route: 0 router violations")
     else:
         notes.append(f"{level} stops at {stage}: not routed")
+    if stage == "final" and level in DRIVE_LEVELS:
+        drives = [DRIVE_LINE.match(line.strip()) for line in log.read_text().splitlines()]
+        drives = [match for match in drives if match]
+        if not drives:
+            misses.append((f"flow-{level}-final-drive", f"no slew line in {log}"))
+        else:
+            slews, caps = int(drives[-1].group(1)), int(drives[-1].group(2))
+            if slews or caps:
+                misses.append((f"flow-{level}-final-drive", f"{slews} pins over slew, {caps} over capacitance"))
+            else:
+                notes.append(f"{level} final: no pin over the slew or capacitance limit")
 
 
 def main():

@@ -1,4 +1,4 @@
-set previous_stage route
+set previous_stage eco
 set corners {ss_100C_1v60 ff_n40C_1v95}
 set ::clock_tree_built 1
 source flow/trf_top/setup.tcl
@@ -28,6 +28,9 @@ foreach corner $corners {
   read_spef -corner $corner $build_dir/final.$corner.spef
 }
 report_top_timing final
+# Slew and load over both corners on the extracted wires, which sign-off
+# holds to the SDC's limits; the flow check reads this line.
+puts "final: slew [sta::max_slew_violation_count] pins over, capacitance [sta::max_capacitance_violation_count] pins over"
 tee -file $build_dir/reports/final.rpt -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout}
 foreach corner $corners {
   tee -file $build_dir/reports/final.rpt -append -quiet [list report_checks -path_delay max -corner $corner -digits 3]

@@ -53,8 +53,13 @@ read_constraints
 
 # REPAIR
 # Slack on the routes' wires at both corners; new cells are routed in place.
+# Slew is repaired with 30% of the limit in hand, for the detours and
+# diodes of detailed routing: without it, seven nets of setup repair's
+# buffers ended up to 0.48 ns over the limit once routed and extracted. Half
+# the limit left none, for 5,000 more buffers; the ECO stage mends the few
+# that 30% leaves.
 set locked [lock_clock_sinks]
-repair_design
+repair_design -slew_margin 30
 repair_timing -setup -setup_margin 0.1
 unlock_cells $locked
 repair_hold {*}$::env(PNR_HOLD_MISSED_ONLY)
@@ -86,11 +91,12 @@ check_placement
 global_route -start_incremental
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin 30
 read_constraints
 keep_clock_tree
 set locked [lock_clock_sinks]
 repair_timing -setup -setup_margin 0.1
+repair_design -slew_margin 30
 unlock_cells $locked
 
 # PORT BUFFERS

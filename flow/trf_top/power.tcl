@@ -42,5 +42,37 @@ define_pdn_grid -name srams -macro -cells {sky130_sram_.*}
 add_pdn_connect -grid srams -layers {met4 met5}
 pdngen
 
+# FEED POINTS
+# The grid makes each met5 strap a pin over its whole length, which would
+# feed the supply everywhere along it. Only the pieces at the west and east
+# edges stay pins, so the supply enters where the package meets the straps.
+set kept 0
+foreach net {VPWR VGND} {
+  set bterm [$block findBTerm $net]
+  foreach bpin [$bterm getBPins] {
+    set ends {}
+    set long 0
+    foreach box [$bpin getBoxes] {
+      if {[$box getDX] > 10 * $units} {
+        set long 1
+      } else {
+        lappend ends [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {!$long} {
+      incr kept [llength $ends]
+      continue
+    }
+    odb::dbBPin_destroy $bpin
+    foreach end $ends {
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin {*}$end
+      $pin setPlacementStatus FIRM
+      incr kept
+    }
+  }
+}
+puts "power: $kept supply pin shapes at the die's west and east edges"
+
 report_stage power
 save_stage power
