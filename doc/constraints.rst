@@ -55,9 +55,9 @@ at the next rising edge by the data register beside the macro. In ``func``
 that leaves 4.158 - 0.416 - 0.25 = 3.492 ns for the macro's clock-to-output,
 the wire and the register's setup. The Liberty gives 0.383 to 0.529 ns of
 clock-to-output, 1.28 ns at the most after the slow factor. On the routed
-top of the run record "Top closure" the worst such path, from
+top of the run record "Top closure" (run 6) the worst such path, from
 ``u_geo_bank1`` into the dispatcher's capture register, meets with
-+0.696 ns at ss: 1.164 ns of clock-to-output after the factor and 0.666 ns
++0.648 ns at ss: 1.191 ns of clock-to-output after the factor and 0.666 ns
 of uncertainty, read with the routed top's extraction and the ``func``
 constraints.
 

@@ -159,7 +159,9 @@ lane's 1% (18 mV). At the top we take four lanes, ten SRAMs at 5 mW and
 net, 3.2 mA each. A strap of 2549 um at 0.0089 ohm/um fed from both ends
 drops 9.1 mV with its load spread evenly and 18.1 mV with it all at the
 middle, 0.5% to 1.0% against the top's 2% (36 mV). The straps take 6% of
-met4 and 10% of met5.
+met4 and 10% of met5. Only the 1.6 um end of each met5 strap at the west
+and east edges is a pin, so sign-off feeds the supply there; its static
+drop at the top is 0.52% (9.3 mV, run record "Top closure").
 
 Scan
 ----

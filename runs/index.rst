@@ -29,6 +29,9 @@ top-close-4   top    2026-12-23 cf7e6f2  routed     +0.614   0         +0.039 0 
 flat-close    flat   2026-12-23 c40ab01  routed     +0.049   0         +0.039 -        -     -          -
 lane-signoff2 lane   2026-12-23 c40ab01  sign-off   +0.296   0         +0.115 0        0     301,022    31,711
 top-signoff   top    2026-12-23 c40ab01  sign-off   +0.595   0         +0.043 0        0     180,673    15,410
+top-close-5   top    2026-12-23 d6ca01c  routed     +0.680   0         +0.047 0        0     180,379    15,393
+top-close-6   top    2026-12-23 d6ca01c  routed     +0.627   0         +0.038 0        0     182,828    15,708
+top-signoff2  top    2026-12-23 d6ca01c  sign-off   +0.615   0         +0.040 0        0     183,046    15,708
 ============= ====== ========== ======== ========== ======== ========= ====== ======== ===== ========== ========
 
 Records: synth-first (first synthesis of both levels, with the lane's units
@@ -62,4 +65,8 @@ cf7e6f2; their slacks are the final stage's, hold at the fast corner.
 lane-signoff2 and top-signoff are the whole sign-off runs of both levels
 (SIGNOFF PASS, records written to ``runs/signoff.csv``) on the layouts
 built from commit c40ab01; the lane's layout was rebuilt by make with its
-flow unchanged, because its bench inputs had changed.
+flow unchanged, because its bench inputs had changed. top-close-5 and
+top-close-6 (supply pins at the strap ends, then slew margin and the ECO
+stage) ran on uncommitted flow changes over d6ca01c, committed together
+after them, and top-signoff2 is the top's whole run on top-close-6 (SIGNOFF
+PASS, record written).

@@ -15,16 +15,16 @@ trf_lane,timed_endpoints,17846
 trf_lane,wire_length_um,1.02419e+06
 trf_top,bench_cycles_per_candidate,156
 trf_top,bench_cycles_per_candidate_whole_run,158
-trf_top,cell_area_um2,180673
+trf_top,cell_area_um2,183046
 trf_top,core_area_um2,5.67113e+06
 trf_top,die_area_um2,5.77615e+06
 trf_top,excepted_endpoints,34
 trf_top,exceptions,7
-trf_top,hold_slack_ns,0.04346
+trf_top,hold_slack_ns,0.040172
 trf_top,max_delays_ns,4
 trf_top,period_ns,8.316
-trf_top,power_mw,261.943
-trf_top,setup_slack_ns,0.595291
+trf_top,power_mw,261.976
+trf_top,setup_slack_ns,0.615334
 trf_top,synth_cells,7221
 trf_top,timed_endpoints,14864
-trf_top,wire_length_um,1.59249e+06
+trf_top,wire_length_um,1.59165e+06
