@@ -68,5 +68,5 @@ built from commit c40ab01; the lane's layout was rebuilt by make with its
 flow unchanged, because its bench inputs had changed. top-close-5 and
 top-close-6 (supply pins at the strap ends, then slew margin and the ECO
 stage) ran on uncommitted flow changes over d6ca01c, committed together
-after them, and top-signoff2 is the top's whole run on top-close-6 (SIGNOFF
+after them as 63d7286, and top-signoff2 is the top's whole run on top-close-6 (SIGNOFF
 PASS, record written).

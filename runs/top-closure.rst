@@ -144,8 +144,8 @@ one command in a clean clone of commit d6ca01c after ``make ci`` there, and
 gave SIGNOFF PASS on the lane (28 checks) and the top (31 checks, the
 records compared) in 21 minutes.
 
-Runs 5 and 6 changed the top's layout, so the top was signed off whole
-again on run 6, with ``--record``; the lane's run and layout stand:
+Runs 5 and 6 (the flow of commit 63d7286) changed the top's layout, so
+the top was signed off whole again on run 6, with ``--record``; the lane's run and layout stand:
 
 ::
 
