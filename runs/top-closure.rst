@@ -152,7 +152,12 @@ the top was signed off whole again on run 6, with ``--record``; the lane's run a
   SIGNOFF PASS trf_lane: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
   SIGNOFF PASS trf_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-The top's run took 7.5 minutes. Excerpts::
+The top's run took 7.5 minutes. Then ``make ci`` and ``make signoff`` ran
+one after the other in a clean clone of commit 25f8bac with an empty
+``HOME`` (35 minutes on 4 threads a stage): CI passed, the rebuilt layouts
+gave the same figures, and sign-off gave SIGNOFF PASS on the lane (28
+checks) and the top (31 checks, the records compared). Excerpts of the
+top's run with ``--record``::
 
   PASS  antenna      1 of 1 items passed, 29 s
   PASS  electrical   19 of 19 items passed, 50 s
