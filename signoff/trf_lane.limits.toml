@@ -20,3 +20,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# OUTLINE
+# Fixed at RTL freeze: 1223.60 x 399.84 um, the lane at 60% starting utilization with scan cells.
+[[goal]]
+figure = "die_area_um2"
+max = 489300

@@ -60,3 +60,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_candidate"
 max = 160
+
+# OUTLINE
+# Fixed at RTL freeze: 2549.32 x 2265.76 um, from the lane outline, the SRAMs and 40 um channels.
+[[goal]]
+figure = "die_area_um2"
+max = 5776200
