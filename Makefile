@@ -59,8 +59,14 @@ sim:
 	echo "$$failed of $(words $(BENCH_RUNS)) runs failed outside signoff/pending"; test $$failed -eq 0
 
 # SYNTHESIS
-LANE_SYNTH_STAMP := $(call content_stamp,synth-lane,designs/trf_lane.json $(LANE_FILES) constraints/trf_lane.func.sdc tools/synth.tcl tools/tools.mk)
-TOP_SYNTH_STAMP := $(call content_stamp,synth-top,designs/trf_top.json $(TOP_FILES) constraints/trf_top.func.sdc tools/synth.tcl tools/tools.mk)
+# Synthesis reads only the top, the files and the clocks of a design file, so
+# its stamp covers those and not the bench's runs.
+design_synth_keys = $(shell mkdir -p $(STAMP_DIR); python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+  print(json.dumps({key: design.get(key) for key in ("top", "files", "inc", "clocks")}, sort_keys=True))' $(1) \
+  > $(STAMP_DIR)/$(2).design; echo $(STAMP_DIR)/$(2).design)
+
+LANE_SYNTH_STAMP := $(call content_stamp,synth-lane,$(call design_synth_keys,designs/trf_lane.json,trf_lane) $(LANE_FILES) constraints/trf_lane.func.sdc tools/synth.tcl tools/tools.mk)
+TOP_SYNTH_STAMP := $(call content_stamp,synth-top,$(call design_synth_keys,designs/trf_top.json,trf_top) $(TOP_FILES) constraints/trf_top.func.sdc tools/synth.tcl tools/tools.mk)
 
 $(LANE_SYNTH): $(LANE_SYNTH_STAMP)
 	$(call synth_level,trf_lane,constraints/trf_lane.func.sdc,build/trf_lane,,$(LANE_FILES))

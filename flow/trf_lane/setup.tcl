@@ -1,4 +1,10 @@
-set build_dir build/trf_lane
+# BUILD FOLDER
+# A stage can be tried on a copy of the databases in another folder.
+if {[info exists ::env(FLOW_BUILD_DIR)]} {
+  set build_dir $::env(FLOW_BUILD_DIR)
+} else {
+  set build_dir build/trf_lane
+}
 source flow/lib/stage.tcl
 source flow/lib/scan.tcl
 
