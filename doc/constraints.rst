@@ -50,6 +50,51 @@ the view gives them (-0.056 ns): an early factor below one on a check is a
 relief in sign-off's reading, though it brings this negative value toward
 zero.
 
+SRAM hold. A negative hold check is a credit that a typical view cannot
+vouch for at the fast corner, so we require every SRAM input to hold at ff
+with its check taken as at least 0 ns, which costs each pin 0.056 ns. We
+keep the view's value in the constraints and prove the rule with ``make
+check-sram-hold`` instead. It times the routed top with its fast extraction,
+the lanes by their fast view and each mode's file, and writes one row for
+each SRAM and pin group to ``build/sram-hold/MODE.tsv``: the library check,
+the slack and the slack with the check at 0. It fails on a negative
+adjusted slack, a pin timed on one edge or none, a driver without extracted
+parasitics and a missing SRAM or pin group. The RW port of every bank only
+writes, so its ``web0`` and ``wmask0`` are tied off in the RTL. They pass
+only when a tie cell drives every bit. ``make check-sram-hold-bad`` must see
+it fail on three bad inputs: 1.0 ns of hold uncertainty on one SRAM's clock
+pins, hold cut from one address group, and a missing extraction.
+
+On the routed top of the run record "Top closure" (run 6) all 50 timed pin
+groups hold, and every bit of the 20 tied groups is driven by a tie cell.
+``func`` and ``shift`` give the same figures, because each of these paths
+runs from a register to the SRAM on the rising edge, which neither the
+period nor the case settings change. The closest groups:
+
+=============== ========= ========= ========= ========== ==============
+SRAM            Pins      Check     Slack     Check at 0 From
+=============== ========= ========= ========= ========== ==============
+``u_hit_bank3`` ``din0``  -0.056 ns +0.068 ns +0.012 ns  ``u_bank_if3``
+``u_geo_bank1`` ``addr1`` -0.056 ns +0.080 ns +0.024 ns  ``u_dispatch``
+``u_wgt_bank3`` ``din0``  -0.056 ns +0.097 ns +0.041 ns  ``u_bank_if3``
+``u_wgt_bank1`` ``din0``  -0.056 ns +0.113 ns +0.057 ns  ``u_bank_if1``
+=============== ========= ========= ========= ========== ==============
+
+These figures rest on the typical view and are estimates. No margin is
+added to the constraints. The flow's hold repair pads every end that has
+less than 0.1 ns of hold slack against the view's check, at both corners
+and on its own wire estimates, and 0.1 ns is more than the 0.056 ns. After
+extraction the worst pin is left with 0.012 ns.
+
+Should a later layout miss, the margin goes into both top-level files as
+``set_clock_uncertainty -hold`` on the SRAMs' ``clk0`` and ``clk1`` pins,
+which the hold and global route stages read with the rest of each file
+before they repair hold. On run 6, 1.0 ns on the
+clock pins of ``u_hit_bank2`` moved the hold slack of its 52 timed inputs
+and of no other endpoint, setup included, at ff in ``func``. Their required
+time rose by 0.95 ns, because a value on a pin replaces the clock's 0.05 ns,
+so it must be 0.05 ns plus the margin.
+
 Half-period budget. An SRAM read is launched at the falling edge and taken
 at the next rising edge by the data register beside the macro. In ``func``
 that leaves 4.158 - 0.416 - 0.25 = 3.492 ns for the macro's clock-to-output,
