@@ -31,6 +31,7 @@ LANE_SCAN_STAMP := $(call content_stamp,lane-scan,$(LANE_SETUP) flow/lib/stitch.
 LANE_CLOCK_STAMP := $(call content_stamp,lane-clock,$(LANE_SETUP) flow/trf_lane/clock.tcl)
 LANE_GROUTE_STAMP := $(call content_stamp,lane-groute,$(LANE_SETUP) flow/trf_lane/groute.tcl)
 LANE_ROUTE_STAMP := $(call content_stamp,lane-route,$(LANE_SETUP) flow/trf_lane/route.tcl)
+LANE_ECO_STAMP := $(call content_stamp,lane-eco,$(LANE_SETUP) tools/pnr.mk flow/trf_lane/eco.tcl)
 LANE_FINAL_STAMP := $(call content_stamp,lane-final,$(LANE_SETUP) flow/trf_lane/final.tcl)
 LANE_GDS_STAMP := $(call content_stamp,lane-gds,flow/trf_lane/stream.py)
 
@@ -55,7 +56,13 @@ build/trf_lane/groute.odb: build/trf_lane/clock.odb $(LANE_GROUTE_STAMP)
 build/trf_lane/route.odb: build/trf_lane/groute.odb $(LANE_ROUTE_STAMP)
 	$(call pnr_stage,trf_lane,route,$(LANE_SYNTH),$(LANE_SDC))
 
-build/trf_lane/final.odb: build/trf_lane/route.odb $(LANE_FINAL_STAMP)
+# The ECO stage repairs setup, hold, slew and load that remain on the
+# extracted routes, and routes the changed nets again; with none left it only
+# saves the stage.
+build/trf_lane/eco.odb: build/trf_lane/route.odb $(LANE_ECO_STAMP)
+	$(call pnr_stage,trf_lane,eco,$(LANE_SYNTH),$(LANE_SDC))
+
+build/trf_lane/final.odb: build/trf_lane/eco.odb $(LANE_FINAL_STAMP)
 	$(call pnr_stage,trf_lane,final,$(LANE_SYNTH),$(LANE_SDC))
 
 # Each stage writes its DEF beside its database.
@@ -76,10 +83,11 @@ stitch-lane: build/trf_lane/scan.odb
 clock-lane: build/trf_lane/clock.odb
 groute-lane: build/trf_lane/groute.odb
 route-lane: build/trf_lane/route.odb
+eco-lane: build/trf_lane/eco.odb
 final-lane: build/trf_lane/final.odb
 gds-lane: build/trf_lane/final.gds
 
-.PHONY: stitch-lane groute-lane route-lane final-lane gds-lane
+.PHONY: stitch-lane groute-lane route-lane eco-lane final-lane gds-lane
 
 # The scan checks read the routed lane.
 LANE_SCAN_DEF := build/trf_lane/final.def

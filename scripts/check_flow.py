@@ -7,9 +7,17 @@ SLACK_LINE = re.compile(
     r"^(\w+): (\S+) setup worst slack (-?[\d.]+) ns, tns (-?[\d.]+) ns, hold worst slack (-?[\d.]+) ns$")
 VIOLATIONS = re.compile(r"Number of violations = (\d+)")
 DRIVE_LINE = re.compile(r"^final: slew (\d+) pins over, capacitance (\d+) pins over$")
-# Levels whose final stage reports slew and load on its extracted wires; the
-# lane's sign-off covers its own in the electrical check.
-DRIVE_LEVELS = ("trf_top",)
+# Levels whose final stage reports slew and load on its extracted wires.
+DRIVE_LEVELS = ("trf_top", "trf_lane")
+# The line that each level's ECO stage always prints: the lane's account of
+# what it changed, and what the top found on its extracted routes.
+ECO_LINES = {
+    "trf_lane": re.compile(
+        r"^eco: (?:nothing to repair, no cell or net changed|"
+        r"\d+ cells added, \d+ resized, \d+ moved, \d+ removed, \d+ nets routed again, (\d+) antenna nets)$"),
+    "trf_top": re.compile(r"^eco: \d+ pins over slew, \d+ over capacitance on the routed wires$"),
+}
+REROUTED = re.compile(r"^eco: .*\b(\d+) nets routed again\b")
 
 
 def pending_keys(path):
@@ -26,6 +34,28 @@ def last_stage(build, level):
         if (build / level / f"{stage}.odb").exists():
             return stage
     return None
+
+
+def check_eco(build, level, misses, notes):
+    """Reads the ECO stage's log and returns the router's counts from it."""
+    log = build / level / "logs" / "eco.log"
+    if not log.exists():
+        misses.append((f"flow-{level}-eco", f"{log} is missing"))
+        return []
+    lines = [line.strip() for line in log.read_text().splitlines()]
+    summaries = [match for match in map(ECO_LINES[level].match, lines) if match]
+    if not summaries:
+        misses.append((f"flow-{level}-eco", f"no summary line in {log}"))
+        return []
+    notes.append(f"{level} eco: {summaries[-1].group(0)[len('eco: '):]}")
+    antennas = summaries[-1].groups()[0] if summaries[-1].groups() else None
+    if antennas is not None and int(antennas) > 0:
+        misses.append((f"flow-{level}-eco-antenna", f"{antennas} nets over an antenna ratio"))
+    counts = VIOLATIONS.findall("\n".join(lines))
+    rerouted = [int(match.group(1)) for match in map(REROUTED.match, lines) if match]
+    if any(rerouted) and not counts:
+        misses.append((f"flow-{level}-eco", f"nets routed again but no violation count in {log}"))
+    return counts
 
 
 def check_level(build, level, misses, notes):
@@ -56,10 +86,10 @@ def check_level(build, level, misses, notes):
     if stage in ("route", "eco", "final"):
         route_log = build / level / "logs" / "route.log"
         counts = VIOLATIONS.findall(route_log.read_text()) if route_log.exists() else []
-        # A level's ECO stage routes again only when it changes something.
-        eco_log = build / level / "logs" / "eco.log"
-        if stage != "route" and eco_log.exists():
-            counts += VIOLATIONS.findall(eco_log.read_text())
+        # A level's ECO stage routes again only when it changes something,
+        # and then its last count stands.
+        if stage != "route":
+            counts += check_eco(build, level, misses, notes)
         if not counts:
             misses.append((f"flow-{level}-drc", f"no violation count in {route_log}"))
         elif int(counts[-1]) > 0:

@@ -1,4 +1,4 @@
-set previous_stage route
+set previous_stage eco
 set corners {ss_100C_1v60 ff_n40C_1v95}
 set ::clock_tree_built 1
 source flow/trf_lane/setup.tcl
@@ -29,6 +29,9 @@ foreach corner $corners {
 }
 report_lane_clock
 report_lane_timing final
+# Slew and load over both corners on the extracted wires; the flow check
+# reads this line.
+puts "final: slew [sta::max_slew_violation_count] pins over, capacitance [sta::max_capacitance_violation_count] pins over"
 tee -file $build_dir/reports/final.rpt -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout}
 foreach corner $corners {
   tee -file $build_dir/reports/final.rpt -append -quiet [list report_checks -path_delay max -corner $corner -digits 3]

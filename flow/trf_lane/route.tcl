@@ -22,3 +22,13 @@ estimate_parasitics -global_routing
 report_lane_timing route
 report_stage route
 save_stage route
+
+# EXTRACTION
+# For the ECO stage's repair, after the database is saved, since extraction
+# drops the router's patches. The kit's rules are taken as in the final
+# stage, maximum at the slow corner and minimum at the fast one.
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+foreach {corner extreme} {ss_100C_1v60 max ff_n40C_1v95 min} {
+  extract_parasitics -ext_model_file $rules.$extreme.calibre
+  write_spef $build_dir/route.$corner.spef
+}

@@ -1,0 +1,154 @@
+set previous_stage route
+set corners {ss_100C_1v60 ff_n40C_1v95}
+set ::clock_tree_built 1
+source flow/trf_lane/setup.tcl
+
+# EXTRACTED WIRES
+# The route stage extracted its layout after saving it. Repair reads those
+# parasitics, and any net that this stage changes is estimated.
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/route.$corner.spef
+}
+report_lane_timing eco_start
+set setup_ends [sta::endpoint_violation_count max]
+set hold_ends [sta::endpoint_violation_count min]
+set slews [sta::max_slew_violation_count]
+set caps [sta::max_capacitance_violation_count]
+set fanouts [sta::max_fanout_violation_count]
+puts "eco: on the extracted wires $setup_ends ends miss setup, $hold_ends miss hold, $slews pins are over slew, $caps over capacitance, $fanouts over fanout"
+set report $build_dir/reports/eco.extracted.rpt
+file mkdir [file dirname $report]
+close [open $report w]
+tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+foreach corner $corners {
+  tee -file $report -append -quiet [list report_checks -path_delay max -corner $corner -digits 3]
+  tee -file $report -append -quiet [list report_checks -path_delay min -corner $corner -digits 3]
+}
+
+# Each net's pins, to find the nets that repair splits or joins.
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+
+set repaired [expr {$setup_ends + $hold_ends + $slews + $caps + $fanouts > 0}]
+if {!$repaired} {
+  puts "eco: nothing to repair, no cell or net changed"
+} else {
+  # STANDING CELLS
+  # Every placed cell is locked while repair runs and new cells are
+  # legalized, so that no standing cell moves.
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  foreach net [$block getNets] {
+    set pins([$net getName]) [net_pins $net]
+  }
+
+  # REPAIR
+  # Each kind is repaired only where it misses, with the margins of the
+  # clock and global route stages. The router resizes no locked cell, so
+  # repair works by new buffers, and a tenth of each slew and load limit is
+  # kept in hand because their wires are estimated until extracted. Hold
+  # repair leaves alone the ends that already meet its margin, through the
+  # router's own option from the environment; by default it pads those too.
+  set_routing_layers -signal met1-met4 -clock met1-met4
+  set_global_routing_layer_adjustment met1 0.3
+  set_global_routing_layer_adjustment met2 0.3
+  set_global_routing_layer_adjustment met3 0.1
+  set_global_routing_layer_adjustment met4 0.1
+  global_route -start_incremental
+  if {$slews + $caps + $fanouts > 0} {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
+  if {[sta::endpoint_violation_count max] > 0} {
+    repair_timing -setup -setup_margin 0.1
+  }
+  if {[sta::endpoint_violation_count min] > 0} {
+    repair_timing -hold -hold_margin 0.1 {*}$::env(PNR_HOLD_MISSED_ONLY)
+  }
+
+  # LEGALIZATION
+  # A cell that repair resized is freed to find room.
+  set added {}
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)]} {
+      lappend added $inst
+    } elseif {[lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+      lappend resized $inst
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  check_placement
+  set moved {}
+  set removed 0
+  foreach name [array names before] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      incr removed
+      continue
+    }
+    $inst setPlacementStatus [lindex $before($name) 2]
+    if {[lindex $before($name) 1] ne [$inst getLocation] && [lsearch -exact $resized $inst] < 0} {
+      lappend moved $inst
+    }
+  }
+  global_connect
+
+  # ROUTING
+  # Every net of a new, resized or moved cell, and every net whose pins
+  # changed, is routed again.
+  set nets {}
+  foreach inst [concat $added $resized $moved] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[info exists pins($name)] && ![$net isSpecial] && $pins($name) ne [net_pins $net]} {
+      lappend nets $net
+    }
+  }
+  set nets [lsort -unique $nets]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+    -output_drc $build_dir/reports/eco.drc.rpt -verbose 1
+
+  # CHECKS
+  set antennas [check_antennas -report_file $build_dir/reports/eco.antenna.rpt]
+  puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved, $removed removed, [llength $nets] nets routed again, $antennas antenna nets"
+}
+
+save_stage eco
+
+# EXTRACTION
+# A changed layout is extracted again, after the database is saved, as in
+# the route stage.
+if {$repaired} {
+  set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+  foreach {corner extreme} {ss_100C_1v60 max ff_n40C_1v95 min} {
+    extract_parasitics -ext_model_file $rules.$extreme.calibre
+    write_spef $build_dir/eco.$corner.spef
+  }
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/eco.$corner.spef
+  }
+  puts "eco: after repair [sta::endpoint_violation_count max] ends miss setup, [sta::endpoint_violation_count min] miss hold, [sta::max_slew_violation_count] pins are over slew, [sta::max_capacitance_violation_count] over capacitance, [sta::max_fanout_violation_count] over fanout"
+}
+report_lane_timing eco
+report_stage eco
