@@ -1,6 +1,7 @@
 # OPTIONS OF THE ROUTER'S OWN
 # Stages read these from the environment, so that the layout's scripts keep
-# to OpenROAD's commands. A change here redoes the top's stages only.
+# to OpenROAD's commands. A change here redoes the top's stages and the
+# lane's ECO stage, which reads PNR_HOLD_MISSED_ONLY too.
 
 # Hold repair pads by default ends that already meet the hold margin too;
 # this option keeps it to those that miss.
