@@ -150,6 +150,26 @@ window-bad:
 	grep -q 'outside every configuration window' build/window/bad/forced.log
 	@echo "window check fails on both bad inputs"
 
+# CLOCK GATE CHECK
+# In every cycle whose enable is low, each column clock gate must keep its clock low. The checker is
+# bound to the clock gate cell beside the bench; gate-check-bad shows it failing on a cell model whose
+# test enable is held at 1.
+GATE_CHECK := tb/trf_gate_check.sv
+GATE_BAD_MODELS := $(filter-out tb/models/sky130_fd_sc_hd__sdlclkp_4.v,$(MODELS)) tests/gate_check/sky130_fd_sc_hd__sdlclkp_4.v
+
+gate-check:
+	mkdir -p build/gate-check
+	@$(call sim_run,trf_tb,$(TOP_FILES) $(MODELS) $(BENCH_FILES) $(GATE_CHECK),+test=random,build/gate-check/good.log)
+
+gate-check-bad:
+	mkdir -p build/gate-check/bad
+	@if ( $(call sim_run,trf_tb,$(TOP_FILES) $(GATE_BAD_MODELS) $(BENCH_FILES) $(GATE_CHECK),+test=random,build/gate-check/bad/open.log) ) > /dev/null; \
+	  then echo "clock gate check passed a gate whose test enable is held at 1"; exit 1; fi
+	grep -q 'gated clock rose in a cycle whose enable is low' build/gate-check/bad/open.log
+	@echo "clock gate check fails on a gate whose test enable is held at 1"
+
+.PHONY: gate-check gate-check-bad
+
 # FOUR-STATE RESET CHECK
 .PHONY: sizing xcheck xcheck-lane xcheck-top xcheck-gates xcheck-gates-lane xcheck-gates-top
 
@@ -215,7 +235,7 @@ check-flow:
 	python3 scripts/check_flow.py build signoff/pending
 
 # CONTINUOUS INTEGRATION
-ci: model-test sim window window-bad xcheck bench mutants synth $(FLOW_CI_TARGETS) early equiv
+ci: model-test sim window window-bad gate-check gate-check-bad xcheck bench mutants synth $(FLOW_CI_TARGETS) early equiv
 
 # FULL SIGN-OFF
 # Outside CI: every level from its own build, the lane first because the top reads its views.

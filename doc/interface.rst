@@ -230,6 +230,39 @@ or weight word that no configuration packet wrote. Its ID, header flags,
 framing flags, count and order are as for any other candidate, and the
 stream never stalls because of it.
 
+Latency
+-------
+
+A candidate's latency is the number of cycles from the cycle in which its
+header word is taken on ``cand_*`` to the cycle in which its result is
+taken on ``fit_*``. The figures below are measured, not required, and
+``fit_ready`` was 1 throughout.
+
+On an idle block every candidate goes to lane 0, and its latency depends
+on its hit count and on where its solves stop. A solve ends at the first
+pivot below the threshold, so a candidate with no hits, whose matrix is
+zero in every pass, comes out soonest. Under the sustained workload
+candidates are taken faster than the lanes fit them until every slot is
+occupied, and each later candidate waits behind 63 others.
+
+======================== =============== ===============================
+Condition                Cycles          Figure (longest)
+======================== =============== ===============================
+idle, 0 hits             52              ``latency_cycles_idle_0_hits``
+idle, 1 hit              235 to 274      ``latency_cycles_idle_1_hits``
+idle, 8 hits             738             ``latency_cycles_idle_8_hits``
+sustained, 8 hits        738 to 10138    ``latency_cycles_workload``
+======================== =============== ===============================
+
+The idle rows come from bench run ``test=lane_order``, which sends three
+candidates of each hit count one at a time, each 16 cycles after the
+result ahead of it was taken. Its three 1-hit candidates gave 274, 235 and
+235 cycles because their solves stop at different pivots. The sustained
+row comes from bench run ``test=workload`` (128 candidates of 8 hits sent
+back to back), whose first candidate meets an idle block and whose last
+52 candidates take 9874 to 10138 cycles. The first run also prints
+``latency_cycles_min`` (52) and the second ``latency_cycles_max`` (10138).
+
 Reset
 -----
 

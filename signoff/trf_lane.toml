@@ -55,6 +55,17 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
+# CLOCK GATE CHECK
+# The bench of the design file sees only the ports. This one adds a checker bound to every clock gate
+# cell, which fails a run when a gated clock rises in a cycle whose enable is low. Every run holds
+# scan_en at 0, so each cycle is a func cycle.
+[[extra_bench]]
+top = "trf_tb"
+files = ["rtl/trf_skid_buffer.sv", "rtl/trf_reset_sync.sv", "rtl/trf_sram_512x32.sv", "rtl/trf_sram_256x32.sv",
+         "rtl/trf_input.sv", "rtl/trf_dispatch.sv", "rtl/trf_config.sv", "rtl/trf_bank_if.sv",
+         "rtl/trf_collector.sv", "rtl/trf_top.sv", "tb/trf_tb.sv", "tb/trf_gate_check.sv"]
+plusargs = ["+test=random"]
+
 # COVERAGE
 [[coverage.exclude]]
 module = "trf_lane_ctrl"

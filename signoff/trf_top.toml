@@ -63,6 +63,15 @@ lef = "build/trf_lane/views/trf_lane.lef"
 gds = "build/trf_lane/final.gds"
 lib = { slow = "build/trf_lane/views/trf_lane.ss_100C_1v60.lib", typical = "build/trf_lane/views/trf_lane.tt_025C_1v80.lib", fast = "build/trf_lane/views/trf_lane.ff_n40C_1v95.lib" }
 
+# CLOCK GATE CHECK
+# The bench of the design file sees only the ports. This one adds a checker bound to every clock gate
+# cell, which fails a run when a gated clock rises in a cycle whose enable is low. Every run holds
+# scan_en at 0, so each cycle is a func cycle.
+[[extra_bench]]
+top = "trf_tb"
+files = ["tb/trf_tb.sv", "tb/trf_gate_check.sv"]
+plusargs = ["+test=random"]
+
 # COVERAGE
 [[coverage.exclude]]
 module = "trf_lane_ctrl"

@@ -50,6 +50,21 @@ def case_lane_choice():
     return case
 
 
+# IDLE LATENCY
+
+LATENCY_HITS = (0, 1, 8)
+LATENCY_COPIES = 3
+
+
+def case_latency():
+    """Candidates of 0, 1 and 8 hits, which the bench sends one at a time to an idle block."""
+    case = cases.Case("latency", 23, cases.standard_model())
+    for _ in range(LATENCY_COPIES):
+        for hit_count in LATENCY_HITS:
+            cases.add_track(case, hit_count, outlier_rate=0.0)
+    return case
+
+
 # SOLVE WITH A RECIPROCAL OFFSET
 
 def solve_offset(A, b, p, pivot, offset, shift=0):
@@ -438,7 +453,8 @@ def case_tables():
 def main(arguments):
     folder = arguments[0] if arguments else CASES
     os.makedirs(folder, exist_ok=True)
-    for name, build in (("lane_choice", lambda: (case_lane_choice(), [])), ("tables", case_tables)):
+    for name, build in (("lane_choice", lambda: (case_lane_choice(), [])), ("tables", case_tables),
+                        ("latency", lambda: (case_latency(), []))):
         case, summary = build()
         inputs, outputs = write_case(case, folder)
         print("{}: {} input words, {} outputs".format(name, inputs, outputs))

@@ -229,6 +229,10 @@ module trf_tb;
     case_name = next_case_name;
     word_count = next_word_count;
     output_count = next_output_count;
+    restart_stream();
+  endtask
+
+  task automatic restart_stream();
     word_index = 1;
     words_taken = 0;
     output_index = 0;
@@ -286,6 +290,11 @@ module trf_tb;
       start = words[index][64];
     end
     return word_count + 1;
+  endfunction
+
+  // Cycles from a packet's header taken to its output taken
+  function automatic int latency_of(input int packet);
+    return output_cycle[packet] - packet_cycle[packet];
   endfunction
 
   // DRIVE
@@ -530,6 +539,7 @@ module trf_tb;
   task automatic run_workload();
     int steady;
     int whole;
+    int longest;
     run_to_end();
     if (results_taken <= STEADY_FROM)
       finish_fail($sformatf("workload gave %0d results, too few for the steady-state figure", results_taken));
@@ -539,6 +549,14 @@ module trf_tb;
     whole = (last_result_cycle - first_header_cycle + results_taken - 1) / results_taken;
     $display("FIGURE cycles_per_candidate %0d", steady);
     $display("FIGURE cycles_per_candidate_whole_run %0d", whole);
+
+    // The longest latency comes once every slot is occupied. Idle candidates give the shortest.
+    longest = 0;
+    for (int packet = 0; packet < output_index; packet++)
+      if (!words[packet_word(packet)][63] && latency_of(packet) > longest)
+        longest = latency_of(packet);
+    $display("FIGURE latency_cycles_workload %0d", longest);
+    $display("FIGURE latency_cycles_max %0d", longest);
   endtask
 
   // A mid-traffic reset from reset_a into reset_b, with outputs still owed at the reset.
@@ -708,6 +726,48 @@ module trf_tb;
                          latency, lone));
   endtask
 
+  // Idle latency. Each candidate of the latency case goes in alone once the block has been idle for
+  // SETTLE_CYCLES cycles, with fit_ready at 1. The shortest latency of all comes from here, the
+  // longest from the workload.
+  task automatic run_latency();
+    int hits;
+    int latency;
+    int shortest;
+    int longest [0:15];
+    load_case("latency");
+    restart_stream();
+    stall_percent = 0;
+    no_gaps = 1'b1;
+    shortest = RUN_LIMIT;
+    for (int count = 0; count <= 15; count++)
+      longest[count] = -1;
+
+    for (int packet = 0; packet_word(packet) <= word_count; packet++) begin
+      if (words[packet_word(packet)][63])
+        finish_fail($sformatf("packet %0d of %s is not a candidate", packet, case_name));
+      word_limit = packet_word(packet + 1);
+      while (output_index <= packet)
+        step();
+      latency = latency_of(packet);
+      hits = int'(words[packet_word(packet)][55:52]);
+      $display("cycle %0d: idle, candidate %0d, hit count %0d, out %0d cycles after its header", cycle, packet, hits,
+               latency);
+      if (latency < shortest)
+        shortest = latency;
+      if (latency > longest[hits])
+        longest[hits] = latency;
+      repeat (SETTLE_CYCLES)
+        step();
+    end
+    word_limit = MAX_WORDS + 1;
+    run_to_end();
+
+    for (int count = 0; count <= 15; count++)
+      if (longest[count] >= 0)
+        $display("FIGURE latency_cycles_idle_%0d_hits %0d", count, longest[count]);
+    $display("FIGURE latency_cycles_min %0d", shortest);
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -791,6 +851,7 @@ module trf_tb;
       "lane_order": begin
         run_to_end();
         run_lane_choice();
+        run_latency();
       end
       "config": begin
         run_to_end();
