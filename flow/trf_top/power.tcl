@@ -42,6 +42,66 @@ define_pdn_grid -name srams -macro -cells {sky130_sram_.*}
 add_pdn_connect -grid srams -layers {met4 met5}
 pdngen
 
+# LANE FEED POINTS
+# A lane's supply pins are only the pieces of its met4 straps that lie under
+# the met5 straps of the lane's upright and mirrored placements. Every met5
+# strap that crosses a column of pieces of its own net must land on one, or
+# the lane would lose a feed point without an error.
+set missed 0
+set landed 0
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] ne "trf_lane"} {
+    continue
+  }
+  set transform [$lane getTransform]
+  foreach net {VPWR VGND} {
+    set straps {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [[$wire getTechLayer] getName] eq "met5"} {
+          lappend straps [list [$wire yMin] [$wire yMax]]
+        }
+      }
+    }
+    set columns [dict create]
+    foreach mpin [[[$lane getMaster] findMTerm $net] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set rect [odb::Rect]
+        $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        $transform apply $rect
+        dict lappend columns [$rect xMin] [list [$rect yMin] [$rect yMax]]
+      }
+    }
+    dict for {x pieces} $columns {
+      set low [tcl::mathfunc::min {*}[lmap piece $pieces {lindex $piece 0}]]
+      set high [tcl::mathfunc::max {*}[lmap piece $pieces {lindex $piece 1}]]
+      foreach strap $straps {
+        lassign $strap strap_bottom strap_top
+        if {$strap_top <= $low || $strap_bottom >= $high} {
+          continue
+        }
+        set found 0
+        foreach piece $pieces {
+          lassign $piece bottom top
+          if {min($top, $strap_top) - max($bottom, $strap_bottom) >= ($strap_top - $strap_bottom) / 2} {
+            set found 1
+          }
+        }
+        if {$found} {
+          incr landed
+        } else {
+          incr missed
+          puts "power: [$lane getName] $net met5 strap at y [expr {($strap_bottom + $strap_top) / 2.0 / $units}] misses the pins of the column at x [expr {$x / double($units)}]"
+        }
+      }
+    }
+  }
+}
+puts "power: $landed met5 crossings land on lane supply pins, $missed miss"
+if {$missed > 0} {
+  error "met5 straps miss lane supply pins"
+}
+
 # FEED POINTS
 # The grid makes each met5 strap a pin over its whole length, which would
 # feed the supply everywhere along it. Only the pieces at the west and east
