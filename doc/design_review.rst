@@ -70,7 +70,12 @@ run that has not yet been made is marked as not run.
      - A 40 um west channel holds the vertical leg on met4; the
        horizontal trunk uses a met5 track kept free of straps.
      - Floorplan check in CI (keep-out of the west channel); sign-off's
-       routing check of the routed top finds no short.
+       routing check of the routed top finds no short. The route and ECO
+       stages fail if a net other than the trunk uses met5, or if the trunk
+       loses its met5 wires: in the layout signed off before run record
+       "Closure at the frozen outline" the stray nets' second route had
+       moved the trunk to met1, and the route stage now keeps a band of
+       twice met5's spacing around it.
    * - R8
      - Chains ended in a lock-up latch, which missed the ``func`` output
        budget on ``scan_out``.

@@ -187,8 +187,22 @@ build/trf_top/route.odb: build/trf_top/groute.odb $(TOP_ROUTE_STAMP)
 
 # The ECO stage repairs slew and load that remain on the extracted routes,
 # and routes the changed nets again; with none left it only saves the stage.
+# A repaired net can come out of its new route over a limit again, so the
+# stage runs in rounds, each on the round before it extracted, until one
+# finds nothing, for at most three rounds of repair.
+ECO_ROUNDS := 0 1 2 3
+
 build/trf_top/eco.odb: build/trf_top/route.odb $(TOP_ECO_STAMP)
-	$(call pnr_stage,trf_top,eco,$(TOP_SYNTH),$(TOP_SDC))
+	mkdir -p build/trf_top/logs
+	rm -f build/trf_top/logs/eco.*.log
+	@for round in $(ECO_ROUNDS); do \
+	  ECO_ROUND=$$round FLOW_NETLIST=$(TOP_SYNTH) FLOW_SDC=$(TOP_SDC) $(PNR_RUN) flow/trf_top/eco.tcl \
+	    > build/trf_top/logs/eco.$$round.log 2>&1 || { tail -n 30 build/trf_top/logs/eco.$$round.log; exit 1; }; \
+	  grep -h '^eco:' build/trf_top/logs/eco.$$round.log; \
+	  if grep -q '^eco: round [0-9]* clean' build/trf_top/logs/eco.$$round.log; then break; fi; \
+	done; cat $$(ls build/trf_top/logs/eco.[0-9].log | sort) > build/trf_top/logs/eco.log
+	@grep -q '^eco: round [0-9]* clean' build/trf_top/logs/eco.log || { echo "eco: still repairing after $(words $(ECO_ROUNDS)) rounds"; exit 1; }
+	touch $@
 
 build/trf_top/final.odb: build/trf_top/eco.odb $(TOP_FINAL_STAMP)
 	$(call pnr_stage,trf_top,final,$(TOP_SYNTH),$(TOP_SDC))

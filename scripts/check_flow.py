@@ -15,7 +15,7 @@ ECO_LINES = {
     "trf_lane": re.compile(
         r"^eco: (?:nothing to repair, no cell or net changed|"
         r"\d+ cells added, \d+ resized, \d+ moved, \d+ removed, \d+ nets routed again, (\d+) antenna nets)$"),
-    "trf_top": re.compile(r"^eco: \d+ pins over slew, \d+ over capacitance on the routed wires$"),
+    "trf_top": re.compile(r"^eco: \d+ pins over slew, \d+ over capacitance, \d+ ends miss setup, \d+ miss hold on the routed wires$"),
 }
 REROUTED = re.compile(r"^eco: .*\b(\d+) nets routed again\b")
 

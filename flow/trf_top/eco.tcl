@@ -1,4 +1,7 @@
-set previous_stage route
+# Each round is a session of its own: the first starts from the route
+# stage, a later one from the round before it.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 0}]
+set previous_stage [expr {$round > 0 ? "eco" : "route"}]
 set corners {ss_100C_1v60 ff_n40C_1v95}
 set ::clock_tree_built 1
 source flow/trf_top/setup.tcl
@@ -7,16 +10,56 @@ source flow/trf_top/htree.tcl
 source flow/trf_top/routing.tcl
 
 # EXTRACTED WIRES
-# The route stage extracted its layout after saving it; repair reads those
-# parasitics, and any net that this stage changes is estimated.
+# The stage before extracted its layout after saving it; repair reads those
+# parasitics, and any net that this round changes is estimated.
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/route.$corner.spef
+  read_spef -corner $corner $build_dir/$previous_stage.$corner.spef
 }
 set slews [sta::max_slew_violation_count]
 set caps [sta::max_capacitance_violation_count]
-puts "eco: $slews pins over slew, $caps over capacitance on the routed wires"
+set setup_ends [sta::endpoint_violation_count max]
+set hold_ends [sta::endpoint_violation_count min]
+puts "eco: $slews pins over slew, $caps over capacitance, $setup_ends ends miss setup, $hold_ends miss hold on the routed wires"
+report_check_types -max_slew -max_capacitance -violators
 
-if {$slews + $caps > 0} {
+# DRIVERS OF SLOW NETS
+# Nets that cross the 60 um channels between the SRAM rows can leave the
+# detailed route with long detours. Repair then buffers them, and the new
+# nets, in the same channel, detoured further (slews of 1.1 to 1.25 ns).
+# A buffer or inverter that drives a net over the slew limit is first swapped
+# for the strongest of its kind, which carries such a detour, and repair
+# buffers only what that leaves.
+proc upsize_slew_drivers {} {
+  set block [ord::get_db_block]
+  tee -variable text -quiet {report_check_types -max_slew -violators}
+  set swapped 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {$pin eq ""} {
+      continue
+    }
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || ![regexp {^(sky130_fd_sc_hd__(?:buf|clkbuf|inv|clkinv))_[0-9]+$} $master -> kind]} {
+      continue
+    }
+    if {$master ne "${kind}_16"} {
+      $inst swapMaster [[ord::get_db] findMaster ${kind}_16]
+      puts "eco: [$inst getName] $master to ${kind}_16 for $pin_name"
+      incr swapped
+    }
+  }
+  return $swapped
+}
+
+if {$slews + $caps + $setup_ends + $hold_ends > 0} {
   # REPAIR
   # Cells that stand are locked while the new and resized ones are
   # legalized, so that only those move.
@@ -28,8 +71,17 @@ if {$slews + $caps > 0} {
   global_route -start_incremental
   keep_clock_tree
   set locked [lock_clock_sinks]
-  repair_design -slew_margin 10
+  if {$slews + $caps > 0} {
+    upsize_slew_drivers
+    repair_design -slew_margin 10
+  }
+  if {[sta::endpoint_violation_count max] > 0} {
+    repair_timing -setup -setup_margin 0.1
+  }
   unlock_cells $locked
+  if {[sta::endpoint_violation_count min] > 0} {
+    repair_hold {*}$::env(PNR_HOLD_MISSED_ONLY)
+  }
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -76,5 +128,22 @@ if {$slews + $caps > 0} {
   close_routes eco
 }
 
-report_stage eco
-save_stage eco
+# A round that repaired something saves the stage and extracts it for the
+# next round, which checks it again; one that found nothing leaves the
+# stage as the round before saved it, or as routed.
+if {$slews + $caps + $setup_ends + $hold_ends > 0} {
+  report_stage eco
+  save_stage eco
+  set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+  foreach {corner extreme} {ss_100C_1v60 max ff_n40C_1v95 min} {
+    extract_parasitics -ext_model_file $rules.$extreme.calibre
+    write_spef $build_dir/eco.$corner.spef
+  }
+  puts "eco: round $round repaired"
+} else {
+  if {$round == 0} {
+    report_stage eco
+    save_stage eco
+  }
+  puts "eco: round $round clean"
+}

@@ -125,6 +125,29 @@ foreach port [[ord::get_db_block] getBTerms] {
   }
 }
 
+# An output whose net also feeds logic inside gets a buffer of its own, so
+# that the chip's load on the pin moves no inner path. Without it the
+# timing view of fit_ready took the load on fit_valid, which shares its
+# driver with the handshake gate, and missed the top's own setup by 60 ps.
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "OUTPUT" || [$port getSigType] ne "SIGNAL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set shared 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set shared 1
+    }
+  }
+  if {$shared} {
+    set name port_[string map {[ _ ] _} [$port getName]]
+    insert_buffer -load_pins [get_ports [$port getName]] -buffer_cell $port_buffer -buffer_name $name
+    set_dont_touch [get_cells ${name}*]
+    puts "port buffer: [$port getName]"
+  }
+}
+
 legalize_top
 global_route -end_incremental -congestion_report_file $build_dir/reports/groute.congestion.rpt
 check_placement

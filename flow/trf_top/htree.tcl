@@ -389,19 +389,23 @@ proc build_htree {} {
   clock_buffer clk_root $htree_trunk_master $net $root_net $root_x $spine_y
 
   # ARMS AND BRANCHES
-  # Each arm starts at the root and drives its branch buffer in a tile gap,
-  # which drives the taps above and below it.
+  # Each arm starts at the root and drives two branch buffers in a tile
+  # gap, one for the tap above and one for the tap below. A single branch
+  # buffer for both 700 um legs left 0.51 ns of slew at a tap, over the
+  # 0.5 ns limit, once the arms kept their met5.
   set taps {}
   foreach side {west east} x [list $west_gap $east_gap] {
     set arm [clock_net clk_arm_$side]
     clock_buffer clk_arm_$side $htree_trunk_master $root_net $arm [expr {$root_x + ($x < $root_x ? -4 : 4)}] $spine_y
-    set branch [clock_net clk_branch_$side]
-    clock_buffer clk_branch_$side $htree_trunk_master $arm $branch $x $spine_y
     foreach lane $lanes tile {0 1 2 3} {
       lassign [pin_centre [$lane findITerm clk]] pin_x pin_y
       if {$pin_x != $x} {
         continue
       }
+      set leg [expr {$pin_y > $spine_y ? "north" : "south"}]
+      set branch [clock_net clk_branch_${side}_$leg]
+      clock_buffer clk_branch_${side}_$leg $htree_trunk_master $arm $branch $x \
+        [expr {$spine_y + ($leg eq "north" ? 4 : -4)}]
       # The tap sits in the channel just below a north lane or above a south one.
       set tap_y [expr {$pin_y > $spine_y ? $pin_y - 8 : $pin_y + 8}]
       set tap_net [clock_net clk_tap$tile]

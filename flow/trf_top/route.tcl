@@ -15,12 +15,14 @@ foreach layer {met1 met2 met3 met4} {
 }
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/reports/route.congestion.rpt
 
-# Nor does it start while setup misses by more than 3% of the period at the
-# slow corner on the global routes.
+# Nor does it start while setup misses by more than 5% of the period at the
+# slow corner on the global routes. The estimate runs 0.3 to 0.4 ns below
+# the extraction of the same routes (+0.265 against +0.627 ns in run
+# top-close-6), and the ECO stage repairs setup on the extraction.
 estimate_parasitics -global_routing
 report_top_timing route_start
 set worst [expr {1e9 * [sta::worst_slack_scene [sta::find_scene ss_100C_1v60] max]}]
-if {$worst < -0.25} {
+if {$worst < -0.416} {
   error [format "route: setup misses by %.3f ns at the slow corner; no detailed route" $worst]
 }
 

@@ -78,7 +78,10 @@ proc met5_nets {} {
   return $found
 }
 
-# The trunk's met5 wires, each widened by a track's spacing.
+# The trunk's met5 wires, each widened by twice met5's spacing, the spacing
+# of the trunk's non-default rule. At one spacing the blockages broke that
+# rule, and the router moved the trunk down to met1 to clear it. The band is
+# still too narrow for another wire beside the trunk.
 proc trunk_met5_boxes {} {
   set boxes {}
   foreach net [[ord::get_db_block] getNets] {
@@ -90,12 +93,22 @@ proc trunk_met5_boxes {} {
     $shapes begin [$net getWire]
     while {[$shapes next $shape]} {
       if {![$shape isVia] && [[$shape getTechLayer] getName] eq "met5"} {
-        lappend boxes [list [expr {[$shape xMin] - 800}] [expr {[$shape yMin] - 800}] \
-          [expr {[$shape xMax] + 800}] [expr {[$shape yMax] + 800}]]
+        lappend boxes [list [expr {[$shape xMin] - 3200}] [expr {[$shape yMin] - 3200}] \
+          [expr {[$shape xMax] + 3200}] [expr {[$shape yMax] + 3200}]]
       }
     }
   }
   return $boxes
+}
+
+# Length of the trunk's met5 wires in um.
+proc trunk_met5_length {} {
+  set length 0
+  foreach box [trunk_met5_boxes] {
+    lassign $box x1 y1 x2 y2
+    incr length [expr {max($x2 - $x1, $y2 - $y1) - 6400}]
+  }
+  return [expr {$length / double([[ord::get_db_block] getDefUnits])}]
 }
 
 # ANTENNAS
@@ -173,6 +186,44 @@ proc add_antenna_diode {name pin_name} {
   [$diode findITerm DIODE] connect [$iterm getNet]
 }
 
+# A diode did not mend an SRAM input that OpenROAD's check finds over the
+# met4 side-area ratio: the check leaves the diode's area out at that pin
+# while the router's own check passes it. Such a pin gets a buffer of its
+# own beside it, so that the long net ends on a cell's input and the SRAM
+# sees only the few microns from the buffer. The nets are routed again on
+# fresh guides.
+proc macro_pin {pin_name} {
+  set pin_name [string map {\\ {}} $pin_name]
+  set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+  return [expr {$inst ne "NULL" && [[$inst getMaster] isBlock]}]
+}
+
+proc buffer_macro_pins {stage round pin_names} {
+  set block [ord::get_db_block]
+  set units [$block getDefUnits]
+  global_route -start_incremental
+  set index 0
+  foreach pin_name $pin_names {
+    set pin_name [string map {\\ {}} $pin_name]
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set box [$iterm getBBox]
+    set name antenna_buffer_${stage}_${round}_$index
+    set buffer [insert_buffer -load_pins [get_pins [string map {[ \\[ ] \\]} $pin_name]] -buffer_cell sky130_fd_sc_hd__buf_2 \
+      -buffer_name $name -net_name ${name}_net]
+    place_clock_cell $buffer [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}] 30
+    $buffer setPlacementStatus FIRM
+    puts "$stage: buffer [$buffer getName] before $pin_name"
+    incr index
+  }
+  global_route -end_incremental
+}
 
 # CLOSING THE ROUTES
 # After a detailed route with no blockage left: met5 is blocked outside the
@@ -180,6 +231,7 @@ proc add_antenna_diode {name pin_name} {
 # against both checks, and any net but the trunk left on met5 fails.
 proc close_routes {stage} {
   global build_dir
+  set trunk_before [trunk_met5_length]
   set blockages [block_met5 [trunk_met5_boxes]]
   set strays [met5_nets]
   if {[llength $strays] > 0} {
@@ -209,9 +261,18 @@ proc close_routes {stage} {
       error "$stage: [llength $pins] pins still over an antenna ratio in OpenROAD's check after 3 rounds"
     }
     set index 0
+    set buffered {}
     foreach entry $pins {
-      add_antenna_diode antenna_${stage}_${round}_$index [lindex $entry 1]
-      incr index
+      lassign $entry net pin
+      if {$round > 0 && [macro_pin $pin]} {
+        lappend buffered $pin
+      } else {
+        add_antenna_diode antenna_${stage}_${round}_$index $pin
+        incr index
+      }
+    }
+    if {[llength $buffered] > 0} {
+      buffer_macro_pins $stage $round $buffered
     }
     global_connect
     check_placement
@@ -227,4 +288,11 @@ proc close_routes {stage} {
     error "$stage: [llength $strays] nets besides the clock trunk on met5: [lmap net [lrange $strays 0 9] {$net getName}]"
   }
   puts "$stage: no net but the clock trunk on met5"
+
+  # The later passes may move the trunk too, so it must keep its met5.
+  set trunk_after [trunk_met5_length]
+  puts [format "%s: clock trunk %.0f um on met5, %.0f um before the later passes" $stage $trunk_after $trunk_before]
+  if {$trunk_after < 0.9 * $trunk_before || $trunk_after == 0} {
+    error "$stage: the clock trunk lost its met5 wires"
+  }
 }
