@@ -154,7 +154,7 @@ TOP_CLOCK_STAMP := $(call content_stamp,top-clock,$(TOP_SETUP) flow/trf_top/htre
 TOP_HOLD_STAMP := $(call content_stamp,top-hold,$(TOP_SETUP) constraints/trf_top.shift.sdc flow/trf_top/htree.tcl flow/trf_top/hold.tcl)
 TOP_GROUTE_STAMP := $(call content_stamp,top-groute,$(TOP_SETUP) flow/trf_top/htree.tcl flow/trf_top/groute.tcl)
 TOP_ROUTE_STAMP := $(call content_stamp,top-route,$(TOP_SETUP) flow/trf_top/routing.tcl flow/trf_top/htree.tcl flow/trf_top/antenna_check.tcl flow/trf_top/route.tcl)
-TOP_ECO_STAMP := $(call content_stamp,top-eco,$(TOP_SETUP) flow/trf_top/routing.tcl flow/trf_top/htree.tcl flow/trf_top/antenna_check.tcl flow/trf_top/eco.tcl)
+TOP_ECO_STAMP := $(call content_stamp,top-eco,$(TOP_SETUP) constraints/trf_top.shift.sdc flow/trf_top/routing.tcl flow/trf_top/htree.tcl flow/trf_top/antenna_check.tcl flow/trf_top/eco.tcl)
 TOP_FINAL_STAMP := $(call content_stamp,top-final,$(TOP_SETUP) flow/trf_top/final.tcl)
 TOP_GDS_STAMP := $(call content_stamp,top-gds,flow/trf_top/stream.py)
 
@@ -188,20 +188,29 @@ build/trf_top/route.odb: build/trf_top/groute.odb $(TOP_ROUTE_STAMP)
 # The ECO stage repairs slew and load that remain on the extracted routes,
 # and routes the changed nets again; with none left it only saves the stage.
 # A repaired net can come out of its new route over a limit again, so the
-# stage runs in rounds, each on the round before it extracted, until one
-# finds nothing, for at most three rounds of repair.
+# stage runs in rounds, each on what the step before it extracted. A round
+# checks the functional mode, then shift mode, whose constraints time the
+# reset and scan ports as data; the stage ends with a round in which
+# neither repairs anything, after at most four rounds.
 ECO_ROUNDS := 0 1 2 3
+ECO_MODES := func shift
 
 build/trf_top/eco.odb: build/trf_top/route.odb $(TOP_ECO_STAMP)
 	mkdir -p build/trf_top/logs
 	rm -f build/trf_top/logs/eco.*.log
-	@for round in $(ECO_ROUNDS); do \
-	  ECO_ROUND=$$round FLOW_NETLIST=$(TOP_SYNTH) FLOW_SDC=$(TOP_SDC) $(PNR_RUN) flow/trf_top/eco.tcl \
-	    > build/trf_top/logs/eco.$$round.log 2>&1 || { tail -n 30 build/trf_top/logs/eco.$$round.log; exit 1; }; \
-	  grep -h '^eco:' build/trf_top/logs/eco.$$round.log; \
-	  if grep -q '^eco: round [0-9]* clean' build/trf_top/logs/eco.$$round.log; then break; fi; \
-	done; cat $$(ls build/trf_top/logs/eco.[0-9].log | sort) > build/trf_top/logs/eco.log
-	@grep -q '^eco: round [0-9]* clean' build/trf_top/logs/eco.log || { echo "eco: still repairing after $(words $(ECO_ROUNDS)) rounds"; exit 1; }
+	@step=0; for round in $(ECO_ROUNDS); do \
+	  repaired=0; \
+	  for mode in $(ECO_MODES); do \
+	    log=build/trf_top/logs/eco.$$step.log; \
+	    ECO_ROUND=$$round ECO_STEP=$$step FLOW_NETLIST=$(TOP_SYNTH) FLOW_SDC=constraints/trf_top.$$mode.sdc \
+	      $(PNR_RUN) flow/trf_top/eco.tcl > $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \
+	    grep -h '^eco:' $$log; \
+	    grep -q '^eco: round [0-9]* [a-z]* clean' $$log || repaired=1; \
+	    step=$$((step + 1)); \
+	  done; \
+	  if [ $$repaired -eq 0 ]; then break; fi; \
+	done; cat $$(ls build/trf_top/logs/eco.[0-9]*.log | sort -t. -k2 -n) > build/trf_top/logs/eco.log; \
+	if [ $$repaired -ne 0 ]; then echo "eco: still repairing after $(words $(ECO_ROUNDS)) rounds"; exit 1; fi
 	touch $@
 
 build/trf_top/final.odb: build/trf_top/eco.odb $(TOP_FINAL_STAMP)

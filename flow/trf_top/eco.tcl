@@ -1,7 +1,10 @@
-# Each round is a session of its own: the first starts from the route
-# stage, a later one from the round before it.
+# Each step is a session of its own, in one mode: the first starts from the
+# route stage, a later one from the step before it. A round is a step in
+# the functional mode and one in shift mode, whose constraints time the
+# reset and scan ports as data.
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 0}]
-set previous_stage [expr {$round > 0 ? "eco" : "route"}]
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : 0}]
+set previous_stage [expr {$step > 0 ? "eco" : "route"}]
 set corners {ss_100C_1v60 ff_n40C_1v95}
 set ::clock_tree_built 1
 source flow/trf_top/setup.tcl
@@ -19,7 +22,37 @@ set slews [sta::max_slew_violation_count]
 set caps [sta::max_capacitance_violation_count]
 set setup_ends [sta::endpoint_violation_count max]
 set hold_ends [sta::endpoint_violation_count min]
+
+# INPUT REMOVAL
+# A port's budget counts from the register at the mean clock arrival. Timed
+# flat with the lanes' registers, that register comes 0.28 ns earlier at ss
+# and 0.10 ns at ff than in the top's own timing through the lanes' views,
+# so rst_n into the reset synchronizer met removal here by 0.24 ns and
+# missed it flat by 0.043 ns in shift mode. Reset and set pins reached from
+# an input port are held to 0.3 ns of removal slack here, by a delay cell
+# ahead of them. Data ends need no such rule: flat timing met them all.
+set input_hold_margin 0.3
+proc short_input_ends {margin} {
+  set ends [dict create]
+  foreach port [get_ports -filter "direction == input"] {
+    if {[get_name $port] eq "clk"} {
+      continue
+    }
+    foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+      foreach path [find_timing_paths -from $port -path_delay min -corner $corner -group_path_count 1000 \
+          -endpoint_path_count 1 -slack_max $margin] {
+        set pin [get_property $path endpoint]
+        if {[lindex [split [get_full_name $pin] /] end] in {RESET_B SET_B}} {
+          dict set ends [get_full_name $pin] [get_name [get_nets -of_objects $pin]]
+        }
+      }
+    }
+  }
+  return $ends
+}
+set input_ends [short_input_ends $input_hold_margin]
 puts "eco: $slews pins over slew, $caps over capacitance, $setup_ends ends miss setup, $hold_ends miss hold on the routed wires"
+puts "eco: [dict size $input_ends] reset pins from input ports under $input_hold_margin ns of removal slack"
 report_check_types -max_slew -max_capacitance -violators
 
 # DRIVERS OF SLOW NETS
@@ -59,7 +92,7 @@ proc upsize_slew_drivers {} {
   return $swapped
 }
 
-if {$slews + $caps + $setup_ends + $hold_ends > 0} {
+if {$slews + $caps + $setup_ends + $hold_ends + [dict size $input_ends] > 0} {
   # REPAIR
   # Cells that stand are locked while the new and resized ones are
   # legalized, so that only those move.
@@ -79,6 +112,19 @@ if {$slews + $caps + $setup_ends + $hold_ends > 0} {
     repair_timing -setup -setup_margin 0.1
   }
   unlock_cells $locked
+  set nets [dict create]
+  dict for {pin net} $input_ends {
+    dict lappend nets $net $pin
+  }
+  set index 0
+  dict for {net pins} $nets {
+    set pattern [lmap pin $pins {string map {[ \\[ ] \\]} $pin}]
+    set delay [insert_buffer -load_pins [get_pins $pattern] -buffer_cell sky130_fd_sc_hd__dlygate4sd1_1 \
+      -buffer_name input_hold_${round}_$index -net_name input_hold_${round}_${index}_net]
+    set_dont_touch [get_cells [$delay getName]]
+    puts "eco: [$delay getName] ahead of [llength $pins] ends on $net"
+    incr index
+  }
   if {[sta::endpoint_violation_count min] > 0} {
     repair_hold {*}$::env(PNR_HOLD_MISSED_ONLY)
   }
@@ -128,10 +174,11 @@ if {$slews + $caps + $setup_ends + $hold_ends > 0} {
   close_routes eco
 }
 
-# A round that repaired something saves the stage and extracts it for the
-# next round, which checks it again; one that found nothing leaves the
-# stage as the round before saved it, or as routed.
-if {$slews + $caps + $setup_ends + $hold_ends > 0} {
+# A step that repaired something saves the stage and extracts it for the
+# next step, which checks it again; one that found nothing leaves the
+# stage as the step before saved it, or as routed.
+set mode [lindex [split [file tail $::env(FLOW_SDC)] .] 1]
+if {$slews + $caps + $setup_ends + $hold_ends + [dict size $input_ends] > 0 || $step == 0} {
   report_stage eco
   save_stage eco
   set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
@@ -139,11 +186,9 @@ if {$slews + $caps + $setup_ends + $hold_ends > 0} {
     extract_parasitics -ext_model_file $rules.$extreme.calibre
     write_spef $build_dir/eco.$corner.spef
   }
-  puts "eco: round $round repaired"
+}
+if {$slews + $caps + $setup_ends + $hold_ends + [dict size $input_ends] > 0} {
+  puts "eco: round $round $mode repaired"
 } else {
-  if {$round == 0} {
-    report_stage eco
-    save_stage eco
-  }
-  puts "eco: round $round clean"
+  puts "eco: round $round $mode clean"
 }
