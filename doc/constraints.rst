@@ -65,26 +65,30 @@ only when a tie cell drives every bit. ``make check-sram-hold-bad`` must see
 it fail on three bad inputs: 1.0 ns of hold uncertainty on one SRAM's clock
 pins, hold cut from one address group, and a missing extraction.
 
-On the routed top of the run record "Top closure" (run 6) all 50 timed pin
-groups hold, and every bit of the 20 tied groups is driven by a tie cell.
-``func`` and ``shift`` give the same figures, because each of these paths
-runs from a register to the SRAM on the rising edge, which neither the
-period nor the case settings change. The closest groups:
+On the routed top of run top-close-7 (run record "Closure at the frozen
+outline") all 50 timed pin groups hold, and every bit of the 20 tied groups
+is driven by a tie cell. ``func`` and ``shift`` give the same figures,
+because each of these paths runs from a register to the SRAM on the rising
+edge, which neither the period nor the case settings change. The closest
+groups:
 
 =============== ========= ========= ========= ========== ==============
 SRAM            Pins      Check     Slack     Check at 0 From
 =============== ========= ========= ========= ========== ==============
-``u_hit_bank3`` ``din0``  -0.056 ns +0.068 ns +0.012 ns  ``u_bank_if3``
-``u_geo_bank1`` ``addr1`` -0.056 ns +0.080 ns +0.024 ns  ``u_dispatch``
-``u_wgt_bank3`` ``din0``  -0.056 ns +0.097 ns +0.041 ns  ``u_bank_if3``
-``u_wgt_bank1`` ``din0``  -0.056 ns +0.113 ns +0.057 ns  ``u_bank_if1``
+``u_wgt_bank2`` ``din0``  -0.056 ns +0.102 ns +0.046 ns  ``u_bank_if2``
+``u_wgt_bank1`` ``din0``  -0.056 ns +0.128 ns +0.072 ns  ``u_bank_if1``
+``u_geo_bank1`` ``addr0`` -0.056 ns +0.136 ns +0.080 ns  ``u_config``
+``u_hit_bank1`` ``din0``  -0.056 ns +0.138 ns +0.082 ns  ``u_bank_if1``
 =============== ========= ========= ========= ========== ==============
+
+The layout signed off before it (run 6 of the run record "Top closure")
+held too, with +0.012 ns at ``u_hit_bank3`` ``din0`` as its closest group.
 
 These figures rest on the typical view and are estimates. No margin is
 added to the constraints. The flow's hold repair pads every end that has
 less than 0.1 ns of hold slack against the view's check, at both corners
 and on its own wire estimates, and 0.1 ns is more than the 0.056 ns. After
-extraction the worst pin is left with 0.012 ns.
+extraction the worst pin is left with 0.046 ns.
 
 Should a later layout miss, the margin goes into both top-level files as
 ``set_clock_uncertainty -hold`` on the SRAMs' ``clk0`` and ``clk1`` pins,
@@ -100,11 +104,11 @@ at the next rising edge by the data register beside the macro. In ``func``
 that leaves 4.158 - 0.416 - 0.25 = 3.492 ns for the macro's clock-to-output,
 the wire and the register's setup. The Liberty gives 0.383 to 0.529 ns of
 clock-to-output, 1.28 ns at the most after the slow factor. On the routed
-top of the run record "Top closure" (run 6) the worst such path, from
-``u_geo_bank1`` into the dispatcher's capture register, meets with
-+0.648 ns at ss: 1.191 ns of clock-to-output after the factor and 0.666 ns
-of uncertainty, read with the routed top's extraction and the ``func``
-constraints.
+top of run top-close-7 the worst such path, from ``u_geo_bank1`` into the
+dispatcher's capture register, meets with +0.651 ns at ss: 0.991 ns of
+clock-to-output after the factor and 0.666 ns of uncertainty, read with the
+routed top's extraction and the ``func`` constraints (+0.648 ns on run 6
+of the run record "Top closure").
 
 Modes
 -----
@@ -243,4 +247,5 @@ modes at every corner: 20 sdc items at each level, 19 constrained items at
 the lane and 12 at the top. The top's run had no lane Liberty yet, so
 paths into and out of the lanes were not judged there. Slack, clock
 arrivals and the budgets against the mean clock arrival are judged only in
-a whole run after layout, which has not been made.
+a whole run after layout: both levels pass them in runs lane-signoff3 and
+top-signoff3.

@@ -38,9 +38,10 @@ run that has not yet been made is marked as not run.
        registers, giving 1.2 ns of skew across the hierarchy.
      - high
      - Every top sink is balanced to the lanes' measured insertion.
-     - ``make check-clock-top`` and ``make flat-timing`` at ss and ff. Flat
-       timing meets; skew across the hierarchy misses (0.965 ns on the
-       rebuild of commit 456a48a) and stands in the pending list.
+     - ``make check-clock-top`` and ``make flat-timing`` at ss and ff. On
+       run top-close-7 the skew across the hierarchy is 0.629 ns against
+       0.8 ns and flat timing meets (setup +0.091 ns, hold +0.010 ns); it
+       had missed at 0.965 ns on the rebuild of commit 456a48a.
    * - R4
      - The residual's 9 products per measurement were on no multiplier, so
        a candidate took 662 cycles a lane.

@@ -138,8 +138,7 @@ Power grid
 ----------
 
 The lane has met1 rails under every row and met4 straps 1.6 um wide, VPWR and
-VGND alternating every 27.6 um (a pair every 55.2 um). The straps are the
-lane's supply pins. The top has the same rails and met4 straps over its
+VGND alternating every 27.6 um (a pair every 55.2 um). The top has the same rails and met4 straps over its
 standard-cell areas, and met5 straps 3.2 um wide across the whole die, VPWR
 and VGND alternating every 30.6 um (a pair every 61.2 um, 18 met5 tracks).
 They end on the west and east edges, where the supply is fed, and land on
@@ -149,9 +148,28 @@ straps for the trunk's met4 leg, and the met5 offset puts the die's
 horizontal centre line midway between two straps, so the met5 trunk along
 the spine crosses no strap.
 
+The top feeds a lane only where its met5 straps cross the lane's met4
+straps of the same net, so only those pieces of the straps are the lane's
+supply pins, each 1.6 um wide and 3.2 um tall like the met5 strap above it.
+In the top's frame the power stage draws the VGND straps centred at
+y = 14.38 + 61.2k um and the VPWR straps at 44.98 + 61.2k um. The north lanes stand upright with
+their lower edge at 1855.04 um, so the straps cross them at a lane height
+of 56.54 + 61.2k (VGND) and 25.94 + 61.2k (VPWR). The south lanes are
+mirrored about x with their upper edge at 410.72 um, so the straps cross
+them at 29.14 + 61.2k and 59.74 + 61.2k. The two sets differ because the
+straps are not symmetric about the die's centre line, which lies between a
+VGND and a VPWR strap. The lane carries both sets, 13 pieces on each VPWR
+strap and 12 on each VGND strap (the met4 straps end 5.2 um inside the
+lane's edges, so a crossing that covers less than half a piece is left
+out), 550 in all, and a placed lane is fed at the half that lies under its
+own straps, one piece every 61.2 um on each strap. The top's power stage
+checks that every met5 strap over a column of pieces of its net lands on a
+piece, and stops otherwise; with the south lanes' pieces moved 2 um it
+reported 528 misses.
+
 The pitches follow from routing room rather than drop. We take a lane at
 37 mW, the placed lane's power at the slow corner with an input activity of
-0.1 (an estimate), or 21 mA. Inside the lane the straps are the sources, and
+0.1 (an estimate), or 21 mA. Inside the lane the met4 straps carry it, and
 a met1 rail (0.26 ohm/um) carries about 0.15 mA over 1214 um, so its drop
 between two straps 55.2 um apart is j r P^2 / 8 = 0.01 mV, far under the
 lane's 1% (18 mV). At the top we take four lanes, ten SRAMs at 5 mW and
@@ -161,7 +179,12 @@ drops 9.1 mV with its load spread evenly and 18.1 mV with it all at the
 middle, 0.5% to 1.0% against the top's 2% (36 mV). The straps take 6% of
 met4 and 10% of met5. Only the 1.6 um end of each met5 strap at the west
 and east edges is a pin, so sign-off feeds the supply there; its static
-drop at the top is 0.52% (9.3 mV, run record "Top closure").
+drop at the top is 0.51% (9.2 mV, run top-signoff3). Fed only at its 550
+pieces, the lane drops 0.017% (0.30 mV, run lane-signoff3), against 0.016%
+with its straps as pins over their whole length. The worst point lies
+near the lane's west edge (x 11.3 um), on a met1 rail beyond the first
+strap, where the pieces change little. The sum is 0.53% of the 3% that
+the two levels share.
 
 Scan
 ----
@@ -218,9 +241,10 @@ setup TNS at placement               0            0
   earlier version of the top's keep-outs, with soft blockages alone, left 25
   cells in the west channel and 16 in the clock root, which the check caught.
 
-Not done yet: scan chains are not stitched, the top's clock tree and every
-stage after placement at the top are unwritten, no level is routed, and the
-lane's views are taken from its placed database.
+These were the first placements. Both levels have since been routed and
+signed off, and the lane's views are taken from its routed and extracted
+database; the run records "Top closure" and "Closure at the frozen
+outline" give the later figures.
 
 Outline at RTL freeze
 ---------------------

@@ -1,69 +1,249 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``trf_top`` in the trigger
-chip. They say what the block needs from its surroundings and what it hands
-over. The port behaviour is in "Midnightblue-TRF interface" and the budgets
-in "Constraints".
+``trf_top`` is a hard block of 2549.32 x 2265.76 um (5.78 mm2) in the
+sky130 high-density cells, with its four lanes and ten SRAMs inside. It
+takes track candidates from the track finder on its west edge and returns
+results to the output formatter on its east edge. Both levels are signed
+off, the lane in run lane-signoff3 and the top with the lanes merged in run
+top-signoff3. The behaviour at the ports is specified in "Midnightblue-TRF
+interface", and the port budgets are derived in "Constraints".
 
-What the chip provides
+Pins
+----
+
+Positions are pin centres for the block in R0, measured from the die's
+lower-left corner on the routed top of run top-signoff3. The placer chose
+the order of the bits inside each group, so the LEF abstract is the
+reference for a single pin.
+
+=============================================== =========== ===== ================================
+Ports                                           Edge        Layer Span (um)
+=============================================== =========== ===== ================================
+``cand_valid cand_ready cand_data cand_last``   west        met3  y 887.06 to 1047.54
+``fit_valid fit_ready fit_data``                east        met3  y 915.62 to 1107.38
+``clk``                                         south       met4  x 31.74
+``scan_out``                                    south       met2  x 31.97 to 38.41
+``test_mode``                                   south       met2  x 39.33
+``scan_in``                                     south       met2  x 40.25 to 46.69
+``scan_en``                                     south       met2  x 47.61
+``rst_n``                                       south       met2  x 48.53
+``VPWR``                                        west, east  met5  y 44.98 to 2248.18, 37 a side
+``VGND``                                        west, east  met5  y 14.38 to 2217.58, 37 a side
+=============================================== =========== ===== ================================
+
+Signal pins are 0.3 um wide on met3, at least 1.36 um apart, and 0.14 um
+wide on met2, 0.92 um apart. Each supply pin is the 1.6 um end of a met5
+strap 3.2 um wide. VPWR and VGND alternate every 30.6 um along both edges.
+
+Routing over the block
 ----------------------
 
-- ``clk`` at 120.24 MHz from the bunch-clock multiplier, entering at the
-  block's south-west corner on met4. The block's own tree starts at that
-  pin, so the chip's tree should end there with a plain buffer and count the
-  block's insertion (up to 7.5 ns by the specification) as its latency.
-- ``rst_n``, active low, asserted asynchronously for at least 3 cycles of a
-  running ``clk``. The block releases it internally through a two-register
-  synchronizer, so the chip does not need to time its release.
-- ``scan_en`` and ``test_mode`` at 0 in functional operation. Both are
-  static there and are held by case analysis in the ``func`` constraints.
-  In scan shift both are 1 and ``clk`` runs at 25 MHz.
-- The track finder's stream on the west edge and the output formatter's
-  ready on the east edge, timed against 3.3 ns and 4.2 ns outside the block
-  in ``func``, from the mean clock arrival at the block's registers.
-- Power on the met5 straps at the west and east edges, which the block's
-  grid takes as its feed points. The static drop budget inside the block is
-  2% at the top and 1% in each lane, which leaves the chip its own share of
-  the 3% limit of the rail.
+The chip must not route over the block. The block's signals use met1 to
+met4 over the whole die. met5, the kit's top metal, carries the block's
+supply straps from the west edge to the east edge and, in the band along
+the die's horizontal centre line that the straps leave free, the block's
+clock trunk (2,696 um of met5 in run top-signoff3). Chip wiring therefore
+meets the block only at its edge pins, and the chip's supply only at the
+strap ends.
+
+Clock
+-----
+
+``clk`` enters on met4 at x 31.74 um on the south edge, in the middle of the
+40.48 um channel that runs up the west edge for the block's clock trunk.
+The block's own tree starts at the pin and balances every top
+register and SRAM clock pin to the lanes' registers. The constraints drive
+the pin from a ``sky130_fd_sc_hd__buf_4``, so the chip's last clock buffer
+should be at least as strong and placed close to the pin. The high time of
+``clk`` must lie between 45% and 55% of the period.
+
+Every port budget counts from the mean clock arrival at the block's
+registers. The chip's tree should therefore take the block's ``clk`` pin as
+a sink whose latency is this mean insertion:
+
+=============== =============== ==============
+Corner          Mean insertion  Run
+=============== =============== ==============
+ss_100C_1v60    5.42 ns         top-signoff3
+tt_025C_1v80    3.04 ns         top-signoff3
+ff_n40C_1v95    2.05 ns         top-signoff3
+=============== =============== ==============
+
+At ss the registers on port paths lie within 0.252 ns of that mean in
+``func`` (run top-signoff3). ``make check-clock-top`` on the same layout
+(run top-close-7) gives 6.008 ns at the latest sink against the limit of
+7.5 ns, 0.629 ns of skew over both levels against 0.8 ns, and 89 ps between
+the four lane taps. The time that the chip has outside the block on each
+port is the budget of "Constraints", section "Top-level port budgets".
+
+Reset
+-----
+
+``rst_n`` is active low and may fall at any time. It must stay low for at
+least 3 cycles of a running ``clk`` ("Midnightblue-TRF interface", section
+"Reset"), which covers the two-register synchronizer, the register that
+drives every lane's reset, and the handshake registers at the lane
+boundary. The block releases reset on its own clock, so the chip does not
+time the rising edge. While ``rst_n`` is 0 and for three cycles after it
+rises, ``cand_ready`` and ``fit_valid`` are 0.
+
+A reset drops every packet in flight and every result not yet taken, and
+the first word accepted after it is taken as a header. The track finder
+must therefore abandon an unfinished packet when ``rst_n`` falls and start
+again with a header.
 
 Configuration
 -------------
 
-The SRAMs are not reset and the refitter has no default tables. Before the
-first candidate, the chip's controller must send one geometry packet for
-every module in use and one weight packet with the 256-entry table. Both
-packets ride the candidate stream. The block returns an echo for each, in
-order with the results. A candidate that uses a module or weight entry that
-was never written gets unspecified parameters, but its ID, flags and place
-in the output order are kept. Tables survive a reset.
+The geometry and weight tables are held in SRAMs, which are not reset and
+hold no valid contents after power-up. The chip's controller loads them
+through the candidate stream before the first candidate:
+
+1. Hold ``rst_n`` low for at least 3 cycles with ``clk`` running, and wait
+   for ``cand_ready``.
+2. Send geometry packets that cover every module in use. A packet writes
+   one data word a module at consecutive addresses from its start address,
+   wrapping at 512.
+3. Send weight packets that cover all 256 words of the weight table (64
+   steps for each of the four passes). Every word goes to all four weight
+   banks.
+4. Check the echo that each packet returns on ``fit_data`` in stream order.
+   It carries the packet ID, the start address, the target and the number
+   of data words written.
+
+Candidates may follow at once. A configuration packet waits until every
+earlier result has been taken on ``fit_*``, and the words behind it wait
+with ``cand_ready`` at 0, so no fit ever reads a table while it is written.
+A table can be reloaded in mid-stream, at the cost of draining the block
+first. The packet formats are given in "Midnightblue-TRF interface",
+section "Packets".
+
+A reset leaves both tables as they were, except inside a configuration
+packet's window, which runs from the acceptance of the packet's header
+until three cycles after its echo is taken on ``fit_*``. A reset inside the
+window drops the rest of the packet and leaves the whole table that the
+packet loads undefined. The controller must then load that table again
+before any candidate that reads it ("Midnightblue-TRF interface", section
+"Reset"). A candidate that reads a table word never written gets
+unspecified parameters, chi-square, weight sum and singular flag, but keeps
+its ID, flags and place in the output order.
 
 Throughput and latency
 ----------------------
 
-The block takes one candidate with eight hits every 156 cycles in steady
-state (bench run ``test=workload``). A single candidate's latency from its
-first input word to its result is about 730 cycles by the plan's cycle
-budget (dispatch, four passes and solves, result beats), which the
-trigger's latency budget must hold. It has not been measured at the ports. With ``fit_ready`` held at 0, the block accepts 64
-candidates and then holds ``cand_ready`` at 0, so the output formatter may
-stall without loss.
+In steady state the block takes one candidate with eight hits every 156
+cycles, against the goal of 160 (bench run ``test=workload`` in run
+top-signoff3). The latency of a candidate at the ports is 52 to 10,138
+cycles (bench figures ``latency_cycles_min`` and ``latency_cycles_max``,
+bench runs ``test=lane_order`` and ``test=workload`` in run top-signoff3),
+measured as "Midnightblue-TRF interface", section "Latency",
+defines it. With ``fit_ready`` held at 0 the block takes exactly 64
+candidate headers and then holds ``cand_ready`` at 0, so the output
+formatter may stall without loss.
 
-Hand-over views
----------------
+Test
+----
 
-``make`` builds every view from the checkout. For ``trf_top`` the views
-are the synthesized and final netlists, the constraints of both modes in
-``constraints/``, and, once the layout is routed, the GDS with the lanes
-merged, the abstract and the SPEF at each corner. For ``trf_lane`` the flow
-writes the abstract and one Liberty view for each corner
-(ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95), each in a session of its own,
-into ``build/trf_lane/views/``. Until the layout is routed, these views come
-from the placed lane with an ideal clock.
+Every register of both levels is a muxed-D scan cell, in eight chains.
+Chain k runs from ``scan_in[k]`` through chain k mod 2 of lane k/2, a
+lock-up latch at the top and a segment of top registers to ``scan_out[k]``,
+which a register drives. To shift, the tester holds ``scan_en``,
+``test_mode`` and ``rst_n`` at 1 and runs ``clk`` at 25 MHz, and every
+port then has 10 ns outside the block. ``test_mode`` takes ``rst_n``
+straight to every reset pin, so a 0 on ``rst_n`` while shifting clears the
+chains. In functional operation ``scan_en`` and ``test_mode`` must be held
+at 0, and the ``func`` constraints take them as constants.
 
-Estimates and open items
-------------------------
+===== ================== ===========
+Chain Lane chain         Registers
+===== ================== ===========
+0     lane 0, chain 0    2,564
+1     lane 0, chain 1    2,563
+2     lane 1, chain 0    2,564
+3     lane 1, chain 1    2,563
+4     lane 2, chain 0    2,564
+5     lane 2, chain 1    2,562
+6     lane 3, chain 0    2,563
+7     lane 3, chain 1    2,562
+===== ================== ===========
 
-- The SRAMs have typical Liberty only. Every timing figure through them is an
-  estimate with 10% derates on their arcs.
-- The block is not signed off. The README lists what is open.
+A lane's chains hold 2,170 and 2,169 registers, and the top's 3,149
+registers are shared out as segments of 394 on chains 0 to 4 and 393 on
+chains 5 to 7. The lock-up latches add no shift cycle. The chains hold
+20,505 registers, and a full load takes 2,564 shift cycles. The shift check
+of ``make scan`` flushed every chain with no wrong bit on the routed
+layouts of this flow (run record "Release 1.0").
+
+Power
+-----
+
+At the workload (bench run ``test=workload``, ``func``, tt_025C_1v80)
+sign-off puts the block at 262 mW, about 146 mA at 1.80 V:
+
+================================ ========== ==============
+Part                             Power      Run
+================================ ========== ==============
+four lanes, 28.62 mW each        114.5 mW   lane-signoff3
+ten SRAMs                        108.5 mW   top-signoff3
+the top's own cells              39.1 mW    top-signoff3
+total                            262.0 mW   top-signoff3
+================================ ========== ==============
+
+The SRAM figure is the 58.5 mW of their typical Liberty and the 5 mW for
+each SRAM that the specification assumes, so it is an estimate. The
+activity comes from a simulation without cell delays, so glitch power is
+left out.
+
+The static IR drop limit is 3% of the supply on each rail within the
+block, shared as 2% in the top and 1% inside a lane, because the two drops
+add. With the supply held ideal at the 74 strap ends of each net, the top's
+drop is 0.51% on VPWR (9.21 mV) and 0.49% on VGND (8.89 mV) (run
+top-signoff3). A lane's own drop, with its supply fed only where the top's
+met5 straps cross its met4 straps, is 0.017% on VPWR (0.30 mV) and 0.016%
+on VGND (run lane-signoff3), so the two add to 0.53%. The chip's grid
+must feed every strap end on both edges, and its own drop up to them lies
+outside the block's 3%.
+
+Views
+-----
+
+``make views`` writes the hand-off views of each level into
+``build/trf_top/views/`` and ``build/trf_lane/views/``, from the routed and
+extracted layouts:
+
+========== ====================================================================
+View       Contents
+========== ====================================================================
+GDS        the routed layout, at the top with the lanes and SRAMs merged
+LEF        abstract with the outline, pins and obstructions
+Liberty    ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each timed from the
+           routed and extracted layout with the clock propagated
+netlist    the final netlist, with supply pins and without them
+SPEF       the slow and the fast extraction corners
+SDC        the constraints of ``func`` and of ``shift``
+========== ====================================================================
+
+``make check-views`` compares the top's Liberty views with the timing of
+the routed top itself: for every port group the setup and hold of each
+input and the clock-to-output of each output agree within 10 ps or 2% at
+ss and ff (run top-close-7). Every output that also feeds logic inside
+the block has a buffer of its own, so the load on a pin moves no inner
+path. The Liberty's setup and hold arcs include the 5% variation of the
+constraints, and its delay arcs do not, so the chip's timing must apply the
+same cell derates to the block. The views are written from the ``func``
+constraints alone; ``shift`` has its SDC but no Liberty of its own.
+
+Estimates and limits
+--------------------
+
+- The SRAMs have a typical Liberty view only. Timing through them takes
+  the factors of 2.42 late and 0.54 early that "Constraints" states, so
+  every figure through them, the top's Liberty arcs that pass through them
+  and their power are estimates.
+- Sign-off's DRC of the top took the lanes and SRAMs as black boxes. The
+  lane passed its own DRC, and the SRAMs are the kit's. Density was checked
+  at neither level, so the chip's fill and density check must cover the
+  block.
+- Only the shift mode is constrained for test. No capture mode is timed and
+  no test patterns have been generated.

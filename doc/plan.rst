@@ -111,20 +111,32 @@ every bench run.
 Sizes
 -----
 
-The planned sizes, against which the first synthesis is compared in the
-run records:
+The first estimate put a lane at about 19,000 cells. No value of
+``COLUMNS`` comes near it (see Sizing below), and at the chosen value of 4
+the lane synthesizes to 29,425 cells, so the plan now takes its sizes from
+the measured runs on the frozen RTL. The lane outline and the die follow
+from them as "Floorplan", section "Outline at RTL freeze", derives them.
 
-================== ============== ====================================
-Item               Planned        Derivation
-================== ============== ====================================
-lane cells         19,000         planned; 30,157 measured at COLUMNS = 4
-top cells          20,000         planned; 7,266 measured, with 14 macros
-total cells        96,000         planned; 127,894 measured before scan
-hit and geometry   1.71 mm2       6 x 683.1 x 416.54 um
-weight banks       0.76 mm2       4 x 479.78 x 397.5 um
-lane outline       0.41 mm2       about 1223 x 336 um at 60% with scan cells
-die                about 5.5 mm2  about 2620 x 2130 um with the west channel
-================== ============== ====================================
+====================== =============================== ================================= ===============
+Item                   Original estimate               Corrected plan                    Source run
+====================== =============================== ================================= ===============
+lane cells             19,000                          29,425 from synthesis,            lane-signoff3
+                                                       31,578 placed
+top cells              20,000                          7,221 from synthesis,             top-signoff3
+                                                       16,130 placed
+total cells            96,000                          124,921 from synthesis,           lane-signoff3,
+                                                       142,442 placed                    top-signoff3
+hit and geometry banks 1.71 mm2 (6 x 683.1 x 416.54)   1.71 mm2                          macro outlines
+weight banks           0.76 mm2 (4 x 479.78 x 397.5)   0.76 mm2                          macro outlines
+lane outline           about 1223 x 336 um, 0.41 mm2   1223.60 x 399.84 um, 0.489 mm2    lane-signoff3
+die                    about 2620 x 2130 um, 5.5 mm2   2549.32 x 2265.76 um, 5.78 mm2    top-signoff3
+====================== =============================== ================================= ===============
+
+Top cells leave out the ten SRAMs and the four lanes. Placed cells are the
+final stage's count, with scan cells, the clock trees and repair buffers.
+The total is four lanes and the top. The lane at ``COLUMNS`` = 4 measured
+30,157 cells in run lane-sizing, before the lane's last RTL change. The
+lane is 64 um taller than planned, so the die is taller too.
 
 Cycle budget of a lane
 ----------------------

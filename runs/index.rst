@@ -32,6 +32,10 @@ top-signoff   top    2026-12-23 c40ab01  sign-off   +0.595   0         +0.043 0 
 top-close-5   top    2026-12-23 d6ca01c  routed     +0.680   0         +0.047 0        0     180,379    15,393
 top-close-6   top    2026-12-23 d6ca01c  routed     +0.627   0         +0.038 0        0     182,828    15,708
 top-signoff2  top    2026-12-23 d6ca01c  sign-off   +0.615   0         +0.040 0        0     183,046    15,708
+lane-signoff3 lane   2026-12-23 1895351  sign-off   +0.315   0         +0.108 0        0     301,490    31,578
+top-close-7   top    2026-12-23 1895351  routed     +0.612   0         +0.102 0        0     186,817    16,130
+flat-close2   flat   2026-12-23 1895351  routed     +0.091   0         +0.010 -        -     -          -
+top-signoff3  top    2026-12-23 1895351  sign-off   +0.554   0         +0.099 0        0     187,000    16,130
 ============= ====== ========== ======== ========== ======== ========= ====== ======== ===== ========== ========
 
 Records: synth-first (first synthesis of both levels, with the lane's units
@@ -70,3 +74,10 @@ top-close-6 (supply pins at the strap ends, then slew margin and the ECO
 stage) ran on uncommitted flow changes over d6ca01c, committed together
 after them as 63d7286, and top-signoff2 is the top's whole run on top-close-6 (SIGNOFF
 PASS, record written).
+
+Rows lane-signoff3, top-close-7, flat-close2 and top-signoff3 come from
+the record "Closure at the frozen outline": the lane rebuilt with its ECO
+stage and its supply pins at the pieces under the top's straps, and the
+top rebuilt on it with the fixes that record lists, both signed off again
+with ``--record`` on the layouts of the flow at commit 1895351. The top's
+cell area in top-signoff3 is sign-off's figure, rounded by it.
