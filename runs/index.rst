@@ -81,3 +81,7 @@ stage and its supply pins at the pieces under the top's straps, and the
 top rebuilt on it with the fixes that record lists, both signed off again
 with ``--record`` on the layouts of the flow at commit 1895351. The top's
 cell area in top-signoff3 is sign-off's figure, rounded by it.
+
+The record "Release 1.0" holds the release checks of commit 3f94b1d: CI,
+``make signoff`` and ``signoff run --release`` of both levels in a clean
+clone, all passing on layouts identical to those of the rows above.
