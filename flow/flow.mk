@@ -24,7 +24,9 @@ endef
 
 # LANE
 LANE_SETUP := $(FLOW_LIB) flow/trf_lane/setup.tcl $(LANE_SDC)
-LANE_FLOORPLAN_STAMP := $(call content_stamp,lane-floorplan,$(LANE_SETUP) flow/trf_lane/floorplan.tcl $(LANE_SYNTH))
+# The synthesized netlist enters the floorplan by date alone: in a clean
+# checkout it does not exist yet when make reads the stamps.
+LANE_FLOORPLAN_STAMP := $(call content_stamp,lane-floorplan,$(LANE_SETUP) flow/trf_lane/floorplan.tcl)
 LANE_POWER_STAMP := $(call content_stamp,lane-power,$(LANE_SETUP) flow/trf_lane/power.tcl)
 LANE_PLACE_STAMP := $(call content_stamp,lane-place,$(LANE_SETUP) flow/trf_lane/place.tcl)
 LANE_SCAN_STAMP := $(call content_stamp,lane-scan,$(LANE_SETUP) flow/lib/stitch.tcl flow/trf_lane/scan.tcl)
@@ -146,7 +148,7 @@ $(CELL_LEF_VIEW): $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_
 	  !(diode && /ANTENNAGATEAREA/)' $< > $@
 
 TOP_SETUP := $(FLOW_LIB) flow/trf_top/setup.tcl $(TOP_SDC) tools/pnr.mk
-TOP_FLOORPLAN_STAMP := $(call content_stamp,top-floorplan,$(TOP_SETUP) flow/trf_top/floorplan.tcl $(TOP_SYNTH))
+TOP_FLOORPLAN_STAMP := $(call content_stamp,top-floorplan,$(TOP_SETUP) flow/trf_top/floorplan.tcl)
 TOP_POWER_STAMP := $(call content_stamp,top-power,$(TOP_SETUP) flow/trf_top/power.tcl)
 TOP_PLACE_STAMP := $(call content_stamp,top-place,$(TOP_SETUP) flow/trf_top/place.tcl)
 TOP_STITCH_STAMP := $(call content_stamp,top-stitch,$(TOP_SETUP) flow/lib/stitch.tcl flow/trf_top/stitch.tcl)
