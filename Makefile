@@ -23,6 +23,7 @@ include flow/flow.mk
 include flow/views.mk
 include scripts/scan_inputs.mk
 include scripts/sram_hold.mk
+include eco/eco1.mk
 
 LANE_PLACED ?= build/trf_lane/placed.def
 TOP_PLACED ?= build/trf_top/placed.def
@@ -236,11 +237,13 @@ check-flow:
 	python3 scripts/check_flow.py build signoff/pending
 
 # CONTINUOUS INTEGRATION
-ci: model-test sim window window-bad gate-check gate-check-bad xcheck bench mutants synth $(FLOW_CI_TARGETS) early equiv
+ci: model-test sim window window-bad gate-check gate-check-bad xcheck bench mutants synth $(FLOW_CI_TARGETS) early equiv eco1-ci
 
 # FULL SIGN-OFF
-# Outside CI: every level from its own build, the lane first because the top reads its views.
+# Outside CI: every level from its own build, the lane first because the top reads its views, release
+# 1.0 and then ECO 1.
 signoff: synth $(FLOW_SIGNOFF_TARGETS)
 	mkdir -p build/signoff-full
 	signoff run signoff/trf_lane.toml 2>&1 | tee build/signoff-full/trf_lane.log; test $${PIPESTATUS[0]} -eq 0
 	signoff run signoff/trf_top.toml 2>&1 | tee build/signoff-full/trf_top.log; test $${PIPESTATUS[0]} -eq 0
+	$(MAKE) --no-print-directory eco1-signoff
