@@ -84,10 +84,13 @@ Factorization, for j = 0 to 3 in turn, with ``E[i][k]`` (i >= k) kept::
 
     E[i][j] = sat24(a[j][i] - sum over k < j of ((L[i][k] * E[j][k]) >> 16))    i = j..3
     D[j]    = E[j][j]
-    singular if D[j] < 64: stop, and leave p unchanged for this pass
+    singular if D[j] < D_min: stop, and leave p unchanged for this pass
     e[j]    = bitlen(D[j]) - 1
     R[j]    = floor(2^44 / (D[j] << (22 - e[j])))
     L[i][j] = sat24((E[i][j] * R[j]) >> (6 + e[j]))                           i = j+1..3
+
+The pivot threshold ``D_min`` is 256 from release 1.1 on, and was 64 in
+release 1.0.
 
 The terms of each sum are shifted one by one and added to the unsaturated
 running value, and only the final value is saturated. L has 16 fractional

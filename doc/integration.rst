@@ -234,6 +234,34 @@ constraints, and its delay arcs do not, so the chip's timing must apply the
 same cell derates to the block. The views are written from the ``func``
 constraints alone; ``shift`` has its SDC but no Liberty of its own.
 
+Release 1.1
+-----------
+
+Release 1.1 changes one thing inside the lanes: a solve stops on a pivot
+below 256 instead of 64 ("Fixed-point fit", Solve). The lane was changed by
+a metal-only ECO of its released layout, and the top's own layout is the
+released one (run record "ECO 1"). ``make eco1-views`` writes the views of
+release 1.1 into ``build/eco1/trf_top/views/`` and
+``build/eco1/trf_lane/views/``. Against release 1.0 they compare as
+follows:
+
+=============== ==================================================================
+View            Release 1.1 against release 1.0
+=============== ==================================================================
+GDS             the lanes' wiring of two nets differs, in each of the four lanes
+LEF             byte for byte the same, at both levels
+Liberty         the top's at all three corners byte for byte the same; the lane's
+                at ss and ff the same, at tt two values 0.07 ps apart
+netlist         the top's the same; the lane's with one pin on another net
+SPEF            the top's the same; the lane's differs on the two nets
+SDC             byte for byte the same
+=============== ==================================================================
+
+``make eco1-check-views`` gives the figures of release 1.0 at every port
+group: all 24 groups agree within 4.6 ps at ss and ff. Pins, layers,
+clock insertion, reset, configuration, test chains and power are those of
+release 1.0, and the latency and throughput at the ports are unchanged.
+
 Estimates and limits
 --------------------
 
@@ -245,5 +273,12 @@ Estimates and limits
   lane passed its own DRC, and the SRAMs are the kit's. Density was checked
   at neither level, so the chip's fill and density check must cover the
   block.
+- The port budgets count from a register at the mean clock arrival of the
+  block's registers. With the lanes as timing views, as in the top's own
+  timing, the lanes' registers are left out of that mean, and the
+  reference falls about 0.10 ns later at ff (0.22 ns at ss) than in flat
+  timing. Input hold read that way is that much more optimistic than flat
+  timing, which gives +0.010 ns on ``cand_data[20]`` (run record "ECO 1",
+  flat hold).
 - Only the shift mode is constrained for test. No capture mode is timed and
   no test patterns have been generated.

@@ -125,7 +125,8 @@ Bits       Field
 123:120    header flags
 124        framing
 125        count above eight
-126        singular: a pivot fell below its threshold in some pass
+126        singular: a pivot fell below 256 in some pass (64 in
+           release 1.0)
 127        0 (result)
 ========== ========================================================
 

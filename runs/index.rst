@@ -36,6 +36,9 @@ lane-signoff3 lane   2026-12-23 1895351  sign-off   +0.315   0         +0.108 0 
 top-close-7   top    2026-12-23 1895351  routed     +0.612   0         +0.102 0        0     186,817    16,130
 flat-close2   flat   2026-12-23 1895351  routed     +0.091   0         +0.010 -        -     -          -
 top-signoff3  top    2026-12-23 1895351  sign-off   +0.554   0         +0.099 0        0     187,000    16,130
+lane-eco1     lane   2026-12-23 1cc68c4  sign-off   +0.315   0         +0.108 0        0     301,490    31,578
+flat-eco1     flat   2026-12-23 1cc68c4  routed     +0.091   0         +0.010 -        -     -          -
+top-eco1      top    2026-12-23 1cc68c4  sign-off   +0.554   0         +0.099 0        0     187,000    16,130
 ============= ====== ========== ======== ========== ======== ========= ====== ======== ===== ========== ========
 
 Records: synth-first (first synthesis of both levels, with the lane's units
@@ -85,3 +88,10 @@ cell area in top-signoff3 is sign-off's figure, rounded by it.
 The record "Release 1.0" holds the release checks of commit 3f94b1d: CI,
 ``make signoff`` and ``signoff run --release`` of both levels in a clean
 clone, all passing on layouts identical to those of the rows above.
+
+Rows lane-eco1, flat-eco1 and top-eco1 come from the record "ECO 1": the
+lane after its metal-only ECO stage, signed off with its drop fed at the
+upright lanes' strap pieces (a second run, lane-eco1-mirrored, gave the
+drop fed at the mirrored lanes'), flat timing with the ECO'd lanes, and the
+released top with the ECO'd lanes' views, whose sign-off leaves its frozen
+check and change goals open on the tool rows of ``signoff/pending``.
