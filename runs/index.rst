@@ -95,3 +95,8 @@ upright lanes' strap pieces (a second run, lane-eco1-mirrored, gave the
 drop fed at the mirrored lanes'), flat timing with the ECO'd lanes, and the
 released top with the ECO'd lanes' views, whose sign-off leaves its frozen
 check and change goals open on the tool rows of ``signoff/pending``.
+
+The record "Release 1.1" holds the release checks of commit b8ad33c: CI,
+``make signoff`` (release 1.0 and ECO 1) and ``signoff run --release`` of
+all four configurations in a clean clone; the top's ECO configuration fails
+there on the tool rows alone.
