@@ -23,7 +23,6 @@ include flow/flow.mk
 include flow/views.mk
 include scripts/scan_inputs.mk
 include scripts/sram_hold.mk
-include eco/eco1.mk
 
 LANE_PLACED ?= build/trf_lane/placed.def
 TOP_PLACED ?= build/trf_top/placed.def
@@ -48,18 +47,18 @@ model-test:
 	python3 model/selftest.py
 
 # SIMULATION
-# A run listed as sim/NAME in signoff/pending is a known miss; a listed run that passes fails the target.
+# A run listed as sim/NAME in tb/pending is a known miss; a listed run that passes fails the target.
 sim:
 	mkdir -p build/sim
 	@failed=0; for run in $(BENCH_RUNS); do \
 	  args=$${run//,/ }; name=$${run//+/}; log=build/sim/$${name//[=,]/_}.log; \
-	  if grep -q "^sim/$$name\s" signoff/pending 2>/dev/null; then listed=yes; else listed=no; fi; \
+	  if grep -q "^sim/$$name\s" tb/pending 2>/dev/null; then listed=yes; else listed=no; fi; \
 	  if ( $(call sim_run,trf_tb,$(TOP_FILES) $(MODELS) $(BENCH_FILES),$$args,$$log) ); then \
-	    if [ $$listed = yes ]; then echo "sim/$$name passes but stands in signoff/pending"; failed=$$((failed + 1)); fi; \
+	    if [ $$listed = yes ]; then echo "sim/$$name passes but stands in tb/pending"; failed=$$((failed + 1)); fi; \
 	  elif [ $$listed = yes ]; then echo "sim/$$name is a listed miss"; \
 	  else failed=$$((failed + 1)); fi; \
 	done; \
-	echo "$$failed of $(words $(BENCH_RUNS)) runs failed outside signoff/pending"; test $$failed -eq 0
+	echo "$$failed of $(words $(BENCH_RUNS)) runs failed outside tb/pending"; test $$failed -eq 0
 
 # SYNTHESIS
 # Synthesis reads only the top, the files and the clocks of a design file, so
@@ -232,18 +231,49 @@ scan: scan-lane scan-top
 
 # FLOW CHECK
 # Fails on negative slack, or router violations of a routed level, at each level's last stage,
-# unless signoff/pending lists the miss under its flow- key.
+# unless tb/pending lists the miss under its flow- key.
 check-flow:
-	python3 scripts/check_flow.py build signoff/pending
+	python3 scripts/check_flow.py build tb/pending
+
+# SOLVER UNIT BENCH
+# The solver alone on its vectors, which hold pivots of exactly 63, 64, 255, 256 and 257 in every
+# column. The bench ends on PASS trf_solver_tb, or on a FAIL line for each vector that differs.
+SOLVER_FILES := $(addprefix rtl/,trf_clock_gate.sv trf_mult_24x24.sv trf_solver_scale.sv trf_reciprocal.sv trf_solver.sv) \
+  tb/models/sky130_fd_sc_hd__sdlclkp_4.v tests/unit/trf_solver_tb.sv
+
+solver:
+	mkdir -p build/solver
+	@$(SIM) --top trf_solver_tb $(SOLVER_FILES) +cases=tests/cases/solver.hex > build/solver/solver.log 2>&1 \
+	  && grep -q '^PASS trf_solver_tb' build/solver/solver.log \
+	  || { tail -n 5 build/solver/solver.log; echo "the solver fails its vectors"; exit 1; }
+	@echo "the solver passes tests/cases/solver.hex"
+
+# FEED POINTS
+# The lane's drop is judged at one placement's feed points; the committed sets must equal those of the
+# routed lane and top.
+FEEDS := upright mirrored
+
+feed-check: build/trf_lane/final.def build/trf_top/final.def scripts/feed_points.py
+	mkdir -p build/feed
+	@for placement in $(FEEDS); do \
+	  python3 scripts/feed_points.py build/trf_lane/final.def build/trf_top/final.def $$placement build/feed/$$placement.toml || exit 1; \
+	  diff -q build/feed/$$placement.toml signoff/trf_lane.$$placement.toml \
+	    || { echo "signoff/trf_lane.$$placement.toml differs from the routed layouts' feed points"; exit 1; }; \
+	done
+	@echo "the feed points of both placements equal the routed layouts'"
+
+.PHONY: solver feed-check
 
 # CONTINUOUS INTEGRATION
-ci: model-test sim window window-bad gate-check gate-check-bad xcheck bench mutants synth $(FLOW_CI_TARGETS) early equiv eco1-ci
+ci: model-test sim window window-bad gate-check gate-check-bad xcheck bench mutants synth $(FLOW_CI_TARGETS) early equiv solver feed-check
 
 # FULL SIGN-OFF
-# Outside CI: every level from its own build, the lane first because the top reads its views, release
-# 1.0 and then ECO 1.
+# Outside CI: every level from its own build, the lane first because the top reads its views. The lane's
+# whole run feeds its supply at the upright lanes' strap pieces; a second run of its power and drop feeds
+# it at the mirrored lanes'.
 signoff: synth $(FLOW_SIGNOFF_TARGETS)
 	mkdir -p build/signoff-full
 	signoff run signoff/trf_lane.toml 2>&1 | tee build/signoff-full/trf_lane.log; test $${PIPESTATUS[0]} -eq 0
 	signoff run signoff/trf_top.toml 2>&1 | tee build/signoff-full/trf_top.log; test $${PIPESTATUS[0]} -eq 0
-	$(MAKE) --no-print-directory eco1-signoff
+	signoff run signoff/trf_lane.toml -D feed=mirrored --only power,ir --out build/signoff-full/trf_lane-mirrored \
+	  2>&1 | tee build/signoff-full/trf_lane-mirrored.log; test $${PIPESTATUS[0]} -eq 0

@@ -258,7 +258,7 @@ check-clock-top: build/trf_top/$(TOP_CLOCK_CHECK_STAGE).odb build/trf_lane/logs/
 # FLAT TIMING
 # Both levels as gates with their parasitics, one session for each mode and
 # corner: the top and the lanes from their routed and extracted layouts. A
-# negative slack fails the target unless signoff/pending lists it, and a
+# negative slack fails the target unless tb/pending lists it, and a
 # listed one that passes fails it too.
 TOP_FLAT_STAGE := final
 FLAT_CORNERS := ss_100C_1v60 ff_n40C_1v95
@@ -276,10 +276,10 @@ flat-timing: build/trf_top/$(TOP_FLAT_STAGE).odb build/trf_lane/final.v flow/fla
 	    slack=$$(sed -n "s/^flat: $$mode $$corner $$kind worst slack \(.*\) ns$$/\1/p" build/flat/$$mode.$$corner.log); \
 	    item=flat-$$mode-$$corner-$$kind; \
 	    if [ -z "$$slack" ]; then echo "$$item: no slack in build/flat/$$mode.$$corner.log"; failed=$$((failed + 1)); continue; fi; \
-	    if grep -q "^$$item\s" signoff/pending; then listed=yes; else listed=no; fi; \
+	    if grep -q "^$$item\s" tb/pending; then listed=yes; else listed=no; fi; \
 	    if awk "BEGIN { exit !($$slack < 0) }"; then \
 	      if [ $$listed = yes ]; then echo "$$item $$slack ns, a listed miss"; else echo "$$item $$slack ns FAILS"; failed=$$((failed + 1)); fi; \
-	    elif [ $$listed = yes ]; then echo "$$item $$slack ns passes but stands in signoff/pending"; failed=$$((failed + 1)); \
+	    elif [ $$listed = yes ]; then echo "$$item $$slack ns passes but stands in tb/pending"; failed=$$((failed + 1)); \
 	    else echo "$$item $$slack ns"; fi; \
 	  done; \
 	done; done; test $$failed -eq 0

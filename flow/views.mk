@@ -75,7 +75,7 @@ views: views-lane views-top
 # VIEW CHECK
 # The top's Liberty views against the top's own timing of its routed and
 # extracted layout, port group by port group, at the slow and fast corners.
-# A port group that disagrees fails the target unless signoff/pending lists
+# A port group that disagrees fails the target unless tb/pending lists
 # it as views-CORNER-GROUP, and a listed one that agrees fails it too.
 CHECK_VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
 PORT_TIMING_STAMP := $(call content_stamp,top-port-timing,flow/trf_top/port_timing.tcl)
@@ -89,7 +89,7 @@ $(PORT_TIMINGS): build/trf_top/reports/port_timing.%.tsv: build/trf_top/final.od
 	  || { tail -n 30 build/trf_top/logs/port_timing.$*.log; rm -f $@; exit 1; }
 
 check-views: $(PORT_TIMINGS) $(foreach corner,$(CHECK_VIEW_CORNERS),build/trf_top/views/trf_top.$(corner).lib) scripts/check_views.py
-	$(VIEWS_CHECK) --pending signoff/pending $(foreach corner,$(CHECK_VIEW_CORNERS),--corner $(corner) \
+	$(VIEWS_CHECK) --pending tb/pending $(foreach corner,$(CHECK_VIEW_CORNERS),--corner $(corner) \
 	  build/trf_top/reports/port_timing.$(corner).tsv build/trf_top/views/trf_top.$(corner).lib) \
 	  | tee build/trf_top/reports/check_views.rpt; test $${PIPESTATUS[0]} -eq 0
 

@@ -36,6 +36,10 @@ def write_lines(path, words, digits):
 
 SOLVER_DIGITS = 189
 
+# Release 1.0 stopped a pass only on a pivot below 64, so a solver that kept that test differs
+# from the model on pivots from 64 up to PIVOT_MIN.
+BAND_LOW = 64
+
 
 def solver_line(A, b, p_in):
     p_out, singular = model.solve(A, b, p_in)
@@ -84,7 +88,9 @@ def symmetric_from_rows(rows):
 
 
 def set_pivot(generator, j, target):
-    """A small matrix (n = 0) whose pivot j comes out exactly at target."""
+    """A small matrix (n = 0) whose pivot j comes out exactly at target. Under the test of
+    PIVOT_MIN and under that of BAND_LOW, the factorization stops on pivot j where target lies
+    below the minimum and runs to the end otherwise."""
     while True:
         pivots = [generator.randint(1 << 16, 1 << 20) for _ in range(4)]
         pivots[j] = target
@@ -100,7 +106,8 @@ def set_pivot(generator, j, target):
         a, _, n = model.normalize(A, [0] * 4)
         E, _, _, _, failed = model.factor(a)
         expected = j if target < model.PIVOT_MIN else None
-        if n == 0 and E[j, j] == target and failed == expected:
+        released = j if target < BAND_LOW else None
+        if n == 0 and E[j, j] == target and failed == expected and model.factor(a, BAND_LOW)[4] == released:
             return A
 
 
@@ -150,9 +157,9 @@ def solver_vectors(seed=11):
         A[(0, 4, 7, 9)[index % 4]] = -generator.randint(1, 1 << 30)
         vectors.append((A, [generator.randint(-(1 << 39), (1 << 39) - 1) for _ in range(4)], random_p(generator)))
 
-    # pivot exactly below and at the threshold, each column
+    # pivot exactly below and at the threshold, and at the release 1.0 threshold, each column
     for j in range(4):
-        for target in (model.PIVOT_MIN - 1, model.PIVOT_MIN, model.PIVOT_MIN + 1):
+        for target in (model.PIVOT_MIN - 1, model.PIVOT_MIN, model.PIVOT_MIN + 1, BAND_LOW - 1, BAND_LOW):
             vectors.append((set_pivot(generator, j, target),
                             [generator.randint(-1 << 20, 1 << 20) for _ in range(4)], random_p(generator, 1 << 20)))
 
@@ -180,7 +187,8 @@ def solver_vectors(seed=11):
         elif index < 28:
             A, b, _ = pass_sums(generator, geometry, tukey, 8)
         else:
-            # L saturates on column 0 while every pivot stays valid
+            # L saturates on column 0. With pivot 0 at PIVOT_MIN or above, L10 can only
+            # saturate where pivot 1 comes out at or below 0, so these passes stop there.
             A = [0] * 10
             A[0] = model.PIVOT_MIN + generator.randrange(16)
             A[1] = generator.choice((-1, 1)) * (A[0] * 128 + generator.randint(8, 400))
@@ -308,6 +316,7 @@ class Case:
         self.outputs = []
         self.next_id = (seed & 0xFF) << 8
         self.next_config = 0xC000 | (seed & 0xFF) << 4
+        self.summary = []
 
     def add(self, words):
         self.packets.append(words)
@@ -535,6 +544,150 @@ def case_unconfigured():
     return case
 
 
+# PIVOT BAND
+
+ABOVE_MARGIN = 16
+BAND_COPIES = 4
+SPREAD_LAYER = 7
+SPREAD_RADIUS = 400
+
+
+def first_stop(history):
+    """The first pass of a fit that stops, as (pass, column, pivot, through), or None, and the
+    smallest pivot of the passes before it. through tells whether the test of BAND_LOW would have
+    run that pass to the end."""
+    smallest = None
+    for t, passed in enumerate(history):
+        a, _, _ = model.normalize(passed["sums"].A, passed["sums"].b)
+        E, _, _, _, failed = model.factor(a)
+        if failed is not None:
+            return (t, failed, E[failed, failed], model.factor(a, BAND_LOW)[4] is None), smallest
+        low = min(E[j, j] for j in range(4))
+        smallest = low if smallest is None else min(smallest, low)
+    return None, smallest
+
+
+def pivot_kind(history):
+    """("band", t) where pass t is the first to stop and the test of BAND_LOW would have run it to
+    the end, ("above", None) where no pass stops and some pivot lies within ABOVE_MARGIN of
+    PIVOT_MIN, else None."""
+    stop, smallest = first_stop(history)
+    if stop is not None:
+        return ("band", stop[0]) if stop[3] else None
+    if smallest < model.PIVOT_MIN + ABOVE_MARGIN:
+        return ("above", None)
+    return None
+
+
+def pair_tracks(generator, geometry):
+    """Three to six hits on one layer and two on another, the last hit's r-phi measurement moved
+    by 4 to 24, one candidate for each move.
+
+    The moved hit pulls the pair off the track, and the pass whose Tukey constant first drops
+    both leaves the one layer's small spread of radii to fix the curvature."""
+    layer, other = generator.sample(range(model.LAYERS), 2)
+    modules = [layer * model.MODULES_PER_LAYER + module
+               for module in generator.sample(range(model.MODULES_PER_LAYER), generator.randint(3, 6))]
+    modules += [other * model.MODULES_PER_LAYER + module
+                for module in generator.sample(range(model.MODULES_PER_LAYER), 2)]
+    truth = model.random_truth(generator)
+    hits = model.track_hits(generator, truth, modules, geometry)
+    start = model.first_fit(generator, truth)
+    sign = generator.choice((-1, 1))
+    module, m_phi, m_z = hits[-1]
+    return [(start, hits[:-1] + [(module, model.sat(m_phi + sign * offset, 16), m_z)]) for offset in range(4, 25)]
+
+
+def spread_geometry(generator):
+    """The standard geometry with the radii of one stereo layer spread over SPREAD_RADIUS either
+    side of the layer's radius, so that a track on that layer alone only just fixes its curvature."""
+    geometry = dict(STANDARD_GEOMETRY)
+    for index in range(model.MODULES_PER_LAYER):
+        module = SPREAD_LAYER * model.MODULES_PER_LAYER + index
+        _, q, s_phi, s_z = geometry[module]
+        radius = model.layer_radius(SPREAD_LAYER) + generator.randint(-SPREAD_RADIUS, SPREAD_RADIUS)
+        geometry[module] = (radius, q, s_phi, s_z)
+    return geometry
+
+
+def spread_tracks(generator, geometry):
+    """A track of two to eight hits on the spread layer alone."""
+    first = SPREAD_LAYER * model.MODULES_PER_LAYER
+    modules = sorted(generator.sample(range(first, first + model.MODULES_PER_LAYER), generator.randint(2, 8)))
+    truth = model.random_truth(generator)
+    return [(model.first_fit(generator, truth), model.track_hits(generator, truth, modules, geometry))]
+
+
+def band_search(generator, geometry, build, wanted, attempts):
+    """Candidates from build, the first of each batch whose kind is still wanted. wanted maps a
+    kind to a count. Returns {kind: [(start, hits, pivot)]}, the pivot being the stopping one of a
+    band candidate and the smallest one of an above candidate."""
+    found = {kind: [] for kind in wanted}
+    for _ in range(attempts):
+        if all(len(found[kind]) >= count for kind, count in wanted.items()):
+            break
+        for start, hits in build(generator, geometry):
+            history = model.fit(start, model.expand_hits(hits, geometry), STANDARD_WEIGHTS)["passes"]
+            kind = pivot_kind(history)
+            if kind in found and len(found[kind]) < wanted[kind]:
+                stop, smallest = first_stop(history)
+                found[kind].append((start, hits, smallest if stop is None else stop[2]))
+                break
+    for kind, count in wanted.items():
+        assert len(found[kind]) == count, (kind, len(found[kind]), count)
+    return found
+
+
+def case_pivot_band():
+    """Candidates whose first stopping pivot lies from BAND_LOW up to PIVOT_MIN, in each of the four
+    passes, and candidates whose smallest pivot lies just above PIVOT_MIN, between normal ones."""
+    case = Case("pivot_band", 24)
+    generator = case.generator
+    configure_standard(case)
+    pair_wanted = {("band", 1): 2, ("band", 2): 2, ("band", 3): 3, ("above", None): 3}
+    pair_found = band_search(generator, STANDARD_GEOMETRY, pair_tracks, pair_wanted, 2000)
+    geometry = spread_geometry(generator)
+    spread_wanted = {("band", 0): 3, ("band", 3): 1, ("above", None): 1}
+    spread_found = band_search(generator, geometry, spread_tracks, spread_wanted, 2000)
+
+    # flags 1 to 4 name the pass that stops, 8 a candidate that runs through
+    def add_found(found, kind):
+        flags = 8 if kind[0] == "above" else kind[1] + 1
+        for start, hits, _ in found[kind]:
+            for _ in range(BAND_COPIES):
+                case.add(model.candidate_packet(case.candidate_id(), start, hits, flags=flags))
+
+    def add_normal(count):
+        for _ in range(count):
+            start, hits = track(case, generator.randint(3, 8))
+            case.add(model.candidate_packet(case.candidate_id(), start, hits))
+
+    add_normal(2)
+    for kind in pair_wanted:
+        add_found(pair_found, kind)
+        add_normal(1)
+
+    first = SPREAD_LAYER * model.MODULES_PER_LAYER
+    case.add(model.geometry_packet(geometry, first, model.MODULES_PER_LAYER, case.config_id()))
+    for kind in spread_wanted:
+        add_found(spread_found, kind)
+    case.add(model.geometry_packet(STANDARD_GEOMETRY, first, model.MODULES_PER_LAYER, case.config_id()))
+    add_normal(2)
+    assert case.model.geometry == standard_model().geometry
+
+    for name, found in (("standard tables", pair_found), ("spread layer", spread_found)):
+        for kind, entries in found.items():
+            where = "run through, smallest pivots" if kind[0] == "above" else \
+                "stop in pass {} on pivots".format(kind[1] + 1)
+            case.summary.append("{}: {} {} {}".format(
+                name, len(entries), where, ", ".join(str(pivot) for _, _, pivot in entries)))
+    band = [kind[1] + 1 for found in (pair_found, spread_found) for kind, entries in found.items()
+            for _ in entries if kind[0] == "band"]
+    case.summary.append("{} candidates in the band, by pass {}, each sent {} times".format(
+        len(band), ", ".join("{}: {}".format(t, band.count(t)) for t in range(1, model.PASSES + 1)), BAND_COPIES))
+    return case
+
+
 def lane_order_counts():
     return [(8, 0, 1, 6)[(index // 4) % 4] for index in range(32)]
 
@@ -553,6 +706,7 @@ def all_cases():
         case_reset_b(),
         case_unconfigured(),
         case_reset_min(),
+        case_pivot_band(),
     ]
 
 
@@ -569,6 +723,8 @@ def main(arguments):
         inputs, outputs = case.write(folder)
         masked = sum(1 for _, mask in case.outputs if mask != model.MASK128)
         print("{}: {} input words, {} outputs, {} masked".format(case.name, inputs, outputs, masked))
+        for line in case.summary:
+            print("  " + line)
     return 0
 
 

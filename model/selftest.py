@@ -249,7 +249,7 @@ def test_case_files():
             finally:
                 sys.stdout = stdout
         names = sorted(os.listdir(first))
-        expect(len(names) == 24, "{} generated files".format(len(names)))
+        expect(len(names) == 26, "{} generated files".format(len(names)))
         for name in names:
             expect(filecmp.cmp(os.path.join(first, name), os.path.join(second, name), shallow=False),
                    "{} differs between two runs".format(name))
@@ -259,7 +259,7 @@ def test_case_files():
     # every case replayed from its files
     state = None
     for name in ("random", "workload", "backpressure", "lane_order", "framing", "stream", "config",
-                 "reset_a", "reset_b", "unconfigured", "reset_min"):
+                 "reset_a", "reset_b", "unconfigured", "reset_min", "pivot_band"):
         inputs = read_hex(os.path.join(folder, name + ".in.hex"))
         expected = [(word & model.MASK128, word >> 128)
                     for word in read_hex(os.path.join(folder, name + ".exp.hex"))]

@@ -7,7 +7,7 @@ MAX_HITS = 8
 GEOMETRY_WORDS = 512
 WEIGHT_WORDS = 256
 STEPS = 64
-PIVOT_MIN = 64
+PIVOT_MIN = 256
 
 MASK40 = (1 << 40) - 1
 MASK64 = (1 << 64) - 1
@@ -132,9 +132,10 @@ def normalize(A, b):
     return a, c, n
 
 
-def factor(a):
+def factor(a, minimum=PIVOT_MIN):
     """LDL^T of the normalized matrix. Returns (E, L, R, e, failed), where
-    failed is the index of the first pivot below PIVOT_MIN, or None."""
+    failed is the index of the first pivot below minimum (PIVOT_MIN unless
+    given), or None."""
     E = {}
     L = {}
     R = [0] * 4
@@ -146,7 +147,7 @@ def factor(a):
                 acc -= (L[i, k] * E[j, k]) >> 16
             E[i, j] = sat(acc, 24)
         pivot = E[j, j]
-        if pivot < PIVOT_MIN:
+        if pivot < minimum:
             return E, L, R, e, j
         e[j] = bitlen(pivot) - 1
         R[j] = (1 << 44) // (pivot << (22 - e[j]))

@@ -5,7 +5,7 @@ module trf_reciprocal (
   input  logic        rst_n,
   input  logic        start,          // divisor valid, normalized in this cycle
   input  logic        cancel,
-  input  logic [22:0] divisor,        // pivot, at least 64
+  input  logic [22:0] divisor,        // pivot, at least 256
   output logic        last,           // quotient_next holds the result in this cycle
   output logic [23:0] quotient_next,
   output logic [23:0] reciprocal,

@@ -174,7 +174,7 @@ module trf_solver #(
   );
 
   // STEP COUNTER
-  assign singular = pivot_ready && (pivot < 24'sd64);
+  assign singular = pivot_ready && (pivot < 24'sd256);
   assign finish = running && (step == LAST_STEP);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -113,7 +113,7 @@ def check_level(build, level, misses, notes):
 
 def main():
     build = Path(sys.argv[1]) if len(sys.argv) > 1 else Path("build")
-    pending = pending_keys(Path(sys.argv[2]) if len(sys.argv) > 2 else Path("signoff/pending"))
+    pending = pending_keys(Path(sys.argv[2]) if len(sys.argv) > 2 else Path("tb/pending"))
     misses = []
     notes = []
     for level in ("trf_lane", "trf_top"):
@@ -132,7 +132,7 @@ def main():
     missed_keys = {key for key, _ in misses}
     for key in sorted(pending):
         if key.startswith("flow-") and key not in missed_keys:
-            print(f"FAIL {key} stands in signoff/pending but nothing fails under it")
+            print(f"FAIL {key} stands in tb/pending but nothing fails under it")
             failed += 1
     print(f"{listed} listed, {failed} failed")
     return 1 if failed else 0

@@ -1,7 +1,7 @@
 # SRAM HOLD AT THE FAST CORNER
 # The SRAMs' hold checks keep the negative value of their typical view. This check proves on the routed
 # top that every SRAM input still holds at ff in both modes with each check taken as at least 0 ns. A
-# mode that fails stands as a known miss while signoff/pending lists it as sram-hold-MODE.
+# mode that fails stands as a known miss while tb/pending lists it as sram-hold-MODE.
 SRAM_HOLD_DIR ?= build/sram-hold
 SRAM_HOLD_TOP ?= build/trf_top
 SRAM_HOLD_LANE_VIEWS ?= build/trf_lane/views
@@ -24,9 +24,9 @@ endef
 check-sram-hold: $(SRAM_HOLD_DB) flow/trf_top/sram_hold.tcl
 	@failed=0; for mode in $(SRAM_HOLD_MODES); do \
 	  item=sram-hold-$$mode; \
-	  if grep -q "^$$item\s" signoff/pending 2>/dev/null; then listed=yes; else listed=no; fi; \
+	  if grep -q "^$$item\s" tb/pending 2>/dev/null; then listed=yes; else listed=no; fi; \
 	  if $(call sram_hold_run,$$mode,constraints/trf_top.$$mode.sdc,$(SRAM_HOLD_SPEF),$(SRAM_HOLD_DIR)); then \
-	    if [ $$listed = yes ]; then echo "$$item passes but stands in signoff/pending"; failed=$$((failed + 1)); fi; \
+	    if [ $$listed = yes ]; then echo "$$item passes but stands in tb/pending"; failed=$$((failed + 1)); fi; \
 	  elif [ $$listed = yes ]; then echo "$$item, a listed miss"; \
 	  else grep '^sram hold' $(SRAM_HOLD_DIR)/$$mode.log; failed=$$((failed + 1)); fi; \
 	  echo "$$item: $$(tail -n 1 $(SRAM_HOLD_DIR)/$$mode.log), table $(SRAM_HOLD_DIR)/$$mode.tsv"; \

@@ -1,5 +1,13 @@
-include = "signoff/trf_lane.limits.toml"
+include = ["signoff/trf_lane.limits.toml", "signoff/trf_lane.$feed.toml"]
 design = "designs/trf_lane.json"
+
+# FEED POINTS
+# The top feeds each placed lane only at the strap pieces under its own met5
+# straps: the upright lanes' set by default, the mirrored lanes' with
+# -D feed=mirrored (scripts/feed_points.py writes both from the routed lane
+# and top; make feed-check compares them).
+[vars]
+feed = "upright"
 
 [files]
 synth = "build/trf_lane/synth.v"

@@ -800,7 +800,11 @@ module trf_tb;
         stash_case();
         load_case("random");
       end
-      "random": load_case("random");
+      "random": begin
+        load_case("pivot_band");
+        stash_case();
+        load_case("random");
+      end
       "workload": load_case("workload");
       "backpressure": load_case("backpressure");
       "lane_order": begin
@@ -816,6 +820,7 @@ module trf_tb;
         load_case("config");
       end
       "unconfigured": load_case("unconfigured");
+      "pivot_band": load_case("pivot_band");
       "reset_points": begin
         load_case("reset_points");
         load_resets("reset_points");
@@ -853,7 +858,7 @@ module trf_tb;
         run_lane_choice();
         run_latency();
       end
-      "config": begin
+      "config", "random": begin
         run_to_end();
         run_next_case();
       end

@@ -1,119 +1,0 @@
-include = ["signoff/trf_lane.limits.toml", "signoff/trf_lane_eco1.$feed.toml"]
-design = "build/eco1/trf_lane.json"
-
-# FEED POINTS
-# The top feeds each placed lane only at the strap pieces under its own met5
-# straps: the upright lanes' set by default, the mirrored lanes' with
-# -D feed=mirrored.
-[vars]
-feed = "upright"
-
-[files]
-synth = "build/eco1/syn/trf_lane/synth.v"
-def = "build/eco1/trf_lane/final.def"
-gds = "build/eco1/trf_lane/final.gds"
-
-# FROZEN
-# The change reconnects one input of the pivot compare to another net, so the
-# cells, their places, the tree, the pins and the outline stay as released.
-[frozen]
-start = "build/trf_lane/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-reason = "a metal-only ECO of release 1.0's routed lane: one pin of the pivot compare moves to another net"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The compare's low term loses its load and the sibling term gains it.
-[[goal]]
-figure = "nets_rerouted"
-max = 2
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["build/eco1/src/constraints/trf_lane.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["build/eco1/src/constraints/trf_lane.shift.sdc"]
-
-# PORT BUDGETS
-# Every port but clk, rst_n and scan_en runs register to register across the boundary, and the top's side
-# takes 60% of the period. rst_n comes from the top's driving register or its bypass, with 40% outside,
-# so the lane keeps the rest for its reset tree.
-[[timing.port]]
-name = "rst_n"
-input_pct = [0.0, 40.0]
-driver = "sky130_fd_sc_hd__buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "*"
-input_pct = [0.0, 60.0]
-output_pct = [0.0, 60.0]
-driver = "sky130_fd_sc_hd__buf_4"
-load_ff = 10
-
-# UNREAD PORT BITS
-[[allow]]
-what = "unread_input"
-names = ["wgt_rd_data[16]", "wgt_rd_data[17]", "wgt_rd_data[18]", "wgt_rd_data[19]", "wgt_rd_data[20]", "wgt_rd_data[21]", "wgt_rd_data[22]", "wgt_rd_data[23]", "wgt_rd_data[24]", "wgt_rd_data[25]", "wgt_rd_data[26]", "wgt_rd_data[27]", "wgt_rd_data[28]", "wgt_rd_data[29]", "wgt_rd_data[30]", "wgt_rd_data[31]"]
-reason = "a weight word carries the weight in bits 15:0, and bits 31:16 of the weight bank are not used"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after global placement"
-
-# MACROS OF THE BENCH
-# The lane is tested where it stands, so the top's SRAMs run from their models.
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-model = ["build/eco1/src/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-model = ["build/eco1/src/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
-
-# CLOCK GATE CHECK
-# The bench of the design file sees only the ports. This one adds a checker bound to every clock gate
-# cell, which fails a run when a gated clock rises in a cycle whose enable is low. Every run holds
-# scan_en at 0, so each cycle is a func cycle.
-[[extra_bench]]
-top = "trf_tb"
-files = ["build/eco1/src/rtl/trf_skid_buffer.sv", "build/eco1/src/rtl/trf_reset_sync.sv", "build/eco1/src/rtl/trf_sram_512x32.sv", "build/eco1/src/rtl/trf_sram_256x32.sv",
-         "build/eco1/src/rtl/trf_input.sv", "build/eco1/src/rtl/trf_dispatch.sv", "build/eco1/src/rtl/trf_config.sv", "build/eco1/src/rtl/trf_bank_if.sv",
-         "build/eco1/src/rtl/trf_collector.sv", "build/eco1/src/rtl/trf_top.sv", "build/eco1/src/tb/trf_tb.sv", "build/eco1/src/tb/trf_gate_check.sv"]
-plusargs = ["+test=random +cases=build/eco1/src/tests/cases"]
-
-# COVERAGE
-[[coverage.exclude]]
-module = "trf_lane_ctrl"
-text = ["if (sum_chi2[39]) begin"]
-reason = "every chi-square term is wu times u with wu of the sign of u, at most 2^34, so sixteen terms stay below 2^39 and the sum is never negative"
-
-[[coverage.exclude]]
-module = "trf_lane_ctrl"
-text = ["if (sum_weight[39:21] != 0) begin"]
-reason = "the weight sum of sixteen 16-bit weights is below 2^20, so the output never saturates"
-
-[[coverage.exclude]]
-module = "trf_lane_ctrl"
-text = ["hit_count <= hit_word[23:20] > 4'd8"]
-reason = "the parser stores at most eight hits, so the hits-stored field of a slot's context word never exceeds 8"

@@ -1,123 +1,0 @@
-include = "signoff/trf_top.limits.toml"
-design = "build/eco1/trf_top.json"
-
-[files]
-synth = "build/eco1/syn/trf_top/synth.v"
-def = "build/eco1/trf_top/final.def"
-gds = "build/eco1/trf_top/final.gds"
-
-# FROZEN
-# The change lies inside the lane, whose ECO keeps its pins and outline, so the
-# top's own database is the released one; only the lanes' views are new.
-[frozen]
-start = "build/trf_top/final.def"
-keep = ["ports", "netlist", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["li1", "met1", "met2", "met3", "met4", "met5", "mcon", "via", "via2", "via3", "via4"]
-reason = "release 1.0's routed top, unchanged, with the lanes of ECO 1"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["build/eco1/src/constraints/trf_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["build/eco1/src/constraints/trf_top.shift.sdc"]
-
-# SRAM PINS
-[[timing.macro_pin]]
-name = ["u_*bank*.u_macro/addr0*", "u_*bank*.u_macro/addr1*", "u_*bank*.u_macro/wmask0*"]
-reason = "the SRAMs' Liberty limits address and mask slew to 0.04 ns, which no cell meets. The SDC holds every net to 0.5 ns, the limit of their other inputs"
-
-# RESET
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "rst_n asserts asynchronously at the pin and is released on clk by the reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_in"]
-to = ["u_lane*.scan_in"]
-modes = ["func"]
-reason = "scan_en is held at 0 in func, so scan_in reaches only scan data pins, whose mux selects the functional input; the func constraints leave its setup untimed for that reason, and shift times it"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after global placement"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_lane*"]
-reason = "a lock-up latch follows each lane's scan output at the top; it is open while the clock is low, so it holds the lane's bit through the high phase and the top's segment takes it at the next rising edge"
-
-# MACROS
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/trf_top/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-model = ["build/eco1/src/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/trf_top/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-model = ["build/eco1/src/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
-
-[[macro]]
-name = "trf_lane"
-lef = "build/eco1/trf_lane/views/trf_lane.lef"
-gds = "build/eco1/trf_lane/final.gds"
-lib = { slow = "build/eco1/trf_lane/views/trf_lane.ss_100C_1v60.lib", typical = "build/eco1/trf_lane/views/trf_lane.tt_025C_1v80.lib", fast = "build/eco1/trf_lane/views/trf_lane.ff_n40C_1v95.lib" }
-
-# CLOCK GATE CHECK
-# The bench of the design file sees only the ports. This one adds a checker bound to every clock gate
-# cell, which fails a run when a gated clock rises in a cycle whose enable is low. Every run holds
-# scan_en at 0, so each cycle is a func cycle.
-[[extra_bench]]
-top = "trf_tb"
-files = ["build/eco1/src/tb/trf_tb.sv", "build/eco1/src/tb/trf_gate_check.sv"]
-plusargs = ["+test=random +cases=build/eco1/src/tests/cases"]
-
-# COVERAGE
-[[coverage.exclude]]
-module = "trf_lane_ctrl"
-text = ["if (sum_chi2[39]) begin"]
-reason = "every chi-square term is wu times u with wu of the sign of u, at most 2^34, so sixteen terms stay below 2^39 and the sum is never negative"
-
-[[coverage.exclude]]
-module = "trf_lane_ctrl"
-text = ["if (sum_weight[39:21] != 0) begin"]
-reason = "the weight sum of sixteen 16-bit weights is below 2^20, so the output never saturates"
-
-[[coverage.exclude]]
-module = "trf_lane_ctrl"
-text = ["hit_count <= hit_word[23:20] > 4'd8"]
-reason = "the parser stores at most eight hits, so the hits-stored field of a slot's context word never exceeds 8"
-
-[[coverage.exclude]]
-module = "trf_config"
-text = ["if (echo_ready) begin"]
-reason = "the barrier holds a configuration packet until the output stage is empty, and nothing else enters it before the echo, so the echo is never offered while the output stage is full"
