@@ -97,6 +97,55 @@ run that has not yet been made is marked as not run.
      - low
      - ``cand_ready`` is also low while a hit's writes are pending.
      - Bench run ``test=stream``.
+   * - R11
+     - Release 1.2's plan enabled the bank interfaces' read data registers
+       and the dispatcher's geometry capture by the SRAM select. They take
+       the macro output in the cycle after the select, so a hit's three
+       reads would load word 1 twice and the geometry capture the previous
+       hit's constants.
+     - high
+     - The capture registers beside the SRAMs stay on the free clock, or
+       take the select delayed one cycle from a reset register.
+     - Every bench run (results against the model) and the capture check
+       beside the bench, which asserts that each capture register loads in
+       the cycle after its SRAM's clock edge (run record "Power recovery").
+   * - R12
+     - The top's tree script took its sinks from the ``clk`` net alone, so
+       the SRAM pins and registers behind new gates would arrive a gate
+       delay late (about 0.4 ns at ss, skew above 0.8 ns), or the gates'
+       own pins would be the earliest sinks; the clock check would not see
+       gated sinks at all.
+     - medium
+     - The tree is built to the sinks behind each gate, the gate beside its
+       sinks and the balancing delay ahead of it; the clock check follows
+       gate outputs and counts their sinks. Port registers stay ungated.
+     - ``make check-clock-top``, whose sink count must equal the registers
+       and SRAM clock pins of both levels, and ``make flat-timing`` at ss
+       and ff.
+   * - R13
+     - The lane's power target of 80% rested on about 1,200 gated
+       registers; the three gates of release 1.0 hold 944, 640 and 1,436
+       (560 of them the solver's work registers), open in almost every
+       cycle of a pass, so the groups first planned save about 5 mW, short
+       of what 80% needs.
+     - high
+     - The lane target is 85% of release 1.1 (24.3 mW) with finer gates
+       (each accumulator group on its phase, the solver's stages on their
+       valids); the block target is 75% (196.5 mW), since the SRAM port
+       gates remove most of the SRAMs' typical power.
+     - Sign-off's power check with both goals, and the breakdown of its
+       per-instance power by unit and clock net before and after
+       (``scripts/power_breakdown.py``, run record "Power recovery").
+   * - R14
+     - The lane's floorplan derived its rows from cell area at 60%, so
+       replacing enable muxes by gated clocks would move it from 143 rows
+       to about 140 and shift every top position, and a larger netlist
+       would give 144 rows, over the area goal.
+     - medium
+     - Release 1.2 keeps release 1.0's outline (143 rows, the same die and
+       pins) and states its start utilization against the 60% at which
+       the outline was sized.
+     - ``make check-floorplan`` and sign-off's die-area goals.
 
 Second review
 -------------

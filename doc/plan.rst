@@ -220,9 +220,34 @@ of arms and branches and 1.5 ns inside a lane, 5.2 ns in all against the
 7.5 ns limit. The spread at the four taps is held to 150 ps and the skew
 over every register and SRAM clock pin of both levels to 0.8 ns.
 
-Each lane gates the clocks of its column pipelines, accumulators and
-solver with ``sky130_fd_sc_hd__sdlclkp`` behind ``trf_clock_gate``, whose
-test enable is ``scan_en``.
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` behind ``trf_clock_gate``,
+with the test enable on ``scan_en``, so every clock runs in ``shift``. Each
+gate's enable comes from a register with a reset or is forced on while
+reset is held, so no gated clock is unknown after reset. Release 1.0 gated
+the lane's column pipelines, accumulators and solver. Release 1.2 gates
+where the workload power goes (run record "Power recovery"):
+
+- in a lane, each register group that loads only on a stage's valid, each
+  accumulator group on its own phase and the solver's stages on their own
+  valids, each gate at the root of its group's subtree so that the buffers
+  below it stop too;
+- at the top, the collector's result buffers, the parser's and
+  dispatcher's data registers and the bank interfaces' address and write
+  data registers, each enabled by the valid or select that loads it;
+- each SRAM port's clock pin, enabled by the registered select that drives
+  its ``csb`` pin. The gate's latch holds the enable through the cycle, so
+  an access sees both edges.
+
+The lanes' port registers, the top's edge pin registers and the registers
+that capture SRAM outputs stay on the free clock. A capture register takes
+the macro's output in the cycle after its select, so gating it by that
+select would load it a cycle early.
+
+The top's tree is built to the sinks behind each gate: the gate stands
+beside its sinks and the balancing delay ahead of it, so gated and free
+sinks are balanced to the lanes' registers alike. The clock check follows
+gate outputs and counts the registers and SRAM clock pins behind them, and
+never a gate, as sinks.
 
 Reset
 -----
