@@ -1,0 +1,122 @@
+"""Sums sign-off's power of each instance by unit, by kind and by clock net.
+
+Usage: python3 scripts/power_breakdown.py INSTANCES_TSV NETLIST [--out TSV]
+
+INSTANCES_TSV is sign-off's power/instances.tsv of a level, NETLIST the
+final netlist of the same run. An instance's unit is the first part of its
+hierarchical name (cells that the flow added, such as clock and repair
+buffers, have none and count as 'flow'). Its kind is register, clock (clock
+buffers, inverters and delay cells on clock nets, and the clock gates),
+macro, or logic. Its clock net is the gate whose output it hangs from,
+traced back through clock buffers and inverters, or 'free clock' when the
+trace ends at the clock port; a clock buffer counts with the registers
+below it. Only figures: nothing is judged here.
+"""
+
+import collections
+import re
+import sys
+
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO"}
+CLOCK_PINS = {"CLK", "clk", "clk0", "clk1", "GATE_N"}
+INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+
+
+def name(text):
+    text = text.strip()
+    return text[1:] if text.startswith("\\") else text
+
+
+def read_netlist(path):
+    cells, pins = {}, {}
+    text = open(path).read()
+    for match in INSTANCE.finditer(text):
+        cell, inst, body = match.group(1), name(match.group(2)), match.group(3)
+        if cell in ("module", "input", "output", "wire", "inout", "assign"):
+            continue
+        cells[inst] = cell
+        pins[inst] = {pin: name(net) for pin, net in PIN.findall(body)}
+    return cells, pins
+
+
+def is_clock_cell(cell):
+    return any(key in cell for key in ("clkbuf", "clkinv", "clkdlybuf", "sdlclkp", "dlclkp"))
+
+
+def main():
+    tsv, netlist = sys.argv[1], sys.argv[2]
+    cells, pins = read_netlist(netlist)
+    driver = {}
+    for inst, connections in pins.items():
+        for pin, net in connections.items():
+            if pin in OUTPUT_PINS:
+                driver[net] = inst
+
+    def root(net, depth=0):
+        inst = driver.get(net)
+        if inst is None or depth > 40:
+            return "free clock"
+        cell = cells[inst]
+        if "lclkp" in cell:
+            return inst
+        if is_clock_cell(cell) or re.search(r"__(buf|inv|dlygate|dlymetal)", cell):
+            source = pins[inst].get("A")
+            return root(source, depth + 1) if source else "free clock"
+        return "free clock"
+
+    by_unit = collections.defaultdict(float)
+    by_clock = collections.defaultdict(lambda: [0.0, 0.0, 0, 0])
+    by_group = collections.defaultdict(lambda: [0.0, 0])
+    total = 0.0
+    for line in open(tsv):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "instance":
+            continue
+        inst, cell, power = fields[0], fields[1], float(fields[5])
+        total += power
+        unit = inst.split(".")[0] if "." in inst else "flow"
+        connections = pins.get(inst, {})
+        clock_net = next((connections[p] for p in CLOCK_PINS if p in connections), None)
+        if "lclkp" in cell:
+            kind = "clock"
+            domain = root(connections.get("CLK"))
+        elif re.search(r"__s?df|__dlx|__edf", cell):
+            kind = "register"
+            domain = root(clock_net)
+        elif is_clock_cell(cell) or (("clknet" in connections.get("X", "") or "clknet" in connections.get("A", ""))):
+            kind = "clock"
+            domain = root(connections.get("A"))
+            # a buffer counts with the registers below it: its own output's root
+            out = connections.get("X") or connections.get("Y")
+            domain = root(out) if out else domain
+        elif cell.startswith("sky130_fd_sc_hd__"):
+            kind = "logic"
+            domain = None
+        else:
+            kind = "macro"
+            domain = root(clock_net) if clock_net else None
+        by_unit[(unit, kind)] += power
+        if kind in ("register", "macro"):
+            group = by_group[(unit, domain or "-")]
+            group[0] += power
+            group[1] += 1
+        if domain is not None:
+            entry = by_clock[domain]
+            entry[0 if kind != "clock" else 1] += power
+            entry[2 if kind != "clock" else 3] += 1
+    print(f"# {tsv}: {total * 1e3:.3f} mW in all")
+    print("unit\tkind\tmW")
+    for (unit, kind), power in sorted(by_unit.items(), key=lambda item: -item[1]):
+        if power * 1e3 >= 0.005:
+            print(f"{unit}\t{kind}\t{power * 1e3:.3f}")
+    print("unit\tclock net\tregisters or macros\tmW")
+    for (unit, domain), (power, count) in sorted(by_group.items(), key=lambda item: -item[1][0]):
+        print(f"{unit}\t{domain}\t{count}\t{power * 1e3:.3f}")
+    print("clock net\tsinks mW\tclock cells mW\tsinks\tclock cells")
+    for domain, (sinks, clock, count, ccount) in sorted(by_clock.items(), key=lambda item: -item[1][0] - item[1][1]):
+        print(f"{domain}\t{sinks * 1e3:.3f}\t{clock * 1e3:.3f}\t{count}\t{ccount}")
+
+
+if __name__ == "__main__":
+    main()
