@@ -87,6 +87,7 @@ module trf_lane #(
   ) u_job_skid (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (job_valid),
     .in_ready  (job_ready),
     .in_data   (job_slot),
@@ -97,10 +98,12 @@ module trf_lane #(
 
   trf_lane_skid #(
     .WIDTH      (33),
-    .FLAG_RESET (1'b1)
+    .FLAG_RESET (1'b1),
+    .SKID_GATE  (1'b1)
   ) u_result_skid (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (beat_valid),
     .in_ready  (beat_ready),
     .in_data   (beat_data),
@@ -113,6 +116,7 @@ module trf_lane #(
   trf_lane_ctrl u_ctrl (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .job_valid         (job_pending),
     .job_take          (job_take),
     .context_start     (context_start),
@@ -173,6 +177,7 @@ module trf_lane #(
   ) u_residual (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .hit_word             (hit_word),
     .context_valid        (context_valid),
     .hit_first_word       (hit_first_word),

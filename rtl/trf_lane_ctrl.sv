@@ -2,6 +2,7 @@
 module trf_lane_ctrl (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // job
   input  logic             job_valid,
@@ -75,6 +76,10 @@ module trf_lane_ctrl (
   pass_tag_t    tag_out;
   pass_tag_t    tag_in;
 
+  logic         context_load;
+  logic         context_clk;
+  logic         result_clk;
+
   assign tag_in = done_tag;
   assign final_done = done_valid && tag_in.last;
 
@@ -90,6 +95,30 @@ module trf_lane_ctrl (
   assign accumulate_enable = state == PASS;
   assign clear = pass_start;
 
+  // CANDIDATE CONTEXT
+  assign context_load = state == CONTEXT && context_valid[0];
+
+  trf_clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (context_load),
+    .test_enable (scan_en),
+    .gated_clk   (context_clk)
+  );
+
+  always_ff @(posedge context_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      id <= '0;
+      flags <= '0;
+      framing <= 1'b0;
+      count_above_eight <= 1'b0;
+    end else begin
+      id <= hit_word[15:0];
+      flags <= hit_word[19:16];
+      framing <= hit_word[24];
+      count_above_eight <= hit_word[25];
+    end
+  end
+
   // PASS SEQUENCER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -98,10 +127,6 @@ module trf_lane_ctrl (
       pass_index <= '0;
       hit_count <= '0;
       singular <= 1'b0;
-      id <= '0;
-      flags <= '0;
-      framing <= 1'b0;
-      count_above_eight <= 1'b0;
     end else begin
       pass_start <= 1'b0;
       case (state)
@@ -114,11 +139,7 @@ module trf_lane_ctrl (
         // waits for the last context word.
         CONTEXT: begin
           if (context_valid[0]) begin
-            id <= hit_word[15:0];
-            flags <= hit_word[19:16];
             hit_count <= hit_word[23:20] > 4'd8 ? 4'd8 : hit_word[23:20];
-            framing <= hit_word[24];
-            count_above_eight <= hit_word[25];
             singular <= 1'b0;
             pass_index <= '0;
           end
@@ -189,20 +210,25 @@ module trf_lane_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (final_done) begin
-      for (int index = 0; index < 4; index++) begin
-        result[16*index +: 16] <= rounded_parameter(done_p[index]);
-      end
-      result[79:64] <= tag_in.id;
-      result[103:80] <= tag_in.chi2;
-      result[119:104] <= tag_in.weight_sum;
-      result[123:120] <= tag_in.flags;
-      result[124] <= tag_in.framing;
-      result[125] <= tag_in.count_above_eight;
-      result[126] <= tag_in.singular || done_singular;
-      result[127] <= 1'b0;
+  trf_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (final_done),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    for (int index = 0; index < 4; index++) begin
+      result[16*index +: 16] <= rounded_parameter(done_p[index]);
     end
+    result[79:64] <= tag_in.id;
+    result[103:80] <= tag_in.chi2;
+    result[119:104] <= tag_in.weight_sum;
+    result[123:120] <= tag_in.flags;
+    result[124] <= tag_in.framing;
+    result[125] <= tag_in.count_above_eight;
+    result[126] <= tag_in.singular || done_singular;
+    result[127] <= 1'b0;
   end
 
   function automatic logic [15:0] rounded_parameter(input logic signed [23:0] value);

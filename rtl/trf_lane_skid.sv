@@ -1,10 +1,12 @@
 // Two-entry skid buffer with registered valid, ready and data on both sides.
 module trf_lane_skid #(
   parameter int WIDTH = 8,
-  parameter bit FLAG_RESET = 1'b0   // top data bit is a control flag with a reset
+  parameter bit FLAG_RESET = 1'b0,  // top data bit is a control flag with a reset
+  parameter bit SKID_GATE = 1'b0    // skid register on a clock gate
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -61,6 +63,25 @@ module trf_lane_skid #(
     end else if (load_from_input) begin
       out_payload <= in_data[WIDTH-2:0];
     end
+  end
+
+  // SKID REGISTER
+  // The gate opens on every transfer in, without out_ready, so that its
+  // enable does not wait for the output side's ready.
+  logic skid_clk;
+
+  if (SKID_GATE) begin : g_skid_gate
+    trf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!skid_valid && in_take),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk)
+    );
+  end else begin : g_skid_free
+    assign skid_clk = clk;
+  end
+
+  always_ff @(posedge skid_clk) begin
     if (load_skid) begin
       skid_data <= in_data;
     end

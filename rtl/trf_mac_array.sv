@@ -92,8 +92,11 @@ module trf_mac_array #(
     return shifted[17:0];
   endfunction
 
-  logic                          column_clk;
-  logic                          accumulate_clk;
+  logic                          measurement_clk;
+  logic                          weighted_clk [WEIGHTED];
+  logic                          column_clk [COLUMNS];
+  logic                          sum_clk [SUMS];
+  logic                          sum_load [SUMS];
 
   logic [4:0]                    phase;
   logic                          round_active;
@@ -124,18 +127,12 @@ module trf_mac_array #(
   logic [39:0]                   sums [SUMS];
 
   // CLOCK GATES
-  trf_clock_gate u_column_gate (
+  // A gate's enable is the load condition of its registers in the pass.
+  trf_clock_gate u_measurement_gate (
     .clk         (clk),
-    .enable      (column_enable),
+    .enable      (column_enable && measurement_load),
     .test_enable (scan_en),
-    .gated_clk   (column_clk)
-  );
-
-  trf_clock_gate u_accumulate_gate (
-    .clk         (clk),
-    .enable      (accumulate_enable),
-    .test_enable (scan_en),
-    .gated_clk   (accumulate_clk)
+    .gated_clk   (measurement_clk)
   );
 
   // ROUNDS
@@ -184,15 +181,13 @@ module trf_mac_array #(
   end
 
   // MEASUREMENT REGISTERS
-  always_ff @(posedge column_clk) begin
-    if (measurement_load) begin
-      current_weight <= measurement_weight;
-      for (int term = 0; term < 4; term++) begin
-        current_terms[term] <= measurement_row[term];
-      end
-      current_terms[4] <= measurement_residual;
-      previous_terms <= current_terms;
+  always_ff @(posedge measurement_clk) begin
+    current_weight <= measurement_weight;
+    for (int term = 0; term < 4; term++) begin
+      current_terms[term] <= measurement_row[term];
     end
+    current_terms[4] <= measurement_residual;
+    previous_terms <= current_terms;
   end
 
   // WEIGHTED TERMS
@@ -206,14 +201,22 @@ module trf_mac_array #(
     end
   end
 
-  always_ff @(posedge column_clk) begin
+  for (genvar term = 0; term < WEIGHTED; term++) begin : g_weighted
+    trf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (column_enable && weighted_capture[term]),
+      .test_enable (scan_en),
+      .gated_clk   (weighted_clk[term])
+    );
+
+    always_ff @(posedge weighted_clk[term]) begin
+      weighted_new[term] <= weighted_value[term];
+    end
+  end
+
+  always_ff @(posedge measurement_clk) begin
     for (int term = 0; term < WEIGHTED; term++) begin
-      if (weighted_capture[term]) begin
-        weighted_new[term] <= weighted_value[term];
-      end
-      if (measurement_load) begin
-        weighted[term] <= weighted_capture[term] ? weighted_value[term] : weighted_new[term];
-      end
+      weighted[term] <= weighted_capture[term] ? weighted_value[term] : weighted_new[term];
     end
   end
 
@@ -241,8 +244,17 @@ module trf_mac_array #(
   end
 
   // COLUMNS
+  // A column stage is read only while its tag is valid, so the column's gate
+  // opens only while an operand or product is on its way.
   for (genvar column = 0; column < COLUMNS; column++) begin : g_column
-    always_ff @(posedge column_clk) begin
+    trf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (column_enable && (select_valid[column] || (|tag_valid[column][PIPELINE-2:0]))),
+      .test_enable (scan_en),
+      .gated_clk   (column_clk[column])
+    );
+
+    always_ff @(posedge column_clk[column]) begin
       operand_a[column] <= select_a[column];
       operand_b[column] <= select_b[column];
     end
@@ -257,7 +269,7 @@ module trf_mac_array #(
       end
     end
 
-    always_ff @(posedge column_clk) begin
+    always_ff @(posedge column_clk[column]) begin
       tag_phase[column][0] <= phase;
       for (int stage = 1; stage < PIPELINE; stage++) begin
         tag_phase[column][stage] <= tag_phase[column][stage-1];
@@ -268,7 +280,8 @@ module trf_mac_array #(
       .A_WIDTH (18),
       .B_WIDTH (18)
     ) u_multiplier (
-      .clk     (column_clk),
+      .partial_clk (column_clk[column]),
+      .product_clk (column_clk[column]),
       .a       (operand_a[column]),
       .b       (operand_b[column]),
       .product (product[column])
@@ -277,19 +290,39 @@ module trf_mac_array #(
 
   // ACCUMULATORS
   // Each sum has one fixed column and phase, so its adder sees only that
-  // column's product register and the 40-bit feedback.
-  always_ff @(posedge accumulate_clk) begin
+  // column's product register and the 40-bit feedback, and its gate opens
+  // once in a round.
+  always_comb begin
     for (int sum = 0; sum < SUMS - 1; sum++) begin
+      sum_load[sum] = tag_valid[(sum + WEIGHTED) % COLUMNS][PIPELINE-1]
+                      && tag_phase[(sum + WEIGHTED) % COLUMNS][PIPELINE-1] == 5'((sum + WEIGHTED) / COLUMNS);
+    end
+    sum_load[SUMS-1] = weight_add;
+  end
+
+  for (genvar sum = 0; sum < SUMS; sum++) begin : g_sum
+    trf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (accumulate_enable && (clear || sum_load[sum])),
+      .test_enable (scan_en),
+      .gated_clk   (sum_clk[sum])
+    );
+  end
+
+  for (genvar sum = 0; sum < SUMS - 1; sum++) begin : g_accumulate
+    always_ff @(posedge sum_clk[sum]) begin
       if (clear) begin
         sums[sum] <= '0;
-      end else if (tag_valid[(sum + WEIGHTED) % COLUMNS][PIPELINE-1]
-                   && tag_phase[(sum + WEIGHTED) % COLUMNS][PIPELINE-1] == 5'((sum + WEIGHTED) / COLUMNS)) begin
+      end else begin
         sums[sum] <= sums[sum] + 40'(product[(sum + WEIGHTED) % COLUMNS]);
       end
     end
+  end
+
+  always_ff @(posedge sum_clk[SUMS-1]) begin
     if (clear) begin
       sums[SUMS-1] <= '0;
-    end else if (weight_add) begin
+    end else begin
       sums[SUMS-1] <= sums[SUMS-1] + 40'(current_weight);
     end
   end

@@ -3,6 +3,7 @@ module trf_reciprocal (
   input  logic        clk,
   input  logic        gated_clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,          // divisor valid, normalized in this cycle
   input  logic        cancel,
   input  logic [22:0] divisor,        // pivot, at least 256
@@ -26,6 +27,7 @@ module trf_reciprocal (
   logic [26:0] difference [1:7];
   logic [2:0]  digit;
   logic [22:0] remainder_next;
+  logic        start_clk;
 
   // STEP COUNT
   always_ff @(posedge clk or negedge rst_n) begin
@@ -86,14 +88,25 @@ module trf_reciprocal (
   end
 
   // REGISTERS
+  // The divisor's multiples load only at the start, so they have a gate of their own.
+  trf_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    exponent <= leading;
+    scaled <= normalized;
+    triple <= 26'(normalized) * 26'd3;
+    quintuple <= 26'(normalized) * 26'd5;
+    septuple <= 26'(normalized) * 26'd7;
+    power_of_two <= (normalized == 23'h400000);
+  end
+
   always_ff @(posedge gated_clk) begin
     if (start) begin
-      exponent <= leading;
-      scaled <= normalized;
-      triple <= 26'(normalized) * 26'd3;
-      quintuple <= 26'(normalized) * 26'd5;
-      septuple <= 26'(normalized) * 26'd7;
-      power_of_two <= (normalized == 23'h400000);
       remainder <= ~normalized;
     end else if (count != 3'd0) begin
       remainder <= remainder_next;

@@ -90,9 +90,15 @@ module trf_solver #(
   logic       finish;
   logic       gate_enable;
   logic       gated_clk;
+  logic       load_clk;
+  logic       done_clk;
+  logic       work_clk [14];
+  logic       factor_clk [6];
+  logic       parameter_clk [1:3];
 
   // DATAPATH
   logic [39:0]               work [14];
+  logic [39:0]               load_work [14];
   logic [23:0]               parameter_value [4];
   logic [TAG_WIDTH-1:0]      tag;
   logic signed [23:0]        factor [6];
@@ -166,12 +172,58 @@ module trf_solver #(
   assign load = load_valid && load_ready;
   assign gate_enable = running || load;
 
+  // CLOCK GATES
+  // The stages, the pivot and the reciprocal's steps stay on the solve's gate. The
+  // other groups have gates of their own, enabled by their load conditions.
   trf_clock_gate u_gate (
     .clk         (clk),
     .enable      (gate_enable),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
+
+  trf_clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  trf_clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      (finish || singular),
+    .test_enable (scan_en),
+    .gated_clk   (done_clk)
+  );
+
+  for (genvar i = 0; i < 14; i++) begin : g_work
+    trf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load || (column_write && (stage2_dest == 4'(i)))
+                    || (stage3_valid && stage3_z && (stage3_dest == 4'(i)))),
+      .test_enable (scan_en),
+      .gated_clk   (work_clk[i])
+    );
+  end
+
+  for (genvar i = 0; i < 6; i++) begin : g_factor
+    trf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage3_valid && !stage3_z && (stage3_dest == 4'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (factor_clk[i])
+    );
+  end
+
+  // parameter 0 is written only by the load
+  for (genvar i = 1; i < 4; i++) begin : g_parameter
+    trf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load || (update_write && (update_index == 2'(i)))),
+      .test_enable (scan_en),
+      .gated_clk   (parameter_clk[i])
+    );
+  end
 
   // STEP COUNTER
   assign singular = pivot_ready && (pivot < 24'sd256);
@@ -431,31 +483,31 @@ module trf_solver #(
   end
 
   // WORK REGISTERS
-  always_ff @(posedge gated_clk) begin
-    if (load) begin
-      for (int i = 0; i < 10; i++) begin
-        work[i] <= load_a[i];
-      end
-      for (int i = 0; i < 4; i++) begin
-        work[10 + i] <= load_b[i];
-      end
-    end else begin
-      // bits 39:34 matter only before a term is first written
-      for (int i = 0; i < 14; i++) begin
-        if (column_write && (stage2_dest == 4'(i))) begin
-          work[i][33:0] <= column_result;
-        end else if (stage3_valid && stage3_z && (stage3_dest == 4'(i))) begin
-          work[i][33:0] <= 34'(reciprocal_result);
-        end
+  always_comb begin
+    for (int i = 0; i < 10; i++) begin
+      load_work[i] = load_a[i];
+    end
+    for (int i = 0; i < 4; i++) begin
+      load_work[10 + i] = load_b[i];
+    end
+  end
+
+  // bits 39:34 matter only before a term is first written
+  for (genvar i = 0; i < 14; i++) begin : g_work_register
+    always_ff @(posedge work_clk[i]) begin
+      if (load) begin
+        work[i] <= load_work[i];
+      end else if (column_write && (stage2_dest == 4'(i))) begin
+        work[i][33:0] <= column_result;
+      end else begin
+        work[i][33:0] <= 34'(reciprocal_result);
       end
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    for (int i = 0; i < 6; i++) begin
-      if (stage3_valid && !stage3_z && (stage3_dest == 4'(i))) begin
-        factor[i] <= reciprocal_result;
-      end
+  for (genvar i = 0; i < 6; i++) begin : g_factor_register
+    always_ff @(posedge factor_clk[i]) begin
+      factor[i] <= reciprocal_result;
     end
   end
 
@@ -473,6 +525,7 @@ module trf_solver #(
     .clk           (clk),
     .gated_clk     (gated_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .start         (pivot_ready),
     .cancel        (singular),
     .divisor       (pivot[22:0]),
@@ -506,33 +559,36 @@ module trf_solver #(
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (load) begin
-      for (int i = 0; i < 4; i++) begin
+  always_ff @(posedge load_clk) begin
+    parameter_value[0] <= load_p[0];
+    tag <= load_tag;
+  end
+
+  for (genvar i = 1; i < 4; i++) begin : g_parameter_register
+    always_ff @(posedge parameter_clk[i]) begin
+      if (load) begin
         parameter_value[i] <= load_p[i];
+      end else begin
+        parameter_value[i] <= update_sum;
       end
-      tag <= load_tag;
-    end else if (update_write) begin
-      parameter_value[update_index] <= update_sum;
     end
   end
 
   // RESULT
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge done_clk) begin
     if (finish) begin
       done_p[0] <= update_sum;
       for (int i = 1; i < 4; i++) begin
         done_p[i] <= parameter_value[i];
       end
       done_singular <= 1'b0;
-      done_tag <= tag;
-    end else if (singular) begin
+    end else begin
       for (int i = 0; i < 4; i++) begin
         done_p[i] <= parameter_value[i];
       end
       done_singular <= 1'b1;
-      done_tag <= tag;
     end
+    done_tag <= tag;
   end
 
   // ASSERTIONS
