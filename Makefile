@@ -23,6 +23,8 @@ include flow/flow.mk
 include flow/views.mk
 include scripts/scan_inputs.mk
 include scripts/sram_hold.mk
+include tests/power/power.mk
+include tests/power/capture.mk
 
 LANE_PLACED ?= build/trf_lane/placed.def
 TOP_PLACED ?= build/trf_top/placed.def
@@ -265,7 +267,7 @@ feed-check: build/trf_lane/final.def build/trf_top/final.def scripts/feed_points
 .PHONY: solver feed-check
 
 # CONTINUOUS INTEGRATION
-ci: model-test sim window window-bad gate-check gate-check-bad xcheck bench mutants synth $(FLOW_CI_TARGETS) early equiv solver feed-check
+ci: model-test sim window window-bad gate-check gate-check-bad capture-check capture-check-bad xcheck bench mutants synth $(FLOW_CI_TARGETS) early equiv solver feed-check
 
 # FULL SIGN-OFF
 # Outside CI: every level from its own build, the lane first because the top reads its views. The lane's

@@ -2,6 +2,7 @@
 module trf_bank_if (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   // lane side
   output logic        job_valid,
   input  logic        job_ready,
@@ -59,7 +60,9 @@ module trf_bank_if (
   ) u_job (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (job_load),
+    .in_early  (1'b1),
     .in_ready  (job_accepted),
     .in_data   (next_slot_q),
     .out_valid (job_valid),
@@ -81,11 +84,14 @@ module trf_bank_if (
   logic [32:0] beat;
 
   trf_skid_buffer #(
-    .WIDTH (33)
+    .WIDTH     (33),
+    .GATE_DATA (1'b1)
   ) u_result (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (res_valid),
+    .in_early  (res_valid),
     .in_ready  (res_ready),
     .in_data   ({res_last, res_data}),
     .out_valid (beat_valid),
@@ -114,9 +120,30 @@ module trf_bank_if (
     end
   end
 
-  always_ff @(posedge clk) begin
-    hit_write_address_q    <= hit_write_address;
-    hit_write_data_q       <= hit_write_data;
+  // Address and data are taken with the select that they go with.
+  logic hit_write_clk;
+  logic weight_write_clk;
+
+  trf_clock_gate u_hit_write_gate (
+    .clk         (clk),
+    .enable      (hit_write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (hit_write_clk)
+  );
+
+  trf_clock_gate u_weight_write_gate (
+    .clk         (clk),
+    .enable      (weight_write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (weight_write_clk)
+  );
+
+  always_ff @(posedge hit_write_clk) begin
+    hit_write_address_q <= hit_write_address;
+    hit_write_data_q    <= hit_write_data;
+  end
+
+  always_ff @(posedge weight_write_clk) begin
     weight_write_address_q <= weight_write_address;
     weight_write_data_q    <= weight_write_data;
   end
@@ -132,28 +159,58 @@ module trf_bank_if (
   // Address register, macro input latch, data register: the lane port sees the word three cycles after its address.
   logic        hit_read_select_n_q;
   logic [8:0]  hit_read_address_q;
+  logic        hit_output_valid_q;
   logic [31:0] hit_read_data_q;
   logic        weight_read_select_n_q;
   logic [7:0]  weight_read_address_q;
+  logic        weight_output_valid_q;
   logic [31:0] weight_read_data_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hit_read_select_n_q    <= 1'b1;
       weight_read_select_n_q <= 1'b1;
+      hit_output_valid_q     <= 1'b0;
+      weight_output_valid_q  <= 1'b0;
     end else begin
       hit_read_select_n_q    <= !hit_rd_en;
       weight_read_select_n_q <= !wgt_rd_en;
+      hit_output_valid_q     <= !hit_read_select_n_q;
+      weight_output_valid_q  <= !weight_read_select_n_q;
     end
   end
 
-  // Data registers take the macro outputs directly, every cycle.
   always_ff @(posedge clk) begin
     hit_read_address_q    <= hit_rd_addr;
     weight_read_address_q <= wgt_rd_addr;
-    hit_read_data_q       <= hit_r_read_data;
-    weight_read_data_q    <= weight_r_read_data;
   end
+
+  // CAPTURE
+  // The macro gives read data after the falling edge of its access cycle, so the data register must
+  // take it at the next rising edge. Its gate opens on the select delayed by one cycle; the select
+  // itself would open it one edge early.
+  logic hit_capture_clk;
+  logic weight_capture_clk;
+
+  trf_clock_gate u_hit_capture_gate (
+    .clk         (clk),
+    .enable      (hit_output_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (hit_capture_clk)
+  );
+
+  trf_clock_gate u_weight_capture_gate (
+    .clk         (clk),
+    .enable      (weight_output_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (weight_capture_clk)
+  );
+
+  always_ff @(posedge hit_capture_clk)
+    hit_read_data_q <= hit_r_read_data;
+
+  always_ff @(posedge weight_capture_clk)
+    weight_read_data_q <= weight_r_read_data;
 
   assign hit_r_select_n    = hit_read_select_n_q;
   assign hit_r_address     = hit_read_address_q;

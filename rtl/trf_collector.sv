@@ -2,6 +2,8 @@
 module trf_collector (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         push_early,  // high in every cycle of push_valid, from registers
   input  logic         push_valid,
   input  logic [1:0]   push_lane,
   input  logic [3:0]   beat_valid,
@@ -35,11 +37,19 @@ module trf_collector (
       full_q <= (full_q | (beat_valid & ~full_q & beat_last)) & ~release_lane;
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      if (beat_valid[lane] && !full_q[lane])
-        result_q[lane] <= {beat_data[32*lane +: 32], result_q[lane][127:32]};
-    end
+  // Each buffer's clock runs only in a cycle that shifts a beat in.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_result
+    logic result_clk;
+
+    trf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (beat_valid[lane] && !full_q[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk)
+      result_q[lane] <= {beat_data[32*lane +: 32], result_q[lane][127:32]};
   end
 
   // ORDER QUEUE
@@ -86,7 +96,16 @@ module trf_collector (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic order_clk;
+
+  trf_clock_gate u_order_gate (
+    .clk         (clk),
+    .enable      (push_early),
+    .test_enable (scan_en),
+    .gated_clk   (order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
     if (push_valid)
       order_q[write_index_q] <= push_lane;
   end
@@ -106,12 +125,15 @@ module trf_collector (
   assign release_lane = take ? 4'd1 << head_lane_q : 4'd0;
   assign output_empty = output_ready && !fit_valid;
 
+  // Pin register on the free clock, with its spare, so fit_data is the same while fit_valid is low
   trf_skid_buffer #(
     .WIDTH (131)
   ) u_output (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (output_load),
+    .in_early  (1'b1),
     .in_ready  (output_ready),
     .in_data   ({take, head_lane_q, output_word}),
     .out_valid (fit_valid),

@@ -2,6 +2,7 @@
 module trf_config (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         event_valid,
   input  logic         event_config_start,
   input  logic         event_config_data,
@@ -138,9 +139,30 @@ module trf_config (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Data words are taken only in the write state, and each reaches the tables one cycle later.
+  logic take_clk;
+  logic table_clk;
+
+  trf_clock_gate u_take_gate (
+    .clk         (clk),
+    .enable      (state_q == WRITE),
+    .test_enable (scan_en),
+    .gated_clk   (take_clk)
+  );
+
+  trf_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (geo_valid_q || weight_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
     write_address_q <= address_q;
     write_data_q    <= event_data;
+  end
+
+  always_ff @(posedge table_clk) begin
     geo0_address_q   <= write_address_q;
     geo1_address_q   <= write_address_q;
     geo0_data_q      <= write_data_q[31:0];

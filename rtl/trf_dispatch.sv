@@ -2,6 +2,7 @@
 module trf_dispatch (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        event_valid,
   input  logic        event_start,
   input  logic        event_hit,
@@ -158,19 +159,38 @@ module trf_dispatch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The event stage's clock runs while an event waits with the gap closed, which covers every accept.
+  logic event_clk;
+  logic write_stage_clk;
+
+  trf_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (event_valid && gap_q == 2'd0),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  trf_clock_gate u_write_stage_gate (
+    .clk         (clk),
+    .enable      (accepted_q[3]),
+    .test_enable (scan_en),
+    .gated_clk   (write_stage_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
     if (accept) begin
       event_lane_q   <= event_start ? best_lane_q : lane_q;
       event_slot_q   <= event_start ? slot_pointer_q[best_lane_q] : slot_q;
       event_offset_q <= event_start ? 5'd1 : event_hit ? hit_offset : 5'd0;
       event_data_q   <= event_data;
     end
-    if (accepted_q[3]) begin
-      write_lane_q       <= event_lane_q;
-      write_slot_q       <= event_slot_q;
-      write_offset_q     <= event_offset_q;
-      write_event_data_q <= event_data_q;
-    end
+  end
+
+  always_ff @(posedge write_stage_clk) begin
+    write_lane_q       <= event_lane_q;
+    write_slot_q       <= event_slot_q;
+    write_offset_q     <= event_offset_q;
+    write_event_data_q <= event_data_q;
   end
 
   // GEOMETRY READ
@@ -180,6 +200,7 @@ module trf_dispatch (
   logic        geo1_select_n_q;
   logic [8:0]  geo0_address_q;
   logic [8:0]  geo1_address_q;
+  logic        geo_output_valid_q;
   logic [31:0] geo0_capture_q;
   logic [31:0] geo1_capture_q;
   logic [31:0] geo0_data_q;
@@ -187,28 +208,57 @@ module trf_dispatch (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      geo_valid_q     <= 1'b0;
-      geo0_select_n_q <= 1'b1;
-      geo1_select_n_q <= 1'b1;
+      geo_valid_q        <= 1'b0;
+      geo0_select_n_q    <= 1'b1;
+      geo1_select_n_q    <= 1'b1;
+      geo_output_valid_q <= 1'b0;
     end else begin
-      geo_valid_q     <= accept && event_hit;
-      geo0_select_n_q <= !geo_valid_q;
-      geo1_select_n_q <= !geo_valid_q;
+      geo_valid_q        <= accept && event_hit;
+      geo0_select_n_q    <= !geo_valid_q;
+      geo1_select_n_q    <= !geo_valid_q;
+      geo_output_valid_q <= !geo0_select_n_q;
     end
   end
 
-  // Capture registers take the macro outputs directly, every cycle.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clk) begin
     if (accept && event_hit)
       geo_address_q <= event_data[8:0];
+  end
+
+  always_ff @(posedge clk) begin
     geo0_address_q <= geo_address_q;
     geo1_address_q <= geo_address_q;
+  end
+
+  // CAPTURE
+  // The macros give read data after the falling edge of their access cycle, so the capture registers
+  // must take it at the next rising edge. Their gate opens on the select delayed by one cycle; the
+  // select itself would open it one edge early.
+  logic capture_clk;
+  logic geo_data_clk;
+
+  trf_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (geo_output_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  trf_clock_gate u_geo_data_gate (
+    .clk         (clk),
+    .enable      (accepted_q[4] && write_hit_q),
+    .test_enable (scan_en),
+    .gated_clk   (geo_data_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     geo0_capture_q <= geo0_read_data;
     geo1_capture_q <= geo1_read_data;
-    if (accepted_q[4] && write_hit_q) begin
-      geo0_data_q <= geo0_capture_q;
-      geo1_data_q <= geo1_capture_q;
-    end
+  end
+
+  always_ff @(posedge geo_data_clk) begin
+    geo0_data_q <= geo0_capture_q;
+    geo1_data_q <= geo1_capture_q;
   end
 
   assign geo0_select_n = geo0_select_n_q;
@@ -254,7 +304,17 @@ module trf_dispatch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A bank write follows only from the last three stages.
+  logic write_clk;
+
+  trf_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (|accepted_q[6:4]),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     write_address_q <= {write_slot_q, write_offset};
     write_data_q    <= write_data;
   end

@@ -2,6 +2,7 @@
 module trf_input (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        cand_valid,
   output logic        cand_ready,
   input  logic [63:0] cand_data,
@@ -143,10 +144,18 @@ module trf_input (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push)
-      word_q[write_index_q] <= {pin_last_q, pin_data_q};
-  end
+  // The buffer's clock runs only in a cycle that pushes a word.
+  logic word_clk;
+
+  trf_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk)
+    word_q[write_index_q] <= {pin_last_q, pin_data_q};
 
 
   // PARSER STATE
@@ -288,12 +297,20 @@ module trf_input (
 
   assign emit_any = emit_start || emit_hit || emit_end || emit_config_start || emit_config_data || emit_config_end;
 
+  // Every event comes from a pending end or a buffered word.
+  logic event_early;
+
+  assign event_early = end_pending_q || fill_q != 3'd0;
+
   trf_skid_buffer #(
-    .WIDTH (70)
+    .WIDTH     (70),
+    .GATE_DATA (1'b1)
   ) u_event (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (emit_any),
+    .in_early  (event_early),
     .in_ready  (event_in_ready),
     .in_data   ({emit_start, emit_hit, emit_end, emit_config_start, emit_config_data, emit_config_end, emit_data}),
     .out_valid (event_valid),

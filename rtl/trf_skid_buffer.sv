@@ -1,10 +1,13 @@
 // Two-entry skid buffer with registered valid, data and ready.
 module trf_skid_buffer #(
-  parameter int WIDTH = 32
+  parameter int WIDTH     = 32,
+  parameter bit GATE_DATA = 1'b0  // both words behind a clock gate
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
+  input  logic             in_early,  // high in every cycle of in_valid, from registers
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
@@ -41,8 +44,25 @@ module trf_skid_buffer #(
     end
   end
 
+  // DATA CLOCK
+  // A stored word is used only if it came with in_valid or from the spare (ready_q low), so the gate
+  // skips every other edge. The output then holds its last word while out_valid is low, where a free
+  // clock would show whatever stood at the input.
+  logic data_clk;
+
+  if (GATE_DATA) begin : g_gate
+    trf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (in_early || !ready_q),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+  end else begin : g_free
+    assign data_clk = clk;
+  end
+
   // DATA
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (advance)
       data_q <= next_data;
     if (ready_q)

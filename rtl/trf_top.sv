@@ -50,6 +50,7 @@ module trf_top (
 
   trf_input u_input (
     .clk                (clk),
+    .scan_en            (scan_en),
     .rst_n              (control_rst_n),
     .cand_valid         (cand_valid),
     .cand_ready         (cand_ready),
@@ -74,6 +75,7 @@ module trf_top (
   logic        config_busy;
   logic        dispatch_idle;
   logic [1:0]  free_lane;
+  logic        push_early;
   logic        push_valid;
   logic [1:0]  push_lane;
   logic        geo0_r_select_n;
@@ -87,8 +89,12 @@ module trf_top (
   logic [31:0] hit_write_data;
   logic [3:0]  job_fill;
 
+  // Every push is a start event accepted from the event buffer.
+  assign push_early = event_valid && event_start;
+
   trf_dispatch u_dispatch (
     .clk               (clk),
+    .scan_en           (scan_en),
     .rst_n             (control_rst_n),
     .event_valid       (event_valid),
     .event_start       (event_start),
@@ -134,6 +140,7 @@ module trf_top (
 
   trf_config u_config (
     .clk                  (clk),
+    .scan_en              (scan_en),
     .rst_n                (control_rst_n),
     .event_valid          (event_valid),
     .event_config_start   (event_config_start),
@@ -162,6 +169,7 @@ module trf_top (
   // GEOMETRY BANKS
   trf_sram_512x32 u_geo_bank0 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rw_select_n   (geo0_rw_select_n),
     .rw_write_n    (1'b0),
     .rw_mask       (4'hf),
@@ -175,6 +183,7 @@ module trf_top (
 
   trf_sram_512x32 u_geo_bank1 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rw_select_n   (geo1_rw_select_n),
     .rw_write_n    (1'b0),
     .rw_mask       (4'hf),
@@ -194,7 +203,9 @@ module trf_top (
 
   trf_collector u_collector (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst_n        (control_rst_n),
+    .push_early   (push_early),
     .push_valid   (push_valid),
     .push_lane    (push_lane),
     .beat_valid   (beat_valid),
@@ -245,6 +256,7 @@ module trf_top (
   // TILE 0
   trf_bank_if u_bank_if0 (
     .clk                  (clk),
+    .scan_en              (scan_en),
     .rst_n                (control_rst_n),
     .job_valid            (job_valid[0]),
     .job_ready            (job_ready[0]),
@@ -286,6 +298,7 @@ module trf_top (
 
   trf_sram_512x32 u_hit_bank0 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rw_select_n   (hit_rw_select_n[0]),
     .rw_write_n    (1'b0),
     .rw_mask       (4'hf),
@@ -299,6 +312,7 @@ module trf_top (
 
   trf_sram_256x32 u_wgt_bank0 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rw_select_n   (weight_rw_select_n[0]),
     .rw_write_n    (1'b0),
     .rw_mask       (4'hf),
@@ -334,6 +348,7 @@ module trf_top (
   // TILE 1
   trf_bank_if u_bank_if1 (
     .clk                  (clk),
+    .scan_en              (scan_en),
     .rst_n                (control_rst_n),
     .job_valid            (job_valid[1]),
     .job_ready            (job_ready[1]),
@@ -375,6 +390,7 @@ module trf_top (
 
   trf_sram_512x32 u_hit_bank1 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rw_select_n   (hit_rw_select_n[1]),
     .rw_write_n    (1'b0),
     .rw_mask       (4'hf),
@@ -388,6 +404,7 @@ module trf_top (
 
   trf_sram_256x32 u_wgt_bank1 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rw_select_n   (weight_rw_select_n[1]),
     .rw_write_n    (1'b0),
     .rw_mask       (4'hf),
@@ -423,6 +440,7 @@ module trf_top (
   // TILE 2
   trf_bank_if u_bank_if2 (
     .clk                  (clk),
+    .scan_en              (scan_en),
     .rst_n                (control_rst_n),
     .job_valid            (job_valid[2]),
     .job_ready            (job_ready[2]),
@@ -464,6 +482,7 @@ module trf_top (
 
   trf_sram_512x32 u_hit_bank2 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rw_select_n   (hit_rw_select_n[2]),
     .rw_write_n    (1'b0),
     .rw_mask       (4'hf),
@@ -477,6 +496,7 @@ module trf_top (
 
   trf_sram_256x32 u_wgt_bank2 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rw_select_n   (weight_rw_select_n[2]),
     .rw_write_n    (1'b0),
     .rw_mask       (4'hf),
@@ -512,6 +532,7 @@ module trf_top (
   // TILE 3
   trf_bank_if u_bank_if3 (
     .clk                  (clk),
+    .scan_en              (scan_en),
     .rst_n                (control_rst_n),
     .job_valid            (job_valid[3]),
     .job_ready            (job_ready[3]),
@@ -553,6 +574,7 @@ module trf_top (
 
   trf_sram_512x32 u_hit_bank3 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rw_select_n   (hit_rw_select_n[3]),
     .rw_write_n    (1'b0),
     .rw_mask       (4'hf),
@@ -566,6 +588,7 @@ module trf_top (
 
   trf_sram_256x32 u_wgt_bank3 (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rw_select_n   (weight_rw_select_n[3]),
     .rw_write_n    (1'b0),
     .rw_mask       (4'hf),
