@@ -48,8 +48,14 @@ module trf_collector (
       .gated_clk   (result_clk)
     );
 
+    // A buffer of its own in each block: an array written on four clocks is
+    // read as a memory that no netlist reader can map.
+    logic [127:0] buffer_q;
+
     always_ff @(posedge result_clk)
-      result_q[lane] <= {beat_data[32*lane +: 32], result_q[lane][127:32]};
+      buffer_q <= {beat_data[32*lane +: 32], buffer_q[127:32]};
+
+    assign result_q[lane] = buffer_q;
   end
 
   // ORDER QUEUE

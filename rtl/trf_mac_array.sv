@@ -209,9 +209,13 @@ module trf_mac_array #(
       .gated_clk   (weighted_clk[term])
     );
 
+    logic signed [17:0] weighted_new_register;
+
     always_ff @(posedge weighted_clk[term]) begin
-      weighted_new[term] <= weighted_value[term];
+      weighted_new_register <= weighted_value[term];
     end
+
+    assign weighted_new[term] = weighted_new_register;
   end
 
   always_ff @(posedge measurement_clk) begin
@@ -254,10 +258,17 @@ module trf_mac_array #(
       .gated_clk   (column_clk[column])
     );
 
+    logic signed [17:0] operand_a_register;
+    logic signed [17:0] operand_b_register;
+    logic [4:0]         tag_phase_register [PIPELINE];
+
     always_ff @(posedge column_clk[column]) begin
-      operand_a[column] <= select_a[column];
-      operand_b[column] <= select_b[column];
+      operand_a_register <= select_a[column];
+      operand_b_register <= select_b[column];
     end
+
+    assign operand_a[column] = operand_a_register;
+    assign operand_b[column] = operand_b_register;
 
     // On the free clock with the gate's enable, so that a reset clears it
     // even while the column clock is stopped.
@@ -270,11 +281,13 @@ module trf_mac_array #(
     end
 
     always_ff @(posedge column_clk[column]) begin
-      tag_phase[column][0] <= phase;
+      tag_phase_register[0] <= phase;
       for (int stage = 1; stage < PIPELINE; stage++) begin
-        tag_phase[column][stage] <= tag_phase[column][stage-1];
+        tag_phase_register[stage] <= tag_phase_register[stage-1];
       end
     end
+
+    assign tag_phase[column] = tag_phase_register;
 
     trf_lane_multiplier #(
       .A_WIDTH (18),
@@ -309,23 +322,33 @@ module trf_mac_array #(
     );
   end
 
+  // Each sum is a register of its own block: an array written on sixteen
+  // clocks is read as a memory that no netlist reader can map.
   for (genvar sum = 0; sum < SUMS - 1; sum++) begin : g_accumulate
+    logic [39:0] sum_register;
+
     always_ff @(posedge sum_clk[sum]) begin
       if (clear) begin
-        sums[sum] <= '0;
+        sum_register <= '0;
       end else begin
-        sums[sum] <= sums[sum] + 40'(product[(sum + WEIGHTED) % COLUMNS]);
+        sum_register <= sum_register + 40'(product[(sum + WEIGHTED) % COLUMNS]);
       end
     end
+
+    assign sums[sum] = sum_register;
   end
+
+  logic [39:0] weight_sum_register;
 
   always_ff @(posedge sum_clk[SUMS-1]) begin
     if (clear) begin
-      sums[SUMS-1] <= '0;
+      weight_sum_register <= '0;
     end else begin
-      sums[SUMS-1] <= sums[SUMS-1] + 40'(current_weight);
+      weight_sum_register <= weight_sum_register + 40'(current_weight);
     end
   end
+
+  assign sums[SUMS-1] = weight_sum_register;
 
   // OUTPUTS
   always_comb begin

@@ -493,22 +493,32 @@ module trf_solver #(
   end
 
   // bits 39:34 matter only before a term is first written
+  // Each term is a register of its own block: an array written on several
+  // clocks is read as a memory that no netlist reader can map.
   for (genvar i = 0; i < 14; i++) begin : g_work_register
+    logic [39:0] work_register;
+
     always_ff @(posedge work_clk[i]) begin
       if (load) begin
-        work[i] <= load_work[i];
+        work_register <= load_work[i];
       end else if (column_write && (stage2_dest == 4'(i))) begin
-        work[i][33:0] <= column_result;
+        work_register[33:0] <= column_result;
       end else begin
-        work[i][33:0] <= 34'(reciprocal_result);
+        work_register[33:0] <= 34'(reciprocal_result);
       end
     end
+
+    assign work[i] = work_register;
   end
 
   for (genvar i = 0; i < 6; i++) begin : g_factor_register
+    logic signed [23:0] factor_register;
+
     always_ff @(posedge factor_clk[i]) begin
-      factor[i] <= reciprocal_result;
+      factor_register <= reciprocal_result;
     end
+
+    assign factor[i] = factor_register;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -559,19 +569,27 @@ module trf_solver #(
     end
   end
 
+  logic [23:0] first_parameter;
+
   always_ff @(posedge load_clk) begin
-    parameter_value[0] <= load_p[0];
+    first_parameter <= load_p[0];
     tag <= load_tag;
   end
 
+  assign parameter_value[0] = first_parameter;
+
   for (genvar i = 1; i < 4; i++) begin : g_parameter_register
+    logic [23:0] parameter_register;
+
     always_ff @(posedge parameter_clk[i]) begin
       if (load) begin
-        parameter_value[i] <= load_p[i];
+        parameter_register <= load_p[i];
       end else begin
-        parameter_value[i] <= update_sum;
+        parameter_register <= update_sum;
       end
     end
+
+    assign parameter_value[i] = parameter_register;
   end
 
   // RESULT
