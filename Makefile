@@ -267,7 +267,7 @@ feed-check: build/trf_lane/final.def build/trf_top/final.def scripts/feed_points
 .PHONY: solver feed-check
 
 # CONTINUOUS INTEGRATION
-ci: model-test sim window window-bad gate-check gate-check-bad capture-check capture-check-bad xcheck bench mutants synth $(FLOW_CI_TARGETS) early equiv solver feed-check
+ci: model-test sim window window-bad gate-check gate-check-bad capture-check capture-check-bad duty-check duty-check-bad xcheck bench mutants synth $(FLOW_CI_TARGETS) early equiv solver feed-check
 
 # FULL SIGN-OFF
 # Outside CI: every level from its own build, the lane first because the top reads its views. The lane's

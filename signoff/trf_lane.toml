@@ -74,6 +74,17 @@ files = ["rtl/trf_skid_buffer.sv", "rtl/trf_reset_sync.sv", "rtl/trf_sram_512x32
          "rtl/trf_collector.sv", "rtl/trf_top.sv", "tb/trf_tb.sv", "tb/trf_gate_check.sv"]
 plusargs = ["+test=random"]
 
+# CLOCK GATE DUTY CHECK
+# A second checker bound to every clock gate cell holds each gate's enable to its ceiling in the
+# workload run, from the table that make duty-limits writes, so a mutant that only widens an enable
+# fails the run.
+[[extra_bench]]
+top = "trf_tb"
+files = ["rtl/trf_skid_buffer.sv", "rtl/trf_reset_sync.sv", "rtl/trf_sram_512x32.sv", "rtl/trf_sram_256x32.sv",
+         "rtl/trf_input.sv", "rtl/trf_dispatch.sv", "rtl/trf_config.sv", "rtl/trf_bank_if.sv",
+         "rtl/trf_collector.sv", "rtl/trf_top.sv", "tb/trf_tb.sv", "tests/power/trf_duty_check.sv"]
+plusargs = ["+test=workload"]
+
 # COVERAGE
 [[coverage.exclude]]
 module = "trf_lane_ctrl"
@@ -89,3 +100,10 @@ reason = "the weight sum of sixteen 16-bit weights is below 2^20, so the output 
 module = "trf_lane_ctrl"
 text = ["hit_count <= hit_word[23:20] > 4'd8"]
 reason = "the parser stores at most eight hits, so the hits-stored field of a slot's context word never exceeds 8"
+
+# POWER
+# Release 1.2 holds the lane's workload power (bench run test=workload, func,
+# typical corner) to 85% of release 1.1's 28.62 mW.
+[[goal]]
+figure = "power_mw"
+max = 24.3

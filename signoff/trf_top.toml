@@ -72,6 +72,15 @@ top = "trf_tb"
 files = ["tb/trf_tb.sv", "tb/trf_gate_check.sv"]
 plusargs = ["+test=random"]
 
+# CLOCK GATE DUTY CHECK
+# A checker bound to every clock gate cell holds each gate's enable to its ceiling in the workload
+# run, from the table that make duty-limits writes, so a mutant that only widens an enable fails the
+# run.
+[[extra_bench]]
+top = "trf_tb"
+files = ["tb/trf_tb.sv", "tests/power/trf_duty_check.sv"]
+plusargs = ["+test=workload"]
+
 # COVERAGE
 [[coverage.exclude]]
 module = "trf_lane_ctrl"
@@ -92,3 +101,11 @@ reason = "the parser stores at most eight hits, so the hits-stored field of a sl
 module = "trf_config"
 text = ["if (echo_ready) begin"]
 reason = "the barrier holds a configuration packet until the output stage is empty, and nothing else enters it before the echo, so the echo is never offered while the output stage is full"
+
+# POWER
+# Release 1.2 holds the block's workload power to 75% of release 1.1's
+# 262.0 mW, with the lanes at their own runs' figures, the SRAMs at their
+# typical Liberty (an estimate) and the 5 mW that the limits add to each.
+[[goal]]
+figure = "power_mw"
+max = 196.5
