@@ -76,10 +76,19 @@ rule routing_layers [expr {$top_layer eq "met4"}] "highest signal routing layer 
 if {$level eq "trf_lane"} {
 
   # UTILIZATION
-  # Logic cells over the core, taps left out, as the outline was sized.
+  # Logic cells over the core, taps left out, as the outline was sized. The
+  # outline was sized at 60% from the RTL at its freeze and is kept since, so
+  # a smaller netlist starts lower; 63% is the most that routed clean.
   set utilization [dict get $figures utilization]
-  rule utilization [expr {$utilization >= 57.0 && $utilization <= 63.0}] \
-    [format "%.1f%% of the core (57 to 63)" $utilization]
+  rule utilization [expr {$utilization <= 63.0}] \
+    [format "%.1f%% of the core at start, against the 60%% at which the outline was sized (at most 63)" $utilization]
+
+  # OUTLINE
+  # Fixed at RTL freeze; every position at the top follows it.
+  set die_width [um [$die dx]]
+  set die_height [um [$die dy]]
+  rule outline [expr {abs($die_width - 1223.60) < 0.005 && abs($die_height - 399.84) < 0.005}] \
+    [format "%.2f x %.2f um (1223.60 x 399.84)" $die_width $die_height]
 
   # PINS
   check_pin_sides {* bottom}

@@ -17,21 +17,23 @@ set hit_bank_width [lindex [macro_size sky130_sram_2kbyte_1rw1r_32x512_8] 0]
 set bank_gap 60.0
 set width [format %.2f [expr {ceil(($weight_bank_width + $bank_gap + $hit_bank_width) / 0.92) * 0.92}]]
 
-# The height gives 60% utilization of the core by the scan netlist, before
-# taps, clock tree and repair.
-set utilization 0.60
+# The rows were fixed at RTL freeze, where the scan netlist filled 60% of
+# the core before taps, clock tree and repair. They stay so, because every
+# position at the top follows the lane's outline; the start utilization is
+# reported against that 60%.
+set rows 143
 set row_height 2.72
 set margin_x 4.60
 set margin_y 5.44
 set cell_area [dict get [area_figures] cell_area]
 set core_width [expr {$width - 2 * $margin_x}]
-set rows [expr {round($cell_area / $utilization / $core_width / $row_height)}]
 set height [format %.2f [expr {$rows * $row_height + 2 * $margin_y}]]
 initialize_floorplan -site unithd \
   -die_area [list 0 0 $width $height] \
   -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]
 make_tracks
-puts [format "lane outline %.2f x %.2f um, %d rows, scan cell area %.0f um2" $width $height $rows $cell_area]
+puts [format "lane outline %.2f x %.2f um, %d rows, scan cell area %.0f um2, start utilization %.1f%% (sized at 60%%)" \
+  $width $height $rows $cell_area [expr {100.0 * $cell_area / ($core_width * $rows * $row_height)}]]
 
 # LAYERS
 set_routing_layers -signal met1-met4 -clock met1-met4

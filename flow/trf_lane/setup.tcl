@@ -7,6 +7,7 @@ if {[info exists ::env(FLOW_BUILD_DIR)]} {
 }
 source flow/lib/stage.tcl
 source flow/lib/scan.tcl
+source flow/lib/clock_sinks.tcl
 
 # VIEWS
 # Stages up to placement time the slow corner alone. Those from the clock tree
@@ -74,6 +75,7 @@ proc report_lane_timing {stage} {
 # Insertion and skew of the tree at each corner.
 proc report_lane_clock {} {
   global corners
+  report_clock_sinks [[ord::get_db_block] findNet clk] clock-sinks
   foreach corner $corners {
     report_clock_latency -corner $corner -digits 3
     report_clock_skew -corner $corner -digits 3

@@ -2,6 +2,7 @@ set database $::env(CHECK_DB)
 set lane_log $::env(LANE_CLOCK_LOG)
 set report $::env(CHECK_REPORT)
 source flow/trf_top/htree.tcl
+source flow/lib/clock_sinks.tcl
 
 # LIMITS
 set tap_spread_limit 0.150
@@ -48,30 +49,41 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 set block [ord::get_db_block]
 
 # SINKS
-# Register clock pins and SRAM clock pins of the top, and each lane's clock
-# pin, behind which the lane's own tree adds its reported insertion.
+# Every register, latch and SRAM clock pin of the top, traced from the clock
+# port through buffers and clock gates, and each lane's clock pin, behind
+# which the lane's own tree adds its reported insertion. The lane's clock
+# stage traces its own registers the same way.
 lassign [lane_insertion $lane_log] lane_early lane_late
-set top_sinks {}
-set lanes {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {![$iterm isInputSignal] || [regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf\w*|dlygate\w*)_} $master]} {
-      continue
-    }
-    if {$master eq "trf_lane"} {
-      lappend lanes [$inst getName]
-    } else {
-      lappend top_sinks [iterm_name $iterm]
-    }
+set traced [trace_clock_sinks [$block findNet [[[$block findBTerm clk] getNet] getName]]]
+set top_sinks [lsort -unique [dict get $traced sinks]]
+set lanes [lsort [lmap pin [dict get $traced blocks] {lindex [split $pin /] 0}]]
+set expected [lsort -unique [expected_clock_sinks]]
+set missing [lmap name $expected {expr {[lsearch -sorted $top_sinks $name] < 0 ? $name : [continue]}}]
+set extra [lmap name $top_sinks {expr {[lsearch -sorted $expected $name] < 0 ? $name : [continue]}}]
+set lane_line ""
+set lane_channel [open $lane_log]
+foreach line [split [read $lane_channel] "\n"] {
+  if {[string match "clock-sinks:*" $line]} {
+    set lane_line $line
   }
 }
-rule sinks [expr {[llength $lanes] == 4 && [llength $top_sinks] > 0}] \
-  "[llength $top_sinks] top sinks, [llength $lanes] lanes, lane insertion $lane_early to $lane_late ns from its clock stage"
+close $lane_channel
+set lane_reached 0
+set lane_expected 0
+set lane_missing -1
+set lane_extra -1
+set lane_gates 0
+regexp {: (\d+) sinks reached through (\d+) gates, (\d+) registers and SRAM clock pins in the block, (\d+) not reached, (\d+) other pins} \
+  $lane_line -> lane_reached lane_gates lane_expected lane_missing lane_extra
+set all_sinks [expr {[llength $top_sinks] + 4 * $lane_reached}]
+set all_expected [expr {[llength $expected] + 4 * $lane_expected}]
+rule sinks [expr {[llength $lanes] == 4 && [llength $missing] == 0 && [llength $extra] == 0
+                  && $lane_missing == 0 && $lane_extra == 0 && $lane_reached > 0 && $all_sinks == $all_expected}] \
+  [format "%d sinks of %d registers, latches and SRAM clock pins of both levels: top %d through %d gates (%d not reached%s, %d other pins%s), 4 lanes of %d through %s gates (%s not reached); lane insertion %s to %s ns from its clock stage" \
+    $all_sinks $all_expected [llength $top_sinks] [llength [dict get $traced gates]] \
+    [llength $missing] [expr {[llength $missing] ? " such as [lindex $missing 0]" : ""}] \
+    [llength $extra] [expr {[llength $extra] ? " such as [lindex $extra 0]" : ""}] \
+    $lane_reached [expr {$lane_line eq "" ? "no" : $lane_gates}] [expr {$lane_line eq "" ? "no line in $lane_log" : $lane_missing}] $lane_early $lane_late]
 
 # TAPS
 # Each lane's clock pin is driven by its own tap in the top's tree.

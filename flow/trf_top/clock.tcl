@@ -14,6 +14,7 @@ set leaf_nets {}
 dict for {name leaf} $leaves {
   lappend leaf_nets [lindex $leaf 1]
 }
+lappend leaf_nets {*}$htree_gated_nets
 # The spine's leaf alone holds some 2,100 registers across the centre band;
 # the router's own bound on skew inside a tree, if it has one, is set tight.
 clock_tree_synthesis -clk_nets $leaf_nets -root_buf sky130_fd_sc_hd__clkbuf_16 \

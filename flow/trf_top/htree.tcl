@@ -96,6 +96,7 @@ proc place_clock_cell {inst x y {reach_um 40}} {
     error "place_clock_cell: no free site within $reach_um um of $x $y for [$inst getName]"
   }
   lassign $best site_x row_y orientation
+  $inst setPlacementStatus PLACED
   $inst setOrient $orientation
   $inst setLocation $site_x $row_y
   $inst setPlacementStatus FIRM
@@ -147,6 +148,19 @@ proc clock_feed {prefix input points spacing} {
   set step 20.0
   set last_x [lindex $points 0]
   set last_y [lindex $points 1]
+  # The first repeater stands beside the source even where the path starts
+  # over an SRAM, as at the root between the geometry banks: walked to its
+  # first free site instead, it was 700 um out, and eight such wires left
+  # 0.64 ns of slew at the spine's spreading buffer.
+  set output [clock_net ${prefix}_$index]
+  if {[catch {clock_buffer ${prefix}_$index $htree_trunk_master $net $output $last_x $last_y 40}]} {
+    odb::dbInst_destroy [[ord::get_db_block] findInst ${prefix}_$index]
+    odb::dbNet_destroy $output
+  } else {
+    set net $output
+    incr index
+    set travelled 0.0
+  }
   for {set i 2} {$i < [llength $points]} {incr i 2} {
     set x2 [lindex $points $i]
     set y2 [lindex $points [expr {$i + 1}]]
@@ -301,6 +315,11 @@ proc sram_pin_name {iterm} {
   return ${bank}_[[$iterm getMTerm] getName]
 }
 
+# A gate's instance path as one word, such as u_hit_bank2_u_read_gate.
+proc gate_name {gate} {
+  return [string map {. _ / _ [ _ ] _} [regsub {\.u_cell$} [$gate getName] {}]]
+}
+
 # Sinks in groups whose members lie within span um of the group's first.
 proc sink_clusters {sinks span} {
   set clusters {}
@@ -320,6 +339,108 @@ proc sink_clusters {sinks span} {
     }
   }
   return [lmap cluster $clusters {lindex $cluster 2}]
+}
+
+# GATED LEAVES
+# A clock gate stands beside the sinks behind it, with the leaf driver and
+# its balancing chain ahead of it, so that the sinks rather than the gate are
+# aimed at the lanes' registers. A gate in front of an SRAM pin drives it
+# directly; one in front of registers gets a tree of its own from the tree
+# builder, whose nets collect in htree_gated_nets. Returns the leaf, whose
+# sinks are those behind the gate.
+set htree_gated_nets {}
+proc is_clock_gate {inst} {
+  return [string match *__sdlclkp_* [[$inst getMaster] getName]]
+}
+
+proc gated_sinks {gate} {
+  set behind {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend behind $iterm
+    }
+  }
+  return $behind
+}
+
+proc gated_leaf {name source_net source_x source_y gate_iterm} {
+  global htree_gated_nets htree_trunk_master
+  set gate [$gate_iterm getInst]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  $gated_net setSigType CLOCK
+  set behind [gated_sinks $gate]
+  if {[llength $behind] == 0} {
+    error "gated_leaf: [$gate getName] drives no sink"
+  }
+  set x 0.0
+  set y 0.0
+  set macro 0
+  foreach iterm $behind {
+    lassign [pin_centre $iterm] sink_x sink_y
+    set x [expr {$x + $sink_x / [llength $behind]}]
+    set y [expr {$y + $sink_y / [llength $behind]}]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set macro 1
+    }
+  }
+  # Over an SRAM there is no row: the gate then goes beside the sink nearest
+  # to the centre that has a free site.
+  set spots [list [list 0.0 $x $y]]
+  foreach iterm $behind {
+    lassign [pin_centre $iterm] sink_x sink_y
+    lappend spots [list [expr {abs($sink_x - $x) + abs($sink_y - $y)}] $sink_x $sink_y]
+  }
+  set placed 0
+  foreach spot [lsort -real -index 0 $spots] {
+    if {![catch {place_clock_cell $gate [lindex $spot 1] [lindex $spot 2] 60}]} {
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    error "gated_leaf: no free site beside the sinks of [$gate getName]"
+  }
+  set clusters [expr {$macro ? [list $behind] : [sink_clusters $behind 350.0]}]
+  if {[llength $clusters] == 1} {
+    if {!$macro} {
+      lappend htree_gated_nets [$gated_net getName]
+    }
+    set leaf [clock_leaf $name $source_net $source_x $source_y [list $gate_iterm]]
+    return [dict create $name [list ${name}_leaf [lindex [dict get $leaf $name] 1] $behind]]
+  }
+
+  # Registers of one gate can lie far apart, such as write registers that
+  # the placer spread between the dispatcher and a bank. One tree below the
+  # gate then spanned 1.5 mm and came up to 2 ns late, and a gate at their
+  # centre fed from its tile's tap left its far group 1.9 ns late. Such a
+  # gate stands beside the root instead, at the head of its subtree, and
+  # drives a leaf for each group of its registers, each with its own
+  # balancing chain behind the gate; the buffer ahead of it has no chain.
+  lassign $::htree_gate_root root_net root_x root_y
+  set placed 0
+  foreach offset {-24 24 -48 48 -72 72} {
+    if {![catch {place_clock_cell $gate $root_x [expr {$root_y + $offset}] 60}]} {
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    error "gated_leaf: no free site beside the root for [$gate getName]"
+  }
+  lassign [pin_centre $gate_iterm] gate_x gate_y
+  set head_net [clock_net ${name}_head]
+  clock_buffer ${name}_head $htree_trunk_master $root_net $head_net $gate_x $gate_y 60
+  $gate_iterm connect $head_net
+  foreach iterm $behind {
+    $iterm disconnect
+  }
+  set leaves {}
+  set part 0
+  foreach cluster $clusters {
+    set leaves [dict merge $leaves [clock_leaf ${name}_part$part $gated_net $gate_x $gate_y $cluster]]
+    incr part
+  }
+  return $leaves
 }
 
 # BUILD
@@ -425,6 +546,12 @@ proc build_htree {} {
   # SRAM clock pin alone, because the tree builder balances macros against
   # registers coarsely. A leaf away from its source is fed along the lane's
   # channel or the spine. The tree builder takes the leaves' nets.
+  # The spine's gates have a spreading buffer of their own: with the register
+  # groups and SRAM leaves on one, its 37 feeds left 0.78 ns of slew. Gates
+  # whose registers lie far apart hang from it too, in the tiles as well.
+  set gate_spread_net [clock_net clk_spine_gate_spread]
+  clock_buffer clk_spine_gate_spread $htree_trunk_master $root_net $gate_spread_net $root_x [expr {$spine_y - 12}]
+  set ::htree_gate_root [list $gate_spread_net $root_x $spine_y]
   set leaves {}
   for {set tile 0} {$tile < 4} {incr tile} {
     lassign [dict get $taps $tile] tap_name tap_x tap_y
@@ -437,7 +564,9 @@ proc build_htree {} {
     set far {}
     foreach iterm $tile_sinks($tile) {
       lassign [pin_centre $iterm] x y
-      if {[[[$iterm getInst] getMaster] isBlock]} {
+      if {[is_clock_gate [$iterm getInst]]} {
+        set leaves [dict merge $leaves [gated_leaf clk_tile${tile}_[gate_name [$iterm getInst]] $spread_net $tap_x $tap_y $iterm]]
+      } elseif {[[[$iterm getInst] getMaster] isBlock]} {
         set leaves [dict merge $leaves [clock_leaf clk_tile${tile}_[sram_pin_name $iterm] $spread_net $tap_x $tap_y [list $iterm]]]
       } elseif {$x * $units >= [$lane_box xMin] && $x * $units <= [$lane_box xMax] && ($y > $spine_y) == $north} {
         lappend near $iterm
@@ -463,7 +592,9 @@ proc build_htree {} {
   set spread_net [clock_net clk_spine_spread]
   clock_buffer clk_spine_spread $htree_trunk_master $root_net $spread_net $root_x [expr {$spine_y + 12}]
   foreach iterm $spine_sinks {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+    if {[is_clock_gate [$iterm getInst]]} {
+      set leaves [dict merge $leaves [gated_leaf clk_spine_[gate_name [$iterm getInst]] $gate_spread_net $root_x $spine_y $iterm]]
+    } elseif {[[[$iterm getInst] getMaster] isBlock]} {
       set leaves [dict merge $leaves [clock_leaf clk_spine_[sram_pin_name $iterm] $spread_net $root_x $spine_y [list $iterm]]]
     } else {
       lappend spine_registers $iterm
@@ -475,9 +606,9 @@ proc build_htree {} {
     incr group
   }
 
-  puts [format "htree: root at %.1f %.1f, tile gaps at x %.1f and %.1f, %d spine sinks, %s tile sinks, %d leaves" \
+  puts [format "htree: root at %.1f %.1f, tile gaps at x %.1f and %.1f, %d spine sinks, %s tile sinks, %d leaves, %d of them behind gates with trees of their own" \
     $root_x $spine_y $west_gap $east_gap [llength $spine_sinks] \
-    [join [lmap tile {0 1 2 3} {llength $tile_sinks($tile)}] /] [dict size $leaves]]
+    [join [lmap tile {0 1 2 3} {llength $tile_sinks($tile)}] /] [dict size $leaves] [llength $::htree_gated_nets]]
   return $leaves
 }
 
@@ -557,6 +688,8 @@ proc find_leaves {} {
         }
         if {[regexp {__clkbuf_} [[[$iterm getInst] getMaster] getName]]} {
           lappend queue [[[$iterm getInst] findITerm X] getNet]
+        } elseif {[is_clock_gate [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend queue [[[$iterm getInst] findITerm GCLK] getNet]
         } else {
           lappend sinks $iterm
         }
@@ -625,9 +758,14 @@ proc unlock_cells {cells} {
 # the router's own options, if any, after it. Its new cells are named
 # hold_N, so that the clock check can weigh them, and kept from later setup
 # repair, which otherwise removes them as buffers.
+# The nets from the port buffers to the output pins are kept too: a delay
+# cell there belongs at the die's edge, where the clock channel leaves no
+# site, and legalizing one 466 um away left 1.2 ns of slew on scan_out.
 proc repair_hold {args} {
   set block [ord::get_db_block]
   set locked [lock_clock_sinks]
+  set port_nets [get_nets -quiet -of_objects [get_ports -quiet -filter "direction == output"]]
+  set_dont_touch $port_nets
   foreach inst [$block getInsts] {
     set before([$inst getName]) 1
   }
@@ -644,6 +782,7 @@ proc repair_hold {args} {
       incr count
     }
   }
+  unset_dont_touch $port_nets
   unlock_cells $locked
   puts "repair_hold: $count cells"
 }
