@@ -49,7 +49,7 @@ proc scan_cells {args} {
 proc stitch_scan_chains {args} {
   array set option {
     -chains 1 -scan_in {} -scan_out {} -cells {} -last_master {} -never_last {}
-    -band 0 -direction {} -port_buffer sky130_fd_sc_hd__buf_2 -data_pin SCD -output_pin Q
+    -band 0 -direction {} -port_buffer sky130_fd_sc_hd__buf_2 -data_pin SCD -output_pin Q -group {}
   }
   foreach {name value} $args {
     if {![info exists option($name)]} {
@@ -140,6 +140,25 @@ proc stitch_scan_chains {args} {
   set order {}
   foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
     lappend order [lindex $item 2]
+  }
+
+  # GROUPS
+  # With -group, cells of one group follow each other, the groups in the
+  # order of their members' mean place along the walk.
+  if {$option(-group) ne {}} {
+    set members [dict create]
+    set rank 0
+    foreach inst $order {
+      set group($inst) [$option(-group) $inst]
+      set place($inst) $rank
+      dict lappend members $group($inst) $rank
+      incr rank
+    }
+    dict for {name ranks} $members {
+      set mean($name) [expr {[tcl::mathop::+ {*}$ranks] / double([llength $ranks])}]
+    }
+    set grouped [lsort -real -index 0 [lmap inst $order {list $mean($group($inst)) $place($inst) $inst}]]
+    set order [lmap item $grouped {lindex $item 2}]
   }
 
   # SEGMENTS

@@ -199,8 +199,9 @@ rule skew [expr {$skew <= $skew_limit}] \
     [lindex $earliest 0] [lindex $earliest 1] [lindex $latest 0] [lindex $latest 1] $skew_limit $derated_detail]
 
 # HOLD BUFFERS
-# The flow renames the cells of its hold repair hold_N, and the repair names
-# those that it adds inside other steps holdN; their area against all logic
+# The flow renames the cells of its hold repair hold_N, the repair names
+# those that it adds inside other steps holdN, and the ECO stage's delay cells
+# ahead of single pins are input_hold_R_N; their area against all logic
 # cells.
 set hold_area 0.0
 set hold_cells 0
@@ -213,7 +214,7 @@ foreach inst [$block getInsts] {
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^hold_?[0-9]+$} [$inst getName]]} {
+  if {[regexp {^(hold_?[0-9]+|input_hold_[0-9]+_[0-9]+)$} [$inst getName]]} {
     incr hold_cells
     set hold_area [expr {$hold_area + $area}]
   }

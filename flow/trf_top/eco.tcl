@@ -18,6 +18,11 @@ source flow/trf_top/routing.tcl
 foreach corner $corners {
   read_spef -corner $corner $build_dir/$previous_stage.$corner.spef
 }
+# MARGINS
+# Sign-off extracts the layout again: it read 0.512 ns of slew on a clock
+# gate's test enable where this stage read under 0.5, and -0.009 ns of hold
+# where this stage read +0.001. Slew is repaired against 0.47 ns here.
+set_max_transition 0.47 [current_design]
 set slews [sta::max_slew_violation_count]
 set caps [sta::max_capacitance_violation_count]
 set setup_ends [sta::endpoint_violation_count max]
@@ -51,8 +56,33 @@ proc short_input_ends {margin} {
   return $ends
 }
 set input_ends [short_input_ends $input_hold_margin]
+
+# NEAR HOLD
+# Register pins within 0.02 ns of hold at the fast corner take a delay cell
+# ahead of them too, where setup has a nanosecond to spare; the repair would
+# pad every end within its margin instead, and the hold cells are near their
+# area limit.
+set near_hold_margin 0.02
+proc near_hold_ends {margin} {
+  set ends [dict create]
+  foreach path [find_timing_paths -path_delay min -corner ff_n40C_1v95 -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    if {[string first / $name] < 0} {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup ne "" && $setup > 1.0} {
+      dict set ends $name [get_name [get_nets -of_objects $pin]]
+    }
+  }
+  return $ends
+}
+set near_ends [near_hold_ends $near_hold_margin]
+set input_ends [dict merge $input_ends $near_ends]
 puts "eco: $slews pins over slew, $caps over capacitance, $setup_ends ends miss setup, $hold_ends miss hold on the routed wires"
-puts "eco: [dict size $input_ends] reset pins from input ports under $input_hold_margin ns of removal slack"
+puts "eco: [dict size $input_ends] reset pins from input ports under $input_hold_margin ns of removal slack or register pins under $near_hold_margin ns of hold ([dict size $near_ends])"
 report_check_types -max_slew -max_capacitance -violators
 
 # DRIVERS OF SLOW NETS

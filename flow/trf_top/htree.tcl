@@ -285,7 +285,7 @@ proc iterm_name {iterm} {
 # A leaf driver for a group of sinks, beside its source with -at_source,
 # else at the sinks' centre and fed from the source. Returns the leaf as a
 # dictionary entry: driver, net and sinks.
-proc clock_leaf {name source_net source_x source_y sinks {where {}}} {
+proc clock_leaf {name source_net source_x source_y sinks {where {}} {spacing 400.0} {via_y {}}} {
   global htree_trunk_master
   set x 0.0
   set y 0.0
@@ -299,7 +299,12 @@ proc clock_leaf {name source_net source_x source_y sinks {where {}}} {
     set x [expr {$source_x + 6}]
     set y $source_y
   } else {
-    set input [clock_feed ${name}_feed $source_net [list $source_x $source_y $x $source_y $x $y] 400.0]
+    if {$via_y eq {}} {
+      set path [list $source_x $source_y $x $source_y $x $y]
+    } else {
+      set path [list $source_x $source_y $source_x $via_y $x $via_y $x $y]
+    }
+    set input [clock_feed ${name}_feed $source_net $path $spacing]
   }
   set net [clock_net $name]
   clock_buffer ${name}_leaf $htree_trunk_master $input $net $x $y 150
@@ -316,8 +321,10 @@ proc sram_pin_name {iterm} {
 }
 
 # A gate's instance path as one word, such as u_hit_bank2_u_read_gate.
+# Escapes are dropped: a backslash in a net name broke the SPEF that
+# sign-off writes and reads back.
 proc gate_name {gate} {
-  return [string map {. _ / _ [ _ ] _} [regsub {\.u_cell$} [$gate getName] {}]]
+  return [string map {\\ {} . _ / _ [ _ ] _} [regsub {\.u_cell$} [$gate getName] {}]]
 }
 
 # Sinks in groups whose members lie within span um of the group's first.
@@ -361,6 +368,10 @@ proc gated_sinks {gate} {
     }
   }
   return $behind
+}
+
+proc channel_order {y a b} {
+  return [expr {abs($a - $y) < abs($b - $y) ? -1 : 1}]
 }
 
 proc gated_leaf {name source_net source_x source_y gate_iterm} {
@@ -416,6 +427,10 @@ proc gated_leaf {name source_net source_x source_y gate_iterm} {
   # gate stands beside the root instead, at the head of its subtree, and
   # drives a leaf for each group of its registers, each with its own
   # balancing chain behind the gate; the buffer ahead of it has no chain.
+  # Their feeds leave the root up or down to the channel beside the geometry
+  # banks and run along it, with a repeater every 300 um: along the spine,
+  # over the banks, one wire ran 700 um without a site and left 0.53 ns of
+  # slew.
   lassign $::htree_gate_root root_net root_x root_y
   set placed 0
   foreach offset {-24 24 -48 48 -72 72} {
@@ -434,10 +449,18 @@ proc gated_leaf {name source_net source_x source_y gate_iterm} {
   foreach iterm $behind {
     $iterm disconnect
   }
+  set units [[ord::get_db_block] getDefUnits]
+  set geometry [[find_macro sky130_sram_* u_geo_bank0] getBBox]
+  set channels [list [expr {[$geometry yMax] / double($units) + 20}] [expr {[$geometry yMin] / double($units) - 20}]]
   set leaves {}
   set part 0
   foreach cluster $clusters {
-    set leaves [dict merge $leaves [clock_leaf ${name}_part$part $gated_net $gate_x $gate_y $cluster]]
+    set cluster_y 0.0
+    foreach iterm $cluster {
+      set cluster_y [expr {$cluster_y + [lindex [pin_centre $iterm] 1] / [llength $cluster]}]
+    }
+    set via_y [lindex [lsort -real -command [list channel_order $cluster_y] $channels] 0]
+    set leaves [dict merge $leaves [clock_leaf ${name}_part$part $gated_net $gate_x $gate_y $cluster {} 300.0 $via_y]]
     incr part
   }
   return $leaves

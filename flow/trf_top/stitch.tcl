@@ -39,8 +39,19 @@ for {set chain 0} {$chain < 8} {incr chain} {
 # The top's registers are shared out in eight segments by location, each
 # ending on a flop with a reset, so that every scan output is cleared by
 # reset like the other outputs. The reset synchronizer stays off the ends.
+# Registers behind one clock gate follow each other: interleaved with
+# others, their shift hops between subtrees took 364 hold cells, and the
+# hold cells reached 2.0% of the cell area.
+proc clock_group {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return free
+}
 set chains [stitch_scan_chains -chains 8 -scan_in $scan_in -scan_out $scan_out \
-  -last_master sky130_fd_sc_hd__sdfrtp_* -never_last {u_reset_sync.*}]
+  -last_master sky130_fd_sc_hd__sdfrtp_* -never_last {u_reset_sync.*} -group clock_group]
 
 # REPAIR
 # The new hops and the port buffers are repaired and legalized outside the
