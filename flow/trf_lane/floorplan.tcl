@@ -45,19 +45,9 @@ tapcell -distance 13 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 # Every signal pin is on the south edge, which faces the banks in every copy.
 # The weight and hit read ports sit over their banks' read ports, and the
 # clock, reset, job, result and scan pins over the gap between the banks,
-# where the clock tap is.
-set gap_left $weight_bank_width
-set gap_right [expr {$weight_bank_width + $bank_gap}]
-set gap_centre [expr {($gap_left + $gap_right) / 2}]
-place_pin -pin_name clk -layer met2 -location [list [format %.2f $gap_centre] 0] -force_to_die_boundary
-place_pin -pin_name rst_n -layer met2 -location [list [format %.2f [expr {$gap_centre + 4}]] 0] -force_to_die_boundary
-set_io_pin_constraint -region bottom:100-[expr {int($gap_left) - 50}] \
-  -pin_names [get_ports {wgt_rd_*}]
-set_io_pin_constraint -region bottom:[expr {int($gap_left) - 40}]-[expr {int($gap_right) + 80}] \
-  -pin_names [get_ports {job_* res_* scan_*}]
-set_io_pin_constraint -region bottom:[expr {int($gap_right) + 120}]-[expr {int($width) - 40}] \
-  -pin_names [get_ports {hit_rd_*}]
-place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks
+# where the clock tap is. The pins stand where release 1.0 put them, which
+# the top's positions and wiring follow.
+place_pins_from_table flow/trf_lane/pins.tsv
 
 report_stage floorplan
 save_stage floorplan

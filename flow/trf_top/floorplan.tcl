@@ -133,14 +133,9 @@ tapcell -distance 13 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_
 # PINS
 # The track finder's stream enters on the west edge and the output leaves on
 # the east edge, both level with the centre band. Clock, reset and scan enter
-# on the south edge under the west channel, where the trunk starts.
-set band_bottom [expr {int($geometry_y - $channel)}]
-set band_top [expr {int($geometry_top + $channel)}]
-place_pin -pin_name clk -layer met4 -location [list [format %.2f [expr {$core_left + $clock_channel / 2}]] 0] -force_to_die_boundary
-set_io_pin_constraint -region left:$band_bottom-$band_top -pin_names [get_ports {cand_*}]
-set_io_pin_constraint -region right:$band_bottom-$band_top -pin_names [get_ports {fit_*}]
-set_io_pin_constraint -region bottom:2-[expr {int($west_x) - 2}] -pin_names [get_ports {rst_n scan_* test_mode}]
-place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks
+# on the south edge under the west channel, where the trunk starts. The pins
+# stand where release 1.0 put them, which the chip is wired to.
+place_pins_from_table flow/trf_top/pins.tsv
 
 report_stage floorplan
 save_stage floorplan

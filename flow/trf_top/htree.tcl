@@ -623,9 +623,17 @@ proc build_htree {} {
       lappend spine_registers $iterm
     }
   }
+  # Four register groups at most hang from one spreading buffer, and their
+  # feeds start beside it: twelve on one left 0.58 ns of slew.
   set group 0
+  set spread_y [expr {$spine_y + 12}]
   foreach cluster [sink_clusters $spine_registers 500.0] {
-    set leaves [dict merge $leaves [clock_leaf clk_spine_group$group $spread_net $root_x $spine_y $cluster]]
+    if {$group > 0 && $group % 4 == 0} {
+      set spread_y [expr {$spine_y + 12 + 12 * ($group / 4)}]
+      set spread_net [clock_net clk_spine_spread_[expr {$group / 4}]]
+      clock_buffer clk_spine_spread_[expr {$group / 4}] $htree_trunk_master $root_net $spread_net $root_x $spread_y
+    }
+    set leaves [dict merge $leaves [clock_leaf clk_spine_group$group $spread_net $root_x $spread_y $cluster]]
     incr group
   }
 
