@@ -65,17 +65,21 @@ a sink whose latency is this mean insertion:
 =============== =============== ==============
 Corner          Mean insertion  Run
 =============== =============== ==============
-ss_100C_1v60    5.42 ns         top-signoff3
-tt_025C_1v80    3.04 ns         top-signoff3
-ff_n40C_1v95    2.05 ns         top-signoff3
+ss_100C_1v60    5.70 ns         top-1.2
 =============== =============== ==============
 
-At ss the registers on port paths lie within 0.252 ns of that mean in
-``func`` (run top-signoff3). ``make check-clock-top`` on the same layout
-(run top-close-7) gives 6.008 ns at the latest sink against the limit of
-7.5 ns, 0.629 ns of skew over both levels against 0.8 ns, and 89 ps between
-the four lane taps. The time that the chip has outside the block on each
-port is the budget of "Constraints", section "Top-level port budgets".
+Release 1.0 measured 3.04 ns at tt and 2.05 ns at ff (run top-signoff3);
+release 1.2 was measured again at ss only, where it moved by 0.28 ns, so
+the chip's tree must be balanced again at every corner.
+``make check-clock-top`` on release 1.2's layout gives 6.24 ns at the
+latest sink against the limit of 7.5 ns, 0.643 ns of skew over all 20,542
+registers, latches and SRAM clock pins of both levels against 0.8 ns, and
+58 ps between the four lane taps. Clock gates inside the block stop most
+of its registers and every SRAM port clock in idle cycles; every gate
+opens in ``shift`` (its test enable is ``scan_en``), so the chip's scan
+clocking sees every register. The time that the chip has outside the
+block on each port is the budget of "Constraints", section "Top-level
+port budgets".
 
 Reset
 -----
@@ -179,29 +183,32 @@ Power
 -----
 
 At the workload (bench run ``test=workload``, ``func``, tt_025C_1v80)
-sign-off puts the block at 262 mW, about 146 mA at 1.80 V:
+sign-off puts the block at 137.0 mW, about 76 mA at 1.80 V (release 1.1:
+262.0 mW):
 
 ================================ ========== ==============
 Part                             Power      Run
 ================================ ========== ==============
-four lanes, 28.62 mW each        114.5 mW   lane-signoff3
-ten SRAMs                        108.5 mW   top-signoff3
-the top's own cells              39.1 mW    top-signoff3
-total                            262.0 mW   top-signoff3
+four lanes, 14.68 mW each        58.7 mW    lane-1.2
+ten SRAMs                        54.0 mW    top-1.2
+the top's own cells              24.2 mW    top-1.2
+total                            137.0 mW   top-1.2
 ================================ ========== ==============
 
-The SRAM figure is the 58.5 mW of their typical Liberty and the 5 mW for
-each SRAM that the specification assumes, so it is an estimate. The
-activity comes from a simulation without cell delays, so glitch power is
-left out.
+The SRAM figure is 4.0 mW of their typical Liberty, with each port clock
+gated by its select, and the 5 mW for each SRAM that the specification
+assumes, so it is an estimate. The activity comes from a simulation
+without cell delays, so glitch power is left out. Power rises with the
+share of cycles in which the gates open; a workload denser than the bench's
+sustained one (156 cycles a candidate) draws more.
 
 The static IR drop limit is 3% of the supply on each rail within the
 block, shared as 2% in the top and 1% inside a lane, because the two drops
 add. With the supply held ideal at the 74 strap ends of each net, the top's
-drop is 0.51% on VPWR (9.21 mV) and 0.49% on VGND (8.89 mV) (run
-top-signoff3). A lane's own drop, with its supply fed only where the top's
-met5 straps cross its met4 straps, is 0.017% on VPWR (0.30 mV) and 0.016%
-on VGND (run lane-signoff3), so the two add to 0.53%. The chip's grid
+worst drop is 0.32% (5.83 mV, run top-1.2). A lane's own drop, with its
+supply fed only where the top's met5 straps cross its met4 straps, is at
+most 0.021% (0.37 mV) for the upright lanes and 0.021% (0.38 mV) for the
+mirrored ones (run lane-1.2), so the two add to 0.35%. The chip's grid
 must feed every strap end on both edges, and its own drop up to them lies
 outside the block's 3%.
 
@@ -261,6 +268,18 @@ SDC             byte for byte the same
 group: all 24 groups agree within 4.6 ps at ss and ff. Pins, layers,
 clock insertion, reset, configuration, test chains and power are those of
 release 1.0, and the latency and throughput at the ports are unchanged.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps release 1.1's function, ports, pins, outline, layers,
+supply pins, reset, configuration and test chains; the latency and
+throughput at the ports are unchanged (52 to 10,138 cycles, 156 cycles a
+candidate). Both levels were laid out again from their gated RTL, so every
+view of both levels is new: the lane's and the top's netlists, SPEF, GDS
+and Liberty differ from release 1.1's, and the LEFs keep the same outline
+and pins. ``make check-views`` gives all 24 port groups within 6.4 ps of
+the top's own timing at ss and ff (run top-1.2).
 
 Estimates and limits
 --------------------

@@ -245,9 +245,13 @@ select would load it a cycle early.
 
 The top's tree is built to the sinks behind each gate: the gate stands
 beside its sinks and the balancing delay ahead of it, so gated and free
-sinks are balanced to the lanes' registers alike. The clock check follows
-gate outputs and counts the registers and SRAM clock pins behind them, and
-never a gate, as sinks.
+sinks are balanced to the lanes' registers alike. A gate whose registers
+the placer spread far apart, such as write registers between the
+dispatcher and a bank, stands beside the root instead and drives a leaf for
+each group of its registers, each with its balancing delay behind the
+gate. The clock check follows gate outputs and counts the registers and
+SRAM clock pins behind them, and never a gate, as sinks. The pins of both
+levels stay where release 1.0 placed them.
 
 Reset
 -----

@@ -39,6 +39,9 @@ top-signoff3  top    2026-12-23 1895351  sign-off   +0.554   0         +0.099 0 
 lane-eco1     lane   2026-12-23 1cc68c4  sign-off   +0.315   0         +0.108 0        0     301,490    31,578
 flat-eco1     flat   2026-12-23 1cc68c4  routed     +0.091   0         +0.010 -        -     -          -
 top-eco1      top    2026-12-23 1cc68c4  sign-off   +0.554   0         +0.099 0        0     187,000    16,130
+lane-1.2      lane   2026-12-23 0e57a89  sign-off   +0.237   0         +0.089 0        0     278,792    29,159
+flat-1.2      flat   2026-12-23 0e57a89  routed     +0.054   0         +0.082 -        -     -          -
+top-1.2       top    2026-12-23 0e57a89  sign-off   +0.107   0         +0.085 0        0     189,681    16,115
 ============= ====== ========== ======== ========== ======== ========= ====== ======== ===== ========== ========
 
 Records: synth-first (first synthesis of both levels, with the lane's units
@@ -100,3 +103,9 @@ The record "Release 1.1" holds the release checks of commit b8ad33c: CI,
 ``make signoff`` (release 1.0 and ECO 1) and ``signoff run --release`` of
 all four configurations in a clean clone; the top's ECO configuration fails
 there on the tool rows alone.
+
+Rows lane-1.2, flat-1.2 and top-1.2 come from the record "Power recovery":
+release 1.2's gated RTL through the whole flow at both levels, signed off
+with ``--record``, with flat timing over both levels (hold is the worst of
+both corners). The layouts were built by the flow of commit b3bb044;
+commit 0e57a89 adds only the sign-off records and the picture.
