@@ -109,3 +109,8 @@ release 1.2's gated RTL through the whole flow at both levels, signed off
 with ``--record``, with flat timing over both levels (hold is the worst of
 both corners). The layouts were built by the flow of commit b3bb044;
 commit 0e57a89 adds only the sign-off records and the picture.
+
+The record "Release 1.2" holds the release checks of commit 0e57a89: CI,
+``make signoff`` and ``signoff run --release`` of both levels in clean
+clones, all passing on layouts identical to those of the rows lane-1.2 and
+top-1.2.
