@@ -1,4 +1,5 @@
 set level $::env(CHECK_LEVEL)
+set stage $::env(CHECK_STAGE)
 set database $::env(CHECK_DB)
 source flow/lib/stage.tcl
 source flow/lib/macros.tcl
@@ -72,38 +73,53 @@ rule scan_flops [expr {[dict get $figures flops] > 0 && $plain_flops == 0}] \
   "[dict get $figures scan_flops] scan flops, $plain_flops without scan"
 set top_layer [[[ord::get_db_tech] findRoutingLayer [$block getMaxRoutingLayer]] getName]
 rule routing_layers [expr {$top_layer eq "met4"}] "highest signal routing layer $top_layer"
+if {$stage ni {floorplan place}} {
+  puts "FAIL stage: no rules for stage $stage"
+  exit 1
+}
+
+# OUTLINE
+# Both outlines are fixed for release 1.3's frozen RTL: the lane's 133 rows
+# and the die that the outline script derives from it.
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set outline [dict get {trf_lane {1223.60 372.64} trf_top {2549.32 2211.36}} $level]
+rule outline [expr {abs($die_width - [lindex $outline 0]) < 0.005 && abs($die_height - [lindex $outline 1]) < 0.005}] \
+  [format "%.2f x %.2f um (%.2f x %.2f)" $die_width $die_height {*}$outline]
 
 if {$level eq "trf_lane"} {
 
   # UTILIZATION
-  # Logic cells over the core, taps left out, as the outline was sized. The
-  # outline was sized at 60% from the RTL at its freeze and is kept since, so
-  # a smaller netlist starts lower; 63% is the most that routed clean.
+  # Logic cells over the core, taps left out. At the floorplan stage, with
+  # every flop a scan flop and before taps, tree and repair, the lane starts
+  # at 60% in whole rows. Placement adds its repair, and the ceiling after
+  # it is release 1.3's placed figure with a point to spare.
   set utilization [dict get $figures utilization]
-  rule utilization [expr {$utilization <= 63.0}] \
-    [format "%.1f%% of the core at start, against the 60%% at which the outline was sized (at most 63)" $utilization]
-
-  # OUTLINE
-  # Fixed at RTL freeze; every position at the top follows it.
-  set die_width [um [$die dx]]
-  set die_height [um [$die dy]]
-  rule outline [expr {abs($die_width - 1223.60) < 0.005 && abs($die_height - 399.84) < 0.005}] \
-    [format "%.2f x %.2f um (1223.60 x 399.84)" $die_width $die_height]
+  set placed_ceiling 62.5
+  if {$stage eq "floorplan"} {
+    rule start_utilization [expr {$utilization >= 59.5 && $utilization <= 60.5}] \
+      [format "%.2f%% of the core at the floorplan stage (59.5 to 60.5)" $utilization]
+  } else {
+    rule placed_utilization [expr {$utilization <= $placed_ceiling}] \
+      [format "%.2f%% of the core after placement (at most %.1f)" $utilization $placed_ceiling]
+  }
 
   # PINS
   check_pin_sides {* bottom}
-  set supply_layers {}
-  foreach net {VPWR VGND} {
-    foreach bterm [[$block findNet $net] getBTerms] {
-      foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-          lappend supply_layers [[$box getTechLayer] getName]
+  if {$stage eq "place"} {
+    set supply_layers {}
+    foreach net {VPWR VGND} {
+      foreach bterm [[$block findNet $net] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+          foreach box [$bpin getBoxes] {
+            lappend supply_layers [[$box getTechLayer] getName]
+          }
         }
       }
     }
+    set supply_layers [lsort -unique $supply_layers]
+    rule supply_pins [expr {$supply_layers eq "met4"}] "supply pins on [expr {$supply_layers eq "" ? "no layer" : $supply_layers}]"
   }
-  set supply_layers [lsort -unique $supply_layers]
-  rule supply_pins [expr {$supply_layers eq "met4"}] "supply pins on [expr {$supply_layers eq "" ? "no layer" : $supply_layers}]"
 
 } elseif {$level eq "trf_top"} {
 
@@ -198,10 +214,12 @@ if {$level eq "trf_lane"} {
     "[expr {[llength $partition_gaps] / 2}] channels at most 40 um, [expr {[llength $sram_gaps] / 3}] SRAM gaps of 60 um, wrong: [expr {[llength $wrong] ? $wrong : "none"}]"
 
   # KEEP-OUTS
-  # The west clock channel and the clock root hold no logic. Taps stay, and
-  # so do the buffers of the clock tree.
+  # The west clock channel lies between the core's west edge and the west
+  # lanes, not between partitions, and keeps its 40.48 um for the trunk's
+  # met4 leg and the first strap pair. It and the clock root hold no logic.
+  # Taps stay, and so do the buffers of the clock tree.
   set channel_width [um [expr {[$macro(lane0) xMin] - [$core xMin]}]]
-  rule clock_channel_width [expr {$channel_width >= 40.0}] [format "%.2f um" $channel_width]
+  rule clock_channel_width [expr {abs($channel_width - 40.48) < 0.005}] [format "%.2f um (40.48)" $channel_width]
   foreach {name box} [keepout_boxes] {
     lassign $box x1 y1 x2 y2
     set intruders {}

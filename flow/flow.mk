@@ -3,7 +3,7 @@
 # own as ODB and DEF in build/LEVEL. Scripts and constraints enter a stage by
 # content stamps, so it is redone only when their content changes. Netlists,
 # views and databases that make rebuilds in the same run enter by date as well.
-FLOW_LIB := flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/macros.tcl
+FLOW_LIB := flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/macros.tcl flow/lib/outline.tcl flow/lib/pins.tcl
 SRAM_LIBRARY := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 LANE_SDC := constraints/trf_lane.func.sdc
@@ -249,9 +249,9 @@ TOP_LAST_NETLIST := build/trf_top/final.v
 # Tap spread, insertion, skew over both levels and hold cell area, on the
 # routed top, with its slow corner's extracted parasitics.
 TOP_CLOCK_CHECK_STAGE := final
-check-clock-top: build/trf_top/$(TOP_CLOCK_CHECK_STAGE).odb build/trf_lane/logs/clock.log flow/trf_top/check_clock.tcl
+check-clock-top: build/trf_top/$(TOP_CLOCK_CHECK_STAGE).odb build/trf_lane/logs/clock.log build/trf_lane/final.odb flow/trf_top/check_clock.tcl
 	CHECK_DB=build/trf_top/$(TOP_CLOCK_CHECK_STAGE).odb CHECK_SPEF=build/trf_top/$(TOP_CLOCK_CHECK_STAGE).ss_100C_1v60.spef \
-	  LANE_CLOCK_LOG=build/trf_lane/logs/clock.log \
+	  LANE_CLOCK_LOG=build/trf_lane/logs/clock.log LANE_HOLD_REPORT=build/trf_lane/reports/hold_cells.rpt \
 	  CHECK_REPORT=build/trf_top/reports/check_clock.rpt FLOW_SDC=$(TOP_SDC) $(PNR_RUN) flow/trf_top/check_clock.tcl \
 	  > build/trf_top/logs/check_clock.log 2>&1; status=$$?; grep -h '^PASS\|^FAIL\|^CLOCK' build/trf_top/logs/check_clock.log; exit $$status
 
@@ -286,11 +286,42 @@ flat-timing: build/trf_top/$(TOP_FLAT_STAGE).odb build/trf_lane/final.v flow/fla
 
 .PHONY: flat-timing
 
+# CLOCK INSERTION
+# Earliest, mean and latest clock arrival over every sink of both levels at
+# each corner, from the views' extractions, for the chip's tree.
+INSERTION_REPORTS := $(foreach corner,$(VIEW_CORNERS),build/flat/clock_insertion.$(corner).rpt)
+build/flat/clock_insertion.%.rpt: build/trf_top/views/trf_top.%.spef build/trf_lane/views/trf_lane.%.lib build/trf_top/final.v \
+    build/trf_lane/final.v flow/clock_insertion.tcl
+	mkdir -p build/flat
+	INSERTION_CORNER=$* INSERTION_REPORT=$@ INSERTION_TOP_NETLIST=build/trf_top/final.v \
+	  INSERTION_TOP_SPEF=build/trf_top/views/trf_top.$*.spef INSERTION_LANE_NETLIST=build/trf_lane/final.v \
+	  INSERTION_LANE_SPEF=build/trf_lane/views/trf_lane.$*.spef $(PNR_RUN) flow/clock_insertion.tcl \
+	  > build/flat/clock_insertion.$*.log 2>&1 || { tail -n 20 build/flat/clock_insertion.$*.log; exit 1; }
+	cat $@
+
+clock-insertion: $(INSERTION_REPORTS)
+
+.PHONY: clock-insertion
+
 # FLOORPLAN AND SCAN CHECK
-# Fails on a placed level that breaks the floorplan or scan targets.
-check-floorplan: build/trf_lane/place.odb build/trf_top/place.odb
-	CHECK_LEVEL=trf_lane CHECK_DB=build/trf_lane/place.odb $(PNR_RUN) flow/check_floorplan.tcl
-	CHECK_LEVEL=trf_top CHECK_DB=build/trf_top/place.odb $(PNR_RUN) flow/check_floorplan.tcl
+# Fails on a level that breaks the floorplan or scan targets: the lane at its
+# floorplan stage (outline, start utilization) and after placement, the top
+# after placement.
+check-floorplan: build/trf_lane/floorplan.odb build/trf_lane/place.odb build/trf_top/place.odb
+	CHECK_LEVEL=trf_lane CHECK_STAGE=floorplan CHECK_DB=build/trf_lane/floorplan.odb $(PNR_RUN) flow/check_floorplan.tcl
+	CHECK_LEVEL=trf_lane CHECK_STAGE=place CHECK_DB=build/trf_lane/place.odb $(PNR_RUN) flow/check_floorplan.tcl
+	CHECK_LEVEL=trf_top CHECK_STAGE=place CHECK_DB=build/trf_top/place.odb $(PNR_RUN) flow/check_floorplan.tcl
+
+# The check must fail on a lane one row taller than its outline.
+check-floorplan-bad: build/trf_lane/floorplan.odb tests/floorplan/one_row_off.tcl flow/check_floorplan.tcl
+	mkdir -p build/floorplan-bad
+	CHECK_SOURCE_DB=build/trf_lane/floorplan.odb CHECK_BAD_DB=build/floorplan-bad/floorplan.odb \
+	  $(PNR_RUN) tests/floorplan/one_row_off.tcl > build/floorplan-bad/make.log 2>&1 || { tail -n 20 build/floorplan-bad/make.log; exit 1; }
+	if CHECK_LEVEL=trf_lane CHECK_STAGE=floorplan CHECK_DB=build/floorplan-bad/floorplan.odb $(PNR_RUN) flow/check_floorplan.tcl \
+	  > build/floorplan-bad/check.log 2>&1; then echo "the floorplan check passed a lane one row off"; exit 1; fi
+	grep '^FAIL outline' build/floorplan-bad/check.log
+
+.PHONY: check-floorplan-bad
 
 # PICTURE
 # OpenROAD draws the routed top from its DEF.

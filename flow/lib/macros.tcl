@@ -55,34 +55,3 @@ proc legalize_outside_keepouts {} {
     odb::dbBlockage_destroy $blockage
   }
 }
-
-# Signal pins at the places of a table written by scripts/pin_table.py:
-# name, layer, centre and size in um. A port missing from the table, or a
-# row without its port, stops the stage.
-proc place_pins_from_table {path} {
-  set block [ord::get_db_block]
-  set placed 0
-  set channel [open $path]
-  foreach line [split [read $channel] "\n"] {
-    if {$line eq "" || [string index $line 0] eq "#"} {
-      continue
-    }
-    lassign [split $line "\t"] name layer x y width height
-    if {[$block findBTerm $name] eq "NULL"} {
-      error "place_pins_from_table: no port $name in the design"
-    }
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -force_to_die_boundary
-    incr placed
-  }
-  close $channel
-  set signals 0
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND}} {
-      incr signals
-    }
-  }
-  if {$placed != $signals} {
-    error "place_pins_from_table: $placed pins in $path for $signals signal ports"
-  }
-  puts "pins: $placed signal pins placed from $path"
-}

@@ -62,3 +62,28 @@ proc report_stage {stage} {
   tee -file $report -append -quiet {report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3}
   tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 2 -digits 3}
 }
+
+# HOLD CELLS
+# The flow renames the cells of its hold repair hold_N, the repair names
+# those that it adds inside other steps holdN, and the ECO stages' delay
+# cells ahead of single pins are input_hold_R_N. Their count and area, and
+# the area of every logic cell, taps, fill, decap and macros left out.
+proc hold_cell_figures {} {
+  set block [ord::get_db_block]
+  set units [$block getDefUnits]
+  set figures [dict create hold_cells 0 hold_area 0.0 cell_area 0.0]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}
+        || [string match *decap* [$master getName]] || [string match *fill* [$master getName]]} {
+      continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    dict set figures cell_area [expr {[dict get $figures cell_area] + $area}]
+    if {[regexp {^(hold_?[0-9]+|input_hold_[0-9]+_[0-9]+)$} [$inst getName]]} {
+      dict incr figures hold_cells
+      dict set figures hold_area [expr {[dict get $figures hold_area] + $area}]
+    }
+  }
+  return $figures
+}

@@ -14,6 +14,11 @@ check_placement
 # router's patches.
 report_stage final
 save_stage final
+set hold_figures [hold_cell_figures]
+set channel [open $build_dir/reports/hold_cells.rpt w]
+puts $channel [format "hold cells %d area %.1f um2 cell area %.1f um2" \
+  [dict get $hold_figures hold_cells] [dict get $hold_figures hold_area] [dict get $hold_figures cell_area]]
+close $channel
 write_verilog $build_dir/final.v
 
 # EXTRACTION

@@ -22,18 +22,24 @@ pdngen
 # FEED POINTS
 # The top feeds a lane only where its met5 straps cross the lane's met4
 # straps of the same net, so only those pieces stay supply pins. The top's
-# straps are 3.2 um wide and each net repeats every 61.2 um, VGND centred at
-# 14.38 um and VPWR at 44.98 um from the die's bottom edge. The north lanes
-# stand upright at 1855.04 um and the south lanes are mirrored about x at
-# 10.88 um, which gives the two sets of pieces in the floorplan notes; the
-# top's power stage checks that each crossing lands on one.
-set met5_pitch 61.2
-set met5_width 3.2
-set met5_first {VGND 14.38 VPWR 44.98}
-set placements {{1855.04 upright} {10.88 mirrored}}
+# straps, and the lanes' origins in it (north lanes upright, south lanes
+# mirrored about x), come from the outline script with this lane's size;
+# the top's power stage checks that each crossing lands on a piece.
+source flow/lib/macros.tcl
+source flow/lib/outline.tcl
 set block [ord::get_db_block]
 set units [$block getDefUnits]
+set lane_width [expr {double([[$block getDieArea] xMax]) / $units}]
 set lane_height [expr {double([[$block getDieArea] yMax]) / $units}]
+lassign [macro_size sky130_sram_2kbyte_1rw1r_32x512_8] hit_width hit_height
+lassign [macro_size sky130_sram_1kbyte_1rw1r_32x256_8] weight_width weight_height
+set plan [top_plan $lane_width $lane_height $hit_width $hit_height $weight_width $weight_height]
+set met5_pitch [dict get $plan met5_pitch]
+set met5_width [dict get $plan met5_width]
+set met5_first [dict get $plan met5_first]
+set placements [list [list [dict get $plan north_lane_y] upright] [list [dict get $plan core_bottom] mirrored]]
+puts [format "power: north lanes at y %.2f um, south lanes at %.2f um, met5 VGND at %.2f and VPWR at %.2f um every %.1f um" \
+  [dict get $plan north_lane_y] [dict get $plan core_bottom] [dict get $met5_first VGND] [dict get $met5_first VPWR] $met5_pitch]
 set pieces 0
 foreach net {VPWR VGND} {
   set centres {}

@@ -3,6 +3,7 @@ set lane_log $::env(LANE_CLOCK_LOG)
 set report $::env(CHECK_REPORT)
 source flow/trf_top/htree.tcl
 source flow/lib/clock_sinks.tcl
+source flow/lib/stage.tcl
 
 # LIMITS
 set tap_spread_limit 0.150
@@ -198,30 +199,39 @@ rule skew [expr {$skew <= $skew_limit}] \
   [format "%.3f ns from %s (%.3f) to %s (%.3f) (limit %.1f); with the SDC's derates and no shared-path credit %s" $skew \
     [lindex $earliest 0] [lindex $earliest 1] [lindex $latest 0] [lindex $latest 1] $skew_limit $derated_detail]
 
-# HOLD BUFFERS
-# The flow renames the cells of its hold repair hold_N, the repair names
-# those that it adds inside other steps holdN, and the ECO stage's delay cells
-# ahead of single pins are input_hold_R_N; their area against all logic
-# cells.
-set hold_area 0.0
-set hold_cells 0
-set cell_area 0.0
-set units [$block getDefUnits]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL} || [string match *decap* [$master getName]] || [string match *fill* [$master getName]]} {
-    continue
-  }
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
-  set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^(hold_?[0-9]+|input_hold_[0-9]+_[0-9]+)$} [$inst getName]]} {
-    incr hold_cells
-    set hold_area [expr {$hold_area + $area}]
-  }
+# HOLD CELLS
+# Under the limit in each level, the lane's against the lane's cells, and
+# for the block: the top and four lanes.
+set hold_figures [hold_cell_figures]
+set top_hold_cells [dict get $hold_figures hold_cells]
+set top_hold_area [dict get $hold_figures hold_area]
+set top_cell_area [dict get $hold_figures cell_area]
+set lane_report $::env(LANE_HOLD_REPORT)
+set lane_line ""
+if {[file exists $lane_report]} {
+  set channel [open $lane_report]
+  set lane_line [string trim [read $channel]]
+  close $channel
 }
-set hold_share [expr {100.0 * $hold_area / $cell_area}]
-rule hold_area [expr {$hold_share < $hold_area_limit}] \
-  [format "%d hold cells, %.0f um2, %.2f%% of %.0f um2 of cells (limit %.1f%%)" $hold_cells $hold_area $hold_share $cell_area $hold_area_limit]
+if {![regexp {^hold cells ([0-9]+) area ([0-9.]+) um2 cell area ([0-9.]+) um2$} $lane_line -> lane_hold_cells lane_hold_area lane_cell_area]} {
+  rule hold_area_lane 0 "no hold cell line in $lane_report"
+  set lane_hold_cells 0
+  set lane_hold_area 0.0
+  set lane_cell_area 0.0
+} else {
+  rule hold_area_lane [expr {100.0 * $lane_hold_area / $lane_cell_area < $hold_area_limit}] \
+    [format "%d hold cells, %.0f um2, %.2f%% of %.0f um2 of the lane's cells (limit %.1f%%)" \
+      $lane_hold_cells $lane_hold_area [expr {100.0 * $lane_hold_area / $lane_cell_area}] $lane_cell_area $hold_area_limit]
+}
+rule hold_area [expr {100.0 * $top_hold_area / $top_cell_area < $hold_area_limit}] \
+  [format "%d hold cells, %.0f um2, %.2f%% of %.0f um2 of the top's cells (limit %.1f%%)" \
+    $top_hold_cells $top_hold_area [expr {100.0 * $top_hold_area / $top_cell_area}] $top_cell_area $hold_area_limit]
+set block_hold_area [expr {$top_hold_area + 4 * $lane_hold_area}]
+set block_cell_area [expr {$top_cell_area + 4 * $lane_cell_area}]
+rule hold_area_block [expr {$lane_cell_area > 0 && 100.0 * $block_hold_area / $block_cell_area < $hold_area_limit}] \
+  [format "%d hold cells, %.0f um2, %.2f%% of %.0f um2 of the block's cells, the top and four lanes (limit %.1f%%)" \
+    [expr {$top_hold_cells + 4 * $lane_hold_cells}] $block_hold_area [expr {100.0 * $block_hold_area / $block_cell_area}] \
+    $block_cell_area $hold_area_limit]
 
 # REPORT
 file mkdir [file dirname $report]

@@ -1,6 +1,8 @@
 set previous_stage ""
 source flow/trf_top/setup.tcl
 source flow/lib/macros.tcl
+source flow/lib/outline.tcl
+source flow/lib/pins.tcl
 
 # SCAN CELLS
 swap_scan_flops scan_en
@@ -12,54 +14,15 @@ lassign [macro_size trf_lane] lane_width lane_height
 lassign [macro_size $hit_master] hit_width hit_height
 lassign [macro_size $weight_master] weight_width weight_height
 
-# An SRAM routes cleanly when its top edge lies about 0.8 um above a
-# multiple of 6.9 um (15 met2 tracks, one global routing cell). The first
-# proc gives the highest such top edge at or below a limit, the second the
-# one nearest to a target.
-proc aligned_top {limit} {
-  return [expr {6.9 * floor(($limit - 0.8) / 6.9) + 0.8}]
-}
-proc nearest_aligned_top {target} {
-  return [expr {6.9 * round(($target - 0.8) / 6.9) + 0.8}]
-}
-
-# COLUMNS
-# The west clock channel comes first, then the two lane columns. A lane is as
-# wide as its weight bank, the 60 um gap and its hit bank, so every bank is
-# flush with one end of its lane.
-set core_left 11.04
-set clock_channel 40.48
-set lane_gap 39.56
-set west_x [expr {$core_left + $clock_channel}]
-set east_x [expr {$west_x + $lane_width + $lane_gap}]
-set core_right [expr {$east_x + $lane_width}]
-
-# ROWS
-# South lanes sit on the core's bottom edge, and every channel next to a lane
-# is at most 40 um. The hit banks face the geometry banks across SRAM gaps of
-# about 60 um, as wide as the gap between a tile's two banks, because the
-# ports on both sides of those gaps are wired to the dispatcher and the
-# configuration unit west of them; at 40 um the south gap overflowed. Each
-# band is lowered or raised to put the SRAM top edges on the routing grid.
-set channel 40.0
-set sram_gap 60.0
-set core_bottom 10.88
-set south_lane_top [expr {$core_bottom + $lane_height}]
-set south_hit_y [expr {[aligned_top [expr {$south_lane_top + $channel + $hit_height}]] - $hit_height}]
-set south_weight_y [expr {[aligned_top [expr {$south_lane_top + $channel + $weight_height}]] - $weight_height}]
-set south_hit_top [expr {$south_hit_y + $hit_height}]
-set geometry_y [expr {[nearest_aligned_top [expr {$south_hit_top + $sram_gap + $hit_height}]] - $hit_height}]
-set geometry_top [expr {$geometry_y + $hit_height}]
-set north_top [nearest_aligned_top [expr {$geometry_top + $sram_gap + $hit_height}]]
-set north_hit_y [expr {$north_top - $hit_height}]
-set north_weight_y [expr {$north_top - $weight_height}]
-set row_height 2.72
-set core_top [expr {$core_bottom + $row_height * floor(($north_top + $channel + $lane_height - $core_bottom) / $row_height)}]
-set north_lane_y [expr {$core_top - $lane_height}]
+# POSITIONS
+# Columns, bands and the outline follow from the lane's and the SRAMs'
+# sizes by the rules of the outline script.
+set plan [top_plan $lane_width $lane_height $hit_width $hit_height $weight_width $weight_height]
+dict with plan {}
 
 # OUTLINE
-set die_width [format %.2f [expr {$core_right + $core_left}]]
-set die_height [format %.2f [expr {$core_top + $core_bottom}]]
+set die_width [format %.2f $die_width]
+set die_height [format %.2f $die_height]
 initialize_floorplan -site unithd \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_left $core_bottom [format %.2f $core_right] [format %.2f $core_top]]
@@ -71,9 +34,6 @@ puts [format "top outline %.2f x %.2f um" $die_width $die_height]
 # Lane k sits over its banks, whose read ports face the lane and whose
 # read-write ports face the spine. Tile 0 is drawn in R0 at the north-west
 # corner; the east tiles are mirrored about y and the south tiles about x.
-set hit_east_x $east_x
-set weight_east_x [expr {$east_x + $lane_width - $weight_width}]
-set hit_west_x [expr {$west_x + $lane_width - $hit_width}]
 foreach {tile orientation lane_x lane_y hit_x hit_y weight_x weight_y} [list \
   0 R0   $west_x $north_lane_y $hit_west_x $north_hit_y $west_x        $north_weight_y \
   1 MY   $east_x $north_lane_y $hit_east_x $north_hit_y $weight_east_x $north_weight_y \
@@ -132,10 +92,17 @@ tapcell -distance 13 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_
 
 # PINS
 # The track finder's stream enters on the west edge and the output leaves on
-# the east edge, both level with the centre band. Clock, reset and scan enter
-# on the south edge under the west channel, where the trunk starts. The pins
-# stand where release 1.0 put them, which the chip is wired to.
-place_pins_from_table flow/trf_top/pins.tsv
+# the east edge, on met3 tracks two apart, each group centred on the centre
+# band, its handshake first from the south. Clock, reset and scan enter on
+# the south edge in the west channel, where the trunk starts: the clock on
+# met4 at the channel's middle, the others on met2 tracks two apart east
+# of it.
+set band_y [expr {($geometry_y + $geometry_top) / 2}]
+pin_row_centred [concat cand_valid cand_ready cand_last [bus_bits cand_data 64]] left met3 $band_y 2
+pin_row_centred [concat fit_valid fit_ready [bus_bits fit_data 128]] right met3 $band_y 2
+set clock_x [pin_at clk bottom met4 [expr {$core_left + $clock_channel / 2}]]
+pin_row [concat [bus_bits scan_out 8] test_mode [bus_bits scan_in 8] scan_en rst_n] bottom met2 [expr {$clock_x + 0.23}] 2
+check_placed_pins
 
 report_stage floorplan
 save_stage floorplan

@@ -13,19 +13,21 @@ set_voltage_domain -power VPWR -ground VGND
 # CORE GRID
 # met1 rails and met4 straps over the standard-cell areas, as in the lanes.
 # The first met4 pair lies inside the west channel, 27.6 um apart, so the
-# clock trunk's met4 leg has a free band of 26 um between them.
-# met5 straps run across the whole die to its west and east edges, where the
-# supply is fed. VPWR and VGND alternate every 30.6 um (9 met5 tracks), and
-# the offset puts the die's horizontal centre line, the clock spine, midway
-# between two straps.
+# clock trunk's met4 leg has a free band of 26 um between them. met5 straps
+# run across the whole die to its west and east edges, where the supply is
+# fed, at the pitch and offset of the outline script, which the lanes' feed
+# pieces are drawn for.
+source flow/lib/macros.tcl
+source flow/lib/outline.tcl
 set block [ord::get_db_block]
 set units [$block getDefUnits]
-set core [$block getCoreArea]
-set die [$block getDieArea]
-set spine_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $units}]
-set met5_pitch 61.2
-set met5_width 3.2
-set met5_offset [expr {fmod($spine_y - [$core yMin] / double($units) - $met5_pitch / 4 - $met5_width / 2, $met5_pitch / 2)}]
+lassign [macro_size trf_lane] lane_width lane_height
+lassign [macro_size sky130_sram_2kbyte_1rw1r_32x512_8] hit_width hit_height
+lassign [macro_size sky130_sram_1kbyte_1rw1r_32x256_8] weight_width weight_height
+set plan [top_plan $lane_width $lane_height $hit_width $hit_height $weight_width $weight_height]
+set met5_pitch [dict get $plan met5_pitch]
+set met5_width [dict get $plan met5_width]
+set met5_offset [dict get $plan met5_offset]
 define_pdn_grid -name top -pins met5
 add_pdn_stripe -grid top -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid top -layer met4 -width 1.60 -pitch 55.20 -offset 1.00
@@ -35,10 +37,12 @@ add_pdn_connect -grid top -layers {met4 met5}
 
 # MACRO GRIDS
 # The met5 straps land on the lanes' met4 strap pins and on the SRAMs' met4
-# rings.
+# rings. The core's met4 straps stop 2 um short of an SRAM: one that ended
+# 0.38 um from a hit bank's edge, under the edge of a read data pin, left
+# the router no via onto that pin but one that shorted the SRAM's met3.
 define_pdn_grid -name lanes -macro -cells {trf_lane}
 add_pdn_connect -grid lanes -layers {met4 met5}
-define_pdn_grid -name srams -macro -cells {sky130_sram_.*}
+define_pdn_grid -name srams -macro -cells {sky130_sram_.*} -halo 2.0
 add_pdn_connect -grid srams -layers {met4 met5}
 pdngen
 
