@@ -35,9 +35,12 @@ set hold_ends [sta::endpoint_violation_count min]
 # so rst_n into the reset synchronizer met removal here by 0.24 ns and
 # missed it flat by 0.043 ns in shift mode. Reset and set pins reached from
 # an input port are held to 0.3 ns of removal slack here, by a delay cell
-# ahead of them. Data ends need no such rule: flat timing met them all.
+# ahead of them. Data pins reached from an input port are held to 0.12 ns of
+# hold at the fast corner: in release 1.3 cand_valid into the input pin
+# register met hold here by about 0.04 ns and missed it flat by 0.010 ns.
 set input_hold_margin 0.3
-proc short_input_ends {margin} {
+set input_data_margin 0.12
+proc short_input_ends {margin data_margin} {
   set ends [dict create]
   foreach port [get_ports -filter "direction == input"] {
     if {[get_name $port] eq "clk"} {
@@ -47,15 +50,20 @@ proc short_input_ends {margin} {
       foreach path [find_timing_paths -from $port -path_delay min -corner $corner -group_path_count 1000 \
           -endpoint_path_count 1 -slack_max $margin] {
         set pin [get_property $path endpoint]
-        if {[lindex [split [get_full_name $pin] /] end] in {RESET_B SET_B}} {
-          dict set ends [get_full_name $pin] [get_name [get_nets -of_objects $pin]]
+        set name [get_full_name $pin]
+        if {[string first / $name] < 0} {
+          continue
+        }
+        if {[lindex [split $name /] end] in {RESET_B SET_B}
+            || ($corner eq "ff_n40C_1v95" && [get_property $path slack] < $data_margin)} {
+          dict set ends $name [get_name [get_nets -of_objects $pin]]
         }
       }
     }
   }
   return $ends
 }
-set input_ends [short_input_ends $input_hold_margin]
+set input_ends [short_input_ends $input_hold_margin $input_data_margin]
 
 # NEAR HOLD
 # Register pins within 0.02 ns of hold at the fast corner take a delay cell
@@ -82,7 +90,7 @@ proc near_hold_ends {margin} {
 set near_ends [near_hold_ends $near_hold_margin]
 set input_ends [dict merge $input_ends $near_ends]
 puts "eco: $slews pins over slew, $caps over capacitance, $setup_ends ends miss setup, $hold_ends miss hold on the routed wires"
-puts "eco: [dict size $input_ends] reset pins from input ports under $input_hold_margin ns of removal slack or register pins under $near_hold_margin ns of hold ([dict size $near_ends])"
+puts "eco: [dict size $input_ends] pins from input ports under $input_hold_margin ns of removal slack or $input_data_margin ns of hold, or register pins under $near_hold_margin ns of hold ([dict size $near_ends])"
 report_check_types -max_slew -max_capacitance -violators
 
 # DRIVERS OF SLOW NETS

@@ -411,8 +411,15 @@ proc gated_leaf {name source_net source_x source_y gate_iterm} {
   if {!$placed} {
     error "gated_leaf: no free site beside the sinks of [$gate getName]"
   }
-  set clusters [expr {$macro ? [list $behind] : [sink_clusters $behind 350.0]}]
-  if {[llength $clusters] == 1} {
+  # A bank interface's capture registers line up along their SRAM's read
+  # port, which spans 387 um on a hit bank, so a gate's registers within
+  # 450 um of each other make one group.
+  set clusters [expr {$macro ? [list $behind] : [sink_clusters $behind 450.0]}]
+  # A group beyond its tile's own lane, over 800 um from the tap, hangs from
+  # the root as well: tile 2's result registers beside lane 3, fed 1.2 mm
+  # along the channel from their tap, came 0.77 ns late.
+  set far [expr {!$macro && abs($x - $source_x) + abs($y - $source_y) > 800.0}]
+  if {[llength $clusters] == 1 && !$far} {
     if {!$macro} {
       lappend htree_gated_nets [$gated_net getName]
     }

@@ -188,10 +188,11 @@ proc add_antenna_diode {name pin_name} {
 
 # A diode did not mend an SRAM input that OpenROAD's check finds over the
 # met4 side-area ratio: the check leaves the diode's area out at that pin
-# while the router's own check passes it. Such a pin gets a buffer of its
-# own beside it, so that the long net ends on a cell's input and the SRAM
-# sees only the few microns from the buffer. The nets are routed again on
-# fresh guides.
+# while the router's own check passes it. Nor did one mend a register's
+# reset pin whose met1 side area stayed at 459 against 400. A pin that the
+# round's diode leaves over the ratio gets a buffer of its own beside it, so
+# that the long net ends on a cell's input and the pin sees only the few
+# microns from the buffer. The nets are routed again on fresh guides.
 proc macro_pin {pin_name} {
   set pin_name [string map {\\ {}} $pin_name]
   set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
@@ -264,7 +265,7 @@ proc close_routes {stage} {
     set buffered {}
     foreach entry $pins {
       lassign $entry net pin
-      if {$round > 0 && [macro_pin $pin]} {
+      if {$round > 0} {
         lappend buffered $pin
       } else {
         add_antenna_diode antenna_${stage}_${round}_$index $pin
