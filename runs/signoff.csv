@@ -7,18 +7,18 @@ trf_lane,bench_latency_cycles_idle_8_hits,738
 trf_lane,bench_latency_cycles_max,10138
 trf_lane,bench_latency_cycles_min,52
 trf_lane,bench_latency_cycles_workload,10138
-trf_lane,cell_area_um2,278792
-trf_lane,core_area_um2,472353
-trf_lane,die_area_um2,489244
+trf_lane,cell_area_um2,283577
+trf_lane,core_area_um2,439321
+trf_lane,die_area_um2,455962
 trf_lane,excepted_endpoints,0
 trf_lane,exceptions,2
-trf_lane,hold_slack_ns,0.088568
+trf_lane,hold_slack_ns,0.104469
 trf_lane,period_ns,8.316
-trf_lane,power_mw,14.6766
-trf_lane,setup_slack_ns,0.23717
+trf_lane,power_mw,14.8599
+trf_lane,setup_slack_ns,0.354299
 trf_lane,synth_cells,27460
 trf_lane,timed_endpoints,17870
-trf_lane,wire_length_um,969710
+trf_lane,wire_length_um,1.00317e+06
 trf_lane_eco1,bench_cycles_per_candidate,156
 trf_lane_eco1,bench_cycles_per_candidate_whole_run,158
 trf_lane_eco1,bench_latency_cycles_idle_0_hits,52
@@ -47,19 +47,19 @@ trf_top,bench_latency_cycles_idle_8_hits,738
 trf_top,bench_latency_cycles_max,10138
 trf_top,bench_latency_cycles_min,52
 trf_top,bench_latency_cycles_workload,10138
-trf_top,cell_area_um2,189681
-trf_top,core_area_um2,5.67113e+06
-trf_top,die_area_um2,5.77615e+06
-trf_top,excepted_endpoints,32
+trf_top,cell_area_um2,185854
+trf_top,core_area_um2,5.53364e+06
+trf_top,die_area_um2,5.63746e+06
+trf_top,excepted_endpoints,34
 trf_top,exceptions,7
-trf_top,hold_slack_ns,0.084515
+trf_top,hold_slack_ns,0.022124
 trf_top,max_delays_ns,4
 trf_top,period_ns,8.316
-trf_top,power_mw,136.984
-trf_top,setup_slack_ns,0.107026
+trf_top,power_mw,134.682
+trf_top,setup_slack_ns,0.252593
 trf_top,synth_cells,6570
-trf_top,timed_endpoints,15025
-trf_top,wire_length_um,1.67981e+06
+trf_top,timed_endpoints,15026
+trf_top,wire_length_um,1.64926e+06
 trf_top_eco1,bench_cycles_per_candidate,156
 trf_top_eco1,bench_cycles_per_candidate_whole_run,158
 trf_top_eco1,bench_latency_cycles_idle_0_hits,52

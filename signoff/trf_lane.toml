@@ -102,8 +102,15 @@ text = ["hit_count <= hit_word[23:20] > 4'd8"]
 reason = "the parser stores at most eight hits, so the hits-stored field of a slot's context word never exceeds 8"
 
 # POWER
-# Release 1.2 holds the lane's workload power (bench run test=workload, func,
-# typical corner) to 85% of release 1.1's 28.62 mW.
+# Release 1.3 holds the lane's workload power (bench run test=workload, func,
+# typical corner) to 15.0 mW (release 1.2: 14.68 mW), so that a lost gate or
+# enable is seen.
 [[goal]]
 figure = "power_mw"
-max = 24.3
+max = 15.0
+
+# OUTLINE
+# Release 1.3's 133 rows, 1223.60 x 372.64 um, at 60% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 456000
