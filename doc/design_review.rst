@@ -146,6 +146,50 @@ run that has not yet been made is marked as not run.
        pins) and states its start utilization against the 60% at which
        the outline was sized.
      - ``make check-floorplan`` and sign-off's die-area goals.
+   * - R15
+     - Release 1.3 kept release 1.2's power goals (24.3 mW a lane, 196.5 mW
+       for the block) against 14.68 and 136.98 mW measured, so a lane that
+       lost a gate or an enable would still pass.
+     - medium
+     - Goals of at most 15.0 mW a lane and 140 mW for the block.
+     - Sign-off's power goals in both configurations and the before-and-after
+       table of the run record "Outline at 60%".
+   * - R16
+     - The outline moved with no freeze stated: the die's north edge, the
+       centre band and every ``cand_*`` and ``fit_*`` pin move south, the
+       lane's LEF gets shorter, and release 1.2's floorplan check fails.
+     - medium
+     - Release 1.2's RTL is release 1.3's frozen RTL and the new outline is
+       fixed for it; the floorplan check holds the new outline exactly; the
+       integration notes give the new sizes and every pin that moved.
+     - ``make check-floorplan`` and ``make check-floorplan-bad`` (a lane one
+       row taller fails on its outline), and the integration notes.
+   * - R17
+     - The clock check divided hold cells by the top's cell area alone, while
+       the lanes hold 85% of the block's cells and their ECO adds delay cells
+       under no limit.
+     - medium
+     - Hold cells under 2% of cell area in each level and for the block.
+     - ``make check-clock-top``, which reports the lane's, the top's and the
+       block's shares.
+   * - R18
+     - The floorplan check held utilization to at most 63%, set when the
+       lane started at 55.8%; at 60% start a lane after placement would
+       come near that, and the routed lane over it.
+     - low
+     - Start utilization 59.5% to 60.5% at the floorplan stage and a
+       separate ceiling after placement from release 1.3's own figure
+       (61.5% placed, ceiling 62.5%).
+     - ``make check-floorplan``.
+   * - R19
+     - The plan said every channel beside a lane stays at most 40 um; the
+       west clock channel beside lanes 0 and 2 is 40.48 um.
+     - low
+     - None to the layout: the bound is on channels between partitions, and
+       the clock channel lies between the die's edge and a lane ("Floorplan",
+       Top).
+     - ``make check-floorplan``, which measures the channels between
+       partitions and holds the clock channel at 40.48 um.
 
 Second review
 -------------

@@ -20,41 +20,48 @@ and the job and result wiring, and the hit bank (683.10 um) make 1222.88 um,
 which we round up to whole met4 tracks (0.92 um) so that a mirrored copy keeps
 its pins on the top's tracks. Its height gives 60% utilization of the core,
 counted after every flop has been swapped for its scan twin and before taps,
-clock tree and repair.
+clock tree and repair. The rows are fixed for the frozen RTL of release 1.3
+(release 1.2's RTL), because every position at the top follows them.
 
 ================================ ===================== =======================
 Item                             Value                 Source
 ================================ ===================== =======================
-cells from synthesis             29,425 (4,339 flops)  synthesized lane netlist
-cell area from synthesis         256,372 um2           synthesized lane netlist
-cell area with scan flops        283,517 um2           floorplan stage, +10.6%
+cells from synthesis             27,460 (4,339 flops)  synthesized lane netlist
+cell area with scan flops        263,609 um2           floorplan stage
 core width                       1214.40 um            1223.60 less 2 x 4.60
-rows                             143                   283,517 / 0.60 / 1214.40 / 2.72
-outline                          1223.60 x 399.84 um   143 rows, 5.44 um margins
+rows                             133                   263,609 / 0.60 / 1214.40 / 2.72 = 133.0
+outline                          1223.60 x 372.64 um   133 rows, 5.44 um margins
 utilization of the core          60.0%                 floorplan stage
 ================================ ===================== =======================
 
-The figures are those of the frozen RTL (see Outline at RTL freeze below),
-built by ``make floorplan-lane`` and read from the synthesis summary and
-the floorplan stage's log. The first outline was set from 30,021 cells and
-283,035 um2 before the lane's last RTL change, and gave the same 143 rows.
-
-The plan's estimate of 1223 x 336 um assumed about 19,000 cells. The lane
-synthesizes to 29,425, so it is 64 um taller and the die grows with it.
+The figures are built by ``make floorplan-lane`` and read from the
+floorplan stage's log. Releases 1.0 to 1.2 kept 143 rows (1223.60 x
+399.84 um), sized for release 1.0's 283,517 um2; release 1.2's clock gates
+took the lane to 263,609 um2 and 55.8% of that core, and release 1.3
+shrinks the outline to 60% again (run record "Outline at 60%").
 
 Every signal pin of the lane is on its south edge, which faces the banks in
-all four copies. Pins sit over the port that they serve, on met2:
+all four copies, on met2 tracks. The floorplan script places them by rule,
+from the SRAM masters' pins and the lane's width:
 
-=================================== =============== ============================
-Pins                                Span (um)       Reason
-=================================== =============== ============================
-``wgt_rd_*``                        100 to 429      weight bank read port
-``clk``, ``rst_n``                  509.9, 513.6    clock tap in the bank gap
-``job_*``, ``res_*``, ``scan_*``    439 to 619      wiring through the bank gap
-``hit_rd_*``                        659 to 1183     hit bank read port
-=================================== =============== ============================
+================================ ================ =========================================
+Pins                             Span (um)        Rule
+================================ ================ =========================================
+``wgt_rd_data[i]``               141.0 to 334.7   over the weight bank's ``dout1[i]``
+``wgt_rd_addr``, ``wgt_rd_en``   335.6 to 342.9   east of the data, two tracks apart
+``res_*``, ``scan_out``          458.9 to 508.5   west of ``clk``, three tracks apart
+``clk``                          509.9            middle of the 60 um gap between the banks
+reset, scan inputs, ``job_*``    511.3 to 523.7   east of ``clk``, three tracks apart
+``hit_rd_data[i]``               684.2 to 1071.1  over the hit bank's ``dout1[i]``
+``hit_rd_addr``, ``hit_rd_en``   1072.0 to 1080.3 east of the data, two tracks apart
+================================ ================ =========================================
 
-Spans are measured along the south edge from the lane's west end.
+Spans are measured along the south edge from the lane's west end. A read
+data pin stands on the met2 track nearest to the SRAM pin that it reads,
+so the capture registers of the top's bank interface line up between the
+SRAM's read port and the lane. At two tracks apart the result and job
+pins packed the mouth of the gap with the top's buffers, and a lane input
+there could get no diode; at three they route.
 
 Lanes route on met1 to met4 only. Taps (``tapvpwrvgnd_1``) are placed every
 13 um in a checkerboard, the kit's distance.
@@ -62,8 +69,10 @@ Lanes route on met1 to met4 only. Taps (``tapvpwrvgnd_1``) are placed every
 Top
 ---
 
-Columns, from west to east: a 11.04 um margin for the pins, the 40.48 um
-clock channel, the west lane column, a 39.56 um channel, the east lane column
+Every position below is derived by the outline script from the masters'
+sizes and the lane's outline, and the top's floorplan and the lane's power
+stage both read it. Columns, from west to east: a 11.04 um margin for the
+pins, the 40.48 um clock channel, the west lane column, a 39.56 um channel, the east lane column
 and the east margin. The die is therefore 2 x 11.04 + 40.48 + 2 x 1223.60 +
 39.56 = 2549.32 um wide. Banks are flush with the ends of their lane: the
 weight bank with the outer end, the hit bank with the inner end, which leaves
@@ -85,20 +94,19 @@ multiple of 6.9 um (one global routing cell of 15 met2 tracks), where SRAM
 columns have routed cleanly: a band next to a lane is lowered to the grid,
 and the geometry banks and the north banks take the grid line nearest to a
 60 um gap. The core height is a whole number of rows. The die is 2549.32 x
-2265.76 um, so 5.78 mm2 in all against the plan's 5.5 mm2 for the smaller
-lane.
+2211.36 um, 5.64 mm2 (releases 1.0 to 1.2: 2265.76 um, 5.78 mm2).
 
 ==================== ============ ========================== ==========================
 Macro                Orientation  Lower left (um)            Faces
 ==================== ============ ========================== ==========================
-``u_lane0``          R0           51.52, 1855.04             banks to the south
-``u_lane1``          MY           1314.68, 1855.04           banks to the south
+``u_lane0``          R0           51.52, 1827.84             banks to the south
+``u_lane1``          MY           1314.68, 1827.84           banks to the south
 ``u_lane2``          MX           51.52, 10.88               banks to the north
 ``u_lane3``          R180         1314.68, 10.88             banks to the north
 ``u_wgt_bank0..3``   as the lane  flush with outer lane end  read port to the lane
 ``u_hit_bank0..3``   as the lane  flush with inner lane end  read port to the lane
-``u_geo_bank0``      R0           592.02, 922.86             west of the root
-``u_geo_bank1``      MY           1314.68, 922.86            east of the root
+``u_geo_bank0``      R0           592.02, 895.26             west of the root
+``u_geo_bank1``      MY           1314.68, 895.26            east of the root
 ==================== ============ ========================== ==========================
 
 A bank's read port is on its north edge in R0, so in every tile the read port
@@ -110,12 +118,17 @@ Gap                                     Planned    Placed
 ======================================= ========== ========
 west clock channel                      40         40.48
 lane to lane, hit to hit, geometry      at most 40 39.56
-north lanes to their banks              at most 40 39.54
-south lanes to hit banks                at most 40 36.04
-south lanes to weight banks             at most 40 34.38
+north lanes to their banks              at most 40 39.94
+south lanes to hit banks                at most 40 35.64
+south lanes to weight banks             at most 40 33.98
 hit banks to geometry banks             60         59.56
 weight bank to hit bank in a tile       60         60.72
 ======================================= ========== ========
+
+The west clock channel lies between the core's west edge and the west
+lanes, not between two partitions, so the 40 um bound on channels does not
+apply to it; it keeps its 40.48 um for the trunk's met4 leg and the first
+strap pair, and the floorplan check holds it to that width.
 
 Keep-outs:
 
@@ -128,11 +141,17 @@ Keep-outs:
   placer fills them.
 - Rows are cut 5 um around every macro.
 
-The track finder's stream (``cand_*``) enters on the west edge and the
-results (``fit_*``) leave on the east edge, both level with the centre band.
-``clk`` enters on met4 at the middle of the clock channel on the south edge,
-and ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` beside
-it within the channel.
+The floorplan script places every signal pin by rule, on the tracks of its
+layer. The track finder's stream enters on the west edge and the results
+leave on the east edge, on met3 two tracks (1.36 um) apart, each group
+centred on the middle of the centre band (y 1103.53 um), from the south:
+``cand_valid``, ``cand_ready``, ``cand_last``, ``cand_data[0]`` to
+``[63]`` (y 1058.42 to 1148.18 um), and ``fit_valid``, ``fit_ready``,
+``fit_data[0]`` to ``[127]`` (y 1015.58 to 1191.02 um). ``clk`` enters on met4 at the middle of the clock channel on
+the south edge (x 31.74 um, the track nearest to the middle, rounded east),
+and ``scan_out[0..7]``, ``test_mode``, ``scan_in[0..7]``, ``scan_en`` and
+``rst_n`` follow east of it on met2 two tracks apart, from the first met2
+track east of ``clk``, all within the channel.
 
 Power grid
 ----------
@@ -151,21 +170,22 @@ the spine crosses no strap.
 The top feeds a lane only where its met5 straps cross the lane's met4
 straps of the same net, so only those pieces of the straps are the lane's
 supply pins, each 1.6 um wide and 3.2 um tall like the met5 strap above it.
-In the top's frame the power stage draws the VGND straps centred at
-y = 14.38 + 61.2k um and the VPWR straps at 44.98 + 61.2k um. The north lanes stand upright with
-their lower edge at 1855.04 um, so the straps cross them at a lane height
-of 56.54 + 61.2k (VGND) and 25.94 + 61.2k (VPWR). The south lanes are
-mirrored about x with their upper edge at 410.72 um, so the straps cross
-them at 29.14 + 61.2k and 59.74 + 61.2k. The two sets differ because the
-straps are not symmetric about the die's centre line, which lies between a
-VGND and a VPWR strap. The lane carries both sets, 13 pieces on each VPWR
-strap and 12 on each VGND strap (the met4 straps end 5.2 um inside the
-lane's edges, so a crossing that covers less than half a piece is left
-out), 550 in all, and a placed lane is fed at the half that lies under its
-own straps, one piece every 61.2 um on each strap. The top's power stage
-checks that every met5 strap over a column of pieces of its net lands on a
-piece, and stops otherwise; with the south lanes' pieces moved 2 um it
-reported 528 misses.
+The outline script gives the straps and the lanes' origins, and the lane's
+power stage draws its pieces from it. In the top's frame the VGND straps are
+centred at y = 19.38 + 61.2k um and the VPWR straps at 49.98 + 61.2k um,
+and the die's centre line lies midway between a VPWR and a VGND strap. The
+north lanes stand upright with their lower edge at 1827.84 um, so the
+straps cross them at a lane height of 27.54 + 61.2k (VGND) and 58.14 +
+61.2k (VPWR). The south lanes are mirrored about x with their upper edge at
+383.52 um, so the straps cross them at the same heights with the nets
+swapped. The lane carries both sets, 264 pieces of each net (the met4
+straps end 5.2 um inside the lane's edges, so a crossing that covers less
+than half a piece is left out), 528 in all, and a placed lane is fed at the
+half that lies under its own straps, one piece every 61.2 um on each strap.
+The top's power stage checks that every met5 strap over a column of pieces
+of its net lands on a piece, and stops otherwise; all 1,056 crossings of
+the four lanes land. Release 1.2's lane, 143 rows in the taller die,
+carried 550 pieces at other heights.
 
 The pitches follow from routing room rather than drop. We take a lane at
 37 mW, the placed lane's power at the slow corner with an input activity of
@@ -179,12 +199,10 @@ drops 9.1 mV with its load spread evenly and 18.1 mV with it all at the
 middle, 0.5% to 1.0% against the top's 2% (36 mV). The straps take 6% of
 met4 and 10% of met5. Only the 1.6 um end of each met5 strap at the west
 and east edges is a pin, so sign-off feeds the supply there; its static
-drop at the top is 0.51% (9.2 mV, run top-signoff3). Fed only at its 550
-pieces, the lane drops 0.017% (0.30 mV, run lane-signoff3), against 0.016%
-with its straps as pins over their whole length. The worst point lies
-near the lane's west edge (x 11.3 um), on a met1 rail beyond the first
-strap, where the pieces change little. The sum is 0.53% of the 3% that
-the two levels share.
+drop at the top is 0.28% (4.97 mV, run top-1.3). Fed only at its 528
+pieces, the lane drops 0.017% (0.31 mV) at the upright lanes' pieces and
+0.018% (0.32 mV) at the mirrored lanes' (run lane-1.3). The sum is 0.29% of
+the 3% that the two levels share.
 
 Scan
 ----
@@ -250,13 +268,16 @@ Outline at RTL freeze
 ---------------------
 
 The outline is derived from measured areas of the frozen RTL, with the lane
-at 60% utilization of its core at the start, counted with scan flops. The
-lane is 1223.60 x 399.84 um, as above. The die's width is the two margins,
-the clock channel, two lanes and the channel between them:
-2 x 11.04 + 40.48 + 2 x 1223.60 + 39.56 = 2549.32 um. Its height is the
-two lanes, the four banks of the two tiles in a column, the geometry banks
-and the channels between them, placed on the SRAM grid as described under
-Top: 2265.76 um. The die is 2549.32 x 2265.76 um, 5.78 mm2, and ``make
-check-floorplan`` passes on it. A change to the lane's cell area moves the
-lane's height by whole rows and the die's height by twice that, and the
-scripts derive every position from the masters' sizes.
+at 60% utilization of its core at the start, counted with scan flops.
+Release 1.3's frozen RTL is release 1.2's, and the lane is 1223.60 x
+372.64 um, as above. The die's width is the two margins, the clock channel,
+two lanes and the channel between them: 2 x 11.04 + 40.48 + 2 x 1223.60 +
+39.56 = 2549.32 um. Its height is the two lanes, the four banks of the two
+tiles in a column, the geometry banks and the channels between them,
+placed on the SRAM grid as described under Top: 2211.36 um. The die is
+2549.32 x 2211.36 um, 5.64 mm2, and ``make check-floorplan`` holds both
+outlines exactly. Releases 1.0 to 1.2 had a lane of 1223.60 x 399.84 um
+and a die of 2549.32 x 2265.76 um, sized for release 1.0's larger netlist.
+A change to the lane's cell area moves the lane's height by whole rows and
+the die's height by twice that, and the scripts derive every position from
+the masters' sizes.

@@ -1,39 +1,42 @@
 Integration notes
 =================
 
-``trf_top`` is a hard block of 2549.32 x 2265.76 um (5.78 mm2) in the
+``trf_top`` is a hard block of 2549.32 x 2211.36 um (5.64 mm2) in the
 sky130 high-density cells, with its four lanes and ten SRAMs inside. It
 takes track candidates from the track finder on its west edge and returns
 results to the output formatter on its east edge. Both levels are signed
-off, the lane in run lane-signoff3 and the top with the lanes merged in run
-top-signoff3. The behaviour at the ports is specified in "Midnightblue-TRF
+off, the lane (1223.60 x 372.64 um) in run lane-1.3 and the top with the
+lanes merged in run top-1.3; section "Release 1.3" lists what changed for
+the chip. The behaviour at the ports is specified in "Midnightblue-TRF
 interface", and the port budgets are derived in "Constraints".
 
 Pins
 ----
 
 Positions are pin centres for the block in R0, measured from the die's
-lower-left corner on the routed top of run top-signoff3. The placer chose
-the order of the bits inside each group, so the LEF abstract is the
-reference for a single pin.
+lower-left corner on the routed top of run top-1.3. The floorplan places
+every signal pin by rule ("Floorplan", Top): each group on its layer's
+tracks in the order given, and the LEF abstract is the reference for a
+single pin.
 
 =============================================== =========== ===== ================================
 Ports                                           Edge        Layer Span (um)
 =============================================== =========== ===== ================================
-``cand_valid cand_ready cand_data cand_last``   west        met3  y 887.06 to 1047.54
-``fit_valid fit_ready fit_data``                east        met3  y 915.62 to 1107.38
+``cand_valid cand_ready cand_last cand_data``   west        met3  y 1058.42 to 1148.18
+``fit_valid fit_ready fit_data``                east        met3  y 1015.58 to 1191.02
 ``clk``                                         south       met4  x 31.74
 ``scan_out``                                    south       met2  x 31.97 to 38.41
 ``test_mode``                                   south       met2  x 39.33
 ``scan_in``                                     south       met2  x 40.25 to 46.69
 ``scan_en``                                     south       met2  x 47.61
 ``rst_n``                                       south       met2  x 48.53
-``VPWR``                                        west, east  met5  y 44.98 to 2248.18, 37 a side
-``VGND``                                        west, east  met5  y 14.38 to 2217.58, 37 a side
+``VPWR``                                        west, east  met5  y 49.98 to 2191.98, 36 a side
+``VGND``                                        west, east  met5  y 19.38 to 2161.38, 36 a side
 =============================================== =========== ===== ================================
 
-Signal pins are 0.3 um wide on met3, at least 1.36 um apart, and 0.14 um
-wide on met2, 0.92 um apart. Each supply pin is the 1.6 um end of a met5
+Signal pins are 0.3 um wide on met3, 1.36 um apart from south to north in
+the order of the table (``cand_data`` and ``fit_data`` from bit 0), and
+0.14 um wide on met2, 0.92 um apart. Each supply pin is the 1.6 um end of a met5
 strap 3.2 um wide. VPWR and VGND alternate every 30.6 um along both edges.
 
 Routing over the block
@@ -43,7 +46,7 @@ The chip must not route over the block. The block's signals use met1 to
 met4 over the whole die. met5, the kit's top metal, carries the block's
 supply straps from the west edge to the east edge and, in the band along
 the die's horizontal centre line that the straps leave free, the block's
-clock trunk (2,696 um of met5 in run top-signoff3). Chip wiring therefore
+clock trunk (2,684 um of met5 in run top-1.3). Chip wiring therefore
 meets the block only at its edge pins, and the chip's supply only at the
 strap ends.
 
@@ -60,21 +63,27 @@ should be at least as strong and placed close to the pin. The high time of
 
 Every port budget counts from the mean clock arrival at the block's
 registers. The chip's tree should therefore take the block's ``clk`` pin as
-a sink whose latency is this mean insertion:
+a sink whose latency is this mean insertion, which sign-off gives at each
+corner (its clock arrival, over the top's registers with the lanes as
+their views). ``make clock-insertion`` measures the arrival over all
+20,542 clock sinks of both levels (registers, latches and SRAM port
+clocks, the lanes' included) as flat timing reads them, with each level's
+extraction at the corner and without the constraints' derates:
 
-=============== =============== ==============
-Corner          Mean insertion  Run
-=============== =============== ==============
-ss_100C_1v60    5.70 ns         top-1.2
-=============== =============== ==============
+=============== =============== ================ ================ ================ ========
+Corner          Mean, sign-off  Earliest, all    Mean, all        Latest, all      Run
+=============== =============== ================ ================ ================ ========
+ss_100C_1v60    5.48 ns         5.08 ns          5.22 ns          5.71 ns          top-1.3
+tt_025C_1v80    3.05 ns         2.79 ns          2.88 ns          3.12 ns          top-1.3
+ff_n40C_1v95    2.05 ns         1.86 ns          1.93 ns          2.09 ns          top-1.3
+=============== =============== ================ ================ ================ ========
 
-Release 1.0 measured 3.04 ns at tt and 2.05 ns at ff (run top-signoff3);
-release 1.2 was measured again at ss only, where it moved by 0.28 ns, so
-the chip's tree must be balanced again at every corner.
-``make check-clock-top`` on release 1.2's layout gives 6.24 ns at the
-latest sink against the limit of 7.5 ns, 0.643 ns of skew over all 20,542
-registers, latches and SRAM clock pins of both levels against 0.8 ns, and
-58 ps between the four lane taps. Clock gates inside the block stop most
+Release 1.2 gave 5.70 ns at ss and release 1.0 3.04 ns at tt and 2.05 ns
+at ff, so the chip's tree must be balanced again to the first column.
+``make check-clock-top`` on release 1.3's
+layout gives 6.00 ns at the latest sink with the derates against the limit
+of 7.5 ns, 0.623 ns of skew over all sinks against 0.8 ns, and 61 ps
+between the four lane taps. Clock gates inside the block stop most
 of its registers and every SRAM port clock in idle cycles; every gate
 opens in ``shift`` (its test enable is ``scan_en``), so the chip's scan
 clocking sees every register. The time that the chip has outside the
@@ -138,9 +147,9 @@ Throughput and latency
 
 In steady state the block takes one candidate with eight hits every 156
 cycles, against the goal of 160 (bench run ``test=workload`` in run
-top-signoff3). The latency of a candidate at the ports is 52 to 10,138
+top-1.3). The latency of a candidate at the ports is 52 to 10,138
 cycles (bench figures ``latency_cycles_min`` and ``latency_cycles_max``,
-bench runs ``test=lane_order`` and ``test=workload`` in run top-signoff3),
+bench runs ``test=lane_order`` and ``test=workload`` in run top-1.3),
 measured as "Midnightblue-TRF interface", section "Latency",
 defines it. With ``fit_ready`` held at 0 the block takes exactly 64
 candidate headers and then holds ``cand_ready`` at 0, so the output
@@ -162,37 +171,36 @@ at 0, and the ``func`` constraints take them as constants.
 ===== ================== ===========
 Chain Lane chain         Registers
 ===== ================== ===========
-0     lane 0, chain 0    2,564
-1     lane 0, chain 1    2,563
-2     lane 1, chain 0    2,564
-3     lane 1, chain 1    2,563
-4     lane 2, chain 0    2,564
-5     lane 2, chain 1    2,562
-6     lane 3, chain 0    2,563
-7     lane 3, chain 1    2,562
+0     lane 0, chain 0    2,565
+1     lane 0, chain 1    2,564
+2     lane 1, chain 0    2,565
+3     lane 1, chain 1    2,564
+4     lane 2, chain 0    2,565
+5     lane 2, chain 1    2,564
+6     lane 3, chain 0    2,564
+7     lane 3, chain 1    2,563
 ===== ================== ===========
 
-A lane's chains hold 2,170 and 2,169 registers, and the top's 3,149
-registers are shared out as segments of 394 on chains 0 to 4 and 393 on
-chains 5 to 7. The lock-up latches add no shift cycle. The chains hold
-20,505 registers, and a full load takes 2,564 shift cycles. The shift check
+A lane's chains hold 2,170 and 2,169 registers, and the top's 3,158
+registers are shared out as segments of 395 on chains 0 to 5 and 394 on
+chains 6 and 7. The lock-up latches add no shift cycle. The chains hold
+20,514 registers, and a full load takes 2,565 shift cycles. The shift check
 of ``make scan`` flushed every chain with no wrong bit on the routed
-layouts of this flow (run record "Release 1.0").
+layouts of release 1.3.
 
 Power
 -----
 
 At the workload (bench run ``test=workload``, ``func``, tt_025C_1v80)
-sign-off puts the block at 137.0 mW, about 76 mA at 1.80 V (release 1.1:
-262.0 mW):
+sign-off puts the block at 134.7 mW, about 75 mA at 1.80 V (release 1.2: 137.0 mW):
 
 ================================ ========== ==============
 Part                             Power      Run
 ================================ ========== ==============
-four lanes, 14.68 mW each        58.7 mW    lane-1.2
-ten SRAMs                        54.0 mW    top-1.2
-the top's own cells              24.2 mW    top-1.2
-total                            137.0 mW   top-1.2
+four lanes, 14.86 mW each        59.4 mW    lane-1.3
+ten SRAMs                        54.0 mW    top-1.3
+the top's own cells              21.2 mW    top-1.3
+total                            134.7 mW   top-1.3
 ================================ ========== ==============
 
 The SRAM figure is 4.0 mW of their typical Liberty, with each port clock
@@ -204,11 +212,11 @@ sustained one (156 cycles a candidate) draws more.
 
 The static IR drop limit is 3% of the supply on each rail within the
 block, shared as 2% in the top and 1% inside a lane, because the two drops
-add. With the supply held ideal at the 74 strap ends of each net, the top's
-worst drop is 0.32% (5.83 mV, run top-1.2). A lane's own drop, with its
+add. With the supply held ideal at the 72 strap ends of each net, the top's
+worst drop is 0.28% (4.97 mV, run top-1.3). A lane's own drop, with its
 supply fed only where the top's met5 straps cross its met4 straps, is at
-most 0.021% (0.37 mV) for the upright lanes and 0.021% (0.38 mV) for the
-mirrored ones (run lane-1.2), so the two add to 0.35%. The chip's grid
+most 0.017% (0.31 mV) for the upright lanes and 0.018% (0.32 mV) for the
+mirrored ones (run lane-1.3), so the two add to 0.29%. The chip's grid
 must feed every strap end on both edges, and its own drop up to them lies
 outside the block's 3%.
 
@@ -234,7 +242,7 @@ SDC        the constraints of ``func`` and of ``shift``
 ``make check-views`` compares the top's Liberty views with the timing of
 the routed top itself: for every port group the setup and hold of each
 input and the clock-to-output of each output agree within 10 ps or 2% at
-ss and ff (run top-close-7). Every output that also feeds logic inside
+ss and ff (run top-1.3). Every output that also feeds logic inside
 the block has a buffer of its own, so the load on a pin moves no inner
 path. The Liberty's setup and hold arcs include the 5% variation of the
 constraints, and its delay arcs do not, so the chip's timing must apply the
@@ -281,6 +289,34 @@ and Liberty differ from release 1.1's, and the LEFs keep the same outline
 and pins. ``make check-views`` gives all 24 port groups within 6.4 ps of
 the top's own timing at ss and ff (run top-1.2).
 
+Release 1.3
+-----------
+
+Release 1.3 keeps release 1.2's function, ports, layers, reset,
+configuration, test chains, latency and throughput (52 to 10,138 cycles,
+156 cycles a candidate) in a smaller outline, so the chip must take a new
+LEF and place the block again:
+
+================ ======================== ========================
+Figure           Release 1.2              Release 1.3
+================ ======================== ========================
+block            2549.32 x 2265.76 um     2549.32 x 2211.36 um
+lane             1223.60 x 399.84 um      1223.60 x 372.64 um
+supply pins      37 a side, VGND from     36 a side, VGND from
+                 y 14.38 um               y 19.38 um
+================ ======================== ========================
+
+The width, ``clk``, ``rst_n``, ``scan_en`` and ``test_mode`` stay where
+they were. The scan pins moved up to 6.4 um within the clock channel,
+which now orders them by bit. Every ``cand_*`` pin moved 100 to 248 um and
+every ``fit_*`` pin 100 to 262 um along its edge, now centred on the
+centre band. ``doc/pin_moves.trf_top.tsv`` lists every pin of the block
+with its release 1.2 and release 1.3 centre (and
+``doc/pin_moves.trf_lane.tsv`` the lane's, for the block's own use); both
+are written by ``scripts/pin_moves.py`` from the routed DEFs. Every view of
+both levels is new, and ``make check-views`` gives all 24 port groups
+within 4.9 ps of the top's own timing at ss and ff (run top-1.3).
+
 Estimates and limits
 --------------------
 
@@ -297,7 +333,8 @@ Estimates and limits
   timing, the lanes' registers are left out of that mean, and the
   reference falls about 0.10 ns later at ff (0.22 ns at ss) than in flat
   timing. Input hold read that way is that much more optimistic than flat
-  timing, which gives +0.010 ns on ``cand_data[20]`` (run record "ECO 1",
-  flat hold).
+  timing. The top's ECO holds data pins reached from an input port to
+  0.12 ns of hold at ff for this reason, and flat hold is +0.040 ns
+  (run flat-1.3).
 - Only the shift mode is constrained for test. No capture mode is timed and
   no test patterns have been generated.

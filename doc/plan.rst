@@ -128,15 +128,18 @@ total cells            96,000                          124,921 from synthesis,  
                                                        142,442 placed                    top-signoff3
 hit and geometry banks 1.71 mm2 (6 x 683.1 x 416.54)   1.71 mm2                          macro outlines
 weight banks           0.76 mm2 (4 x 479.78 x 397.5)   0.76 mm2                          macro outlines
-lane outline           about 1223 x 336 um, 0.41 mm2   1223.60 x 399.84 um, 0.489 mm2    lane-signoff3
-die                    about 2620 x 2130 um, 5.5 mm2   2549.32 x 2265.76 um, 5.78 mm2    top-signoff3
+lane outline           about 1223 x 336 um, 0.41 mm2   1223.60 x 372.64 um, 0.456 mm2    lane-1.3
+die                    about 2620 x 2130 um, 5.5 mm2   2549.32 x 2211.36 um, 5.64 mm2    top-1.3
 ====================== =============================== ================================= ===============
 
 Top cells leave out the ten SRAMs and the four lanes. Placed cells are the
 final stage's count, with scan cells, the clock trees and repair buffers.
 The total is four lanes and the top. The lane at ``COLUMNS`` = 4 measured
 30,157 cells in run lane-sizing, before the lane's last RTL change. The
-lane is 64 um taller than planned, so the die is taller too.
+cell counts are release 1.0's; release 1.2's clock gates took the lane to
+27,460 cells from synthesis, and release 1.3 sizes its outline from them
+at 60% (133 rows). The lane is 37 um taller than planned, so the die is
+taller too.
 
 Cycle budget of a lane
 ----------------------
@@ -249,9 +252,10 @@ sinks are balanced to the lanes' registers alike. A gate whose registers
 the placer spread far apart, such as write registers between the
 dispatcher and a bank, stands beside the root instead and drives a leaf for
 each group of its registers, each with its balancing delay behind the
-gate. The clock check follows gate outputs and counts the registers and
-SRAM clock pins behind them, and never a gate, as sinks. The pins of both
-levels stay where release 1.0 placed them.
+gate; so does a gate whose registers lie over 800 um from its tile's tap.
+The clock check follows gate outputs and counts the registers and SRAM
+clock pins behind them, and never a gate, as sinks. From release 1.3 the
+floorplan scripts place the pins of both levels by rule ("Floorplan").
 
 Reset
 -----

@@ -42,6 +42,9 @@ top-eco1      top    2026-12-23 1cc68c4  sign-off   +0.554   0         +0.099 0 
 lane-1.2      lane   2026-12-23 0e57a89  sign-off   +0.237   0         +0.089 0        0     278,792    29,159
 flat-1.2      flat   2026-12-23 0e57a89  routed     +0.054   0         +0.082 -        -     -          -
 top-1.2       top    2026-12-23 0e57a89  sign-off   +0.107   0         +0.085 0        0     189,681    16,115
+lane-1.3      lane   2026-12-23 cd1afa7  sign-off   +0.354   0         +0.104 0        0     283,577    30,252
+flat-1.3      flat   2026-12-23 cd1afa7  routed     +0.140   0         +0.040 -        -     -          -
+top-1.3       top    2026-12-23 cd1afa7  sign-off   +0.253   0         +0.022 0        0     185,854    15,007
 ============= ====== ========== ======== ========== ======== ========= ====== ======== ===== ========== ========
 
 Records: synth-first (first synthesis of both levels, with the lane's units
@@ -114,3 +117,11 @@ The record "Release 1.2" holds the release checks of commit 0e57a89: CI,
 ``make signoff`` and ``signoff run --release`` of both levels in clean
 clones, all passing on layouts identical to those of the rows lane-1.2 and
 top-1.2.
+
+Rows lane-1.3, flat-1.3 and top-1.3 come from the record "Outline at
+60%": release 1.2's RTL in release 1.3's outline, both levels through the
+whole flow, signed off with ``--record``, with flat timing over both levels
+(hold is the worst of both corners). The layouts were built by the flow of
+commit 24cf18b; commit cd1afa7 adds the configurations' goals and feed
+points, the sign-off records and the picture. Cells are sign-off's placed
+count.
