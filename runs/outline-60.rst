@@ -127,7 +127,16 @@ The fixes, all in the flow:
   +0.04 ns.
 
 With these the lane closed at +0.140 / +0.090 ns in the flow and the top's
-ECO was clean in its first round.
+ECO was clean in its first round. Sign-off's worst paths::
+
+  lane setup  +0.354 ns  u_solver.u_multiplier.product_low[12] to u_solver.scaled_product[6]
+  lane hold   +0.104 ns  u_ctrl.id[2] to u_solver.tag[2] (ff)
+  top setup   +0.253 ns  fit_ready to u_collector.u_output.data_q[77]
+  top hold    +0.022 ns  u_bank_if3.u_result.data_q[21] to u_collector.g_result[3].buffer_q[117] (ff)
+
+The top's hold margin is smaller than release 1.2's (+0.085 ns): the ECO
+pads only ends within 0.02 ns at ff, and this one, a result register into
+the collector's buffer, had +0.022 ns.
 
 Before and after
 ----------------
