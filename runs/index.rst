@@ -125,3 +125,8 @@ whole flow, signed off with ``--record``, with flat timing over both levels
 commit 24cf18b; commit cd1afa7 adds the configurations' goals and feed
 points, the sign-off records and the picture. Cells are sign-off's placed
 count.
+
+The record "Release 1.3" holds the release checks of commit cd1afa7: CI,
+``make signoff`` and ``signoff run --release`` of both levels in clean
+clones, all passing on layouts identical to those of the rows lane-1.3 and
+top-1.3.
