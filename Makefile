@@ -267,7 +267,7 @@ feed-check: build/trf_lane/final.def build/trf_top/final.def scripts/feed_points
 .PHONY: solver feed-check
 
 # CONTINUOUS INTEGRATION
-ci: model-test sim window window-bad gate-check gate-check-bad capture-check capture-check-bad duty-check duty-check-bad xcheck bench mutants synth $(FLOW_CI_TARGETS) early equiv solver feed-check
+ci: model-test sim window window-bad gate-check gate-check-bad capture-check capture-check-bad duty-check duty-check-bad survivor-tests survivor-tests-bad xcheck bench mutants synth $(FLOW_CI_TARGETS) early equiv solver feed-check
 
 # FULL SIGN-OFF
 # Outside CI: every level from its own build, the lane first because the top reads its views. The lane's
@@ -279,3 +279,75 @@ signoff: synth $(FLOW_SIGNOFF_TARGETS)
 	signoff run signoff/trf_top.toml 2>&1 | tee build/signoff-full/trf_top.log; test $${PIPESTATUS[0]} -eq 0
 	signoff run signoff/trf_lane.toml -D feed=mirrored --only power,ir --out build/signoff-full/trf_lane-mirrored \
 	  2>&1 | tee build/signoff-full/trf_lane-mirrored.log; test $${PIPESTATUS[0]} -eq 0
+
+# SURVIVOR TESTS
+# Tests for mutants that the locked bench lets through. The lane reset bench resets a lane between clock
+# edges in mid-traffic and holds its control outputs at 0 from the fall of rst_n. A check bound to the
+# solver holds each stage register at every edge without its valid, beside the lane and solver benches.
+# The solver's corner vectors need the largest normalization shift. survivor-tests-bad shows each check
+# failing on copies of the RTL that tests/unit/make_survivors.py writes with the drawn mutations.
+SURVIVOR_DIR ?= build/survivors
+SURVIVOR_BAD := $(SURVIVOR_DIR)/bad
+STAGE_CHECK := tests/unit/trf_solver_stage_check.sv
+SOLVER_CORNERS := tests/cases/solver_corners.hex
+LANE_RESET_FILES := tb/models/sky130_fd_sc_hd__sdlclkp_4.v tests/unit/trf_lane_reset_tb.sv $(STAGE_CHECK)
+LANE_RESET_VECTORS := +VECTORS=$(SURVIVOR_DIR)/vectors/track
+
+# $(call solver_case_run,FILES,CASES,LOG): the solver bench on one case file, which passes on PASS trf_solver_tb
+define solver_case_run
+$(SIM) --top trf_solver_tb $(1) +cases=$(2) > $(3) 2>&1; status=$$?; \
+  if [ $$status -ne 0 ] || ! grep -q '^PASS trf_solver_tb' $(3); then \
+    echo "FAIL $(2) (exit $$status), see $(3)"; tail -n 5 $(3); exit 1; \
+  else echo "PASS $(2)"; fi
+endef
+
+# $(call stage_check_ran,LOG): all three stage checks reported idle edges and no load
+define stage_check_ran
+awk '/^STAGE CHECK / { stages++; if ($$5 == 0 || $$8 != 0) bad++ } \
+  END { if (stages != 3 || bad) { print "stage check: " stages + 0 " of 3 stages reported, " bad + 0 " with a load or no idle edge, see $(1)"; exit 1 } }' $(1)
+endef
+
+survivor-vectors:
+	mkdir -p $(SURVIVOR_DIR)
+	python3 tests/unit/lane_vectors.py $(SURVIVOR_DIR)/vectors > $(SURVIVOR_DIR)/vectors.log
+	python3 tests/unit/solver_corners.py $(SURVIVOR_DIR)/solver_corners.hex > /dev/null
+	@cmp -s $(SURVIVOR_DIR)/solver_corners.hex $(SOLVER_CORNERS) \
+	  || { echo "$(SOLVER_CORNERS) differs from what tests/unit/solver_corners.py writes"; exit 1; }
+
+survivor-tests: survivor-vectors
+	@$(call sim_run,trf_lane_reset_tb,$(LANE_FILES) $(LANE_RESET_FILES),$(LANE_RESET_VECTORS),$(SURVIVOR_DIR)/lane_reset.log)
+	@$(call stage_check_ran,$(SURVIVOR_DIR)/lane_reset.log)
+	@$(call solver_case_run,$(SOLVER_FILES) $(STAGE_CHECK),tests/cases/solver.hex,$(SURVIVOR_DIR)/solver.log)
+	@$(call stage_check_ran,$(SURVIVOR_DIR)/solver.log)
+	@$(call solver_case_run,$(SOLVER_FILES) $(STAGE_CHECK),$(SOLVER_CORNERS),$(SURVIVOR_DIR)/solver_corners.log)
+	@$(call stage_check_ran,$(SURVIVOR_DIR)/solver_corners.log)
+	@grep '^[0-9]* resets,' $(SURVIVOR_DIR)/lane_reset.log
+
+survivor-tests-bad: survivor-vectors
+	mkdir -p $(SURVIVOR_BAD)/vectors
+	python3 tests/unit/make_survivors.py $(SURVIVOR_BAD)
+	@if ( $(call sim_run,trf_lane_reset_tb,$(patsubst rtl/trf_lane_fetch.sv,$(SURVIVOR_BAD)/reset/trf_lane_fetch.sv,$(LANE_FILES)) $(LANE_RESET_FILES),$(LANE_RESET_VECTORS),$(SURVIVOR_BAD)/reset.log) ) > /dev/null; \
+	  then echo "lane reset bench passed a hit read enable that is not reset"; exit 1; fi
+	grep -m 1 'hit_rd_en is x while rst_n is 0' $(SURVIVOR_BAD)/reset.log
+	grep -m 1 'hit_rd_en is 1 while rst_n is 0' $(SURVIVOR_BAD)/reset.log
+	cp $(SURVIVOR_DIR)/vectors/track_* $(SURVIVOR_BAD)/vectors/
+	sed -i '1y/0123456789abcdef/123456789abcdef0/' $(SURVIVOR_BAD)/vectors/track_expected.hex
+	@if ( $(call sim_run,trf_lane_reset_tb,$(LANE_FILES) $(LANE_RESET_FILES),+VECTORS=$(SURVIVOR_BAD)/vectors/track,$(SURVIVOR_BAD)/result.log) ) > /dev/null; \
+	  then echo "lane reset bench passed a wrong expected result"; exit 1; fi
+	grep -m 1 'candidate 0: result' $(SURVIVOR_BAD)/result.log
+	@if ( $(call sim_run,trf_lane_reset_tb,$(patsubst rtl/trf_solver.sv,$(SURVIVOR_BAD)/operand/trf_solver.sv,$(LANE_FILES)) $(LANE_RESET_FILES),$(LANE_RESET_VECTORS),$(SURVIVOR_BAD)/operand_lane.log) ) > /dev/null; \
+	  then echo "stage check passed, in the lane, a first operand loaded without a valid operation"; exit 1; fi
+	grep -m 1 'solver stage 1 register loaded' $(SURVIVOR_BAD)/operand_lane.log
+	@for stage in operand stage2 stage3; do \
+	  if ( $(call solver_case_run,$(patsubst rtl/trf_solver.sv,$(SURVIVOR_BAD)/$$stage/trf_solver.sv,$(SOLVER_FILES)) $(STAGE_CHECK),tests/cases/solver.hex,$(SURVIVOR_BAD)/$$stage.log) ) > /dev/null; \
+	    then echo "stage check passed the solver copy $$stage"; exit 1; fi; \
+	done
+	grep -m 1 'solver stage 1 register loaded' $(SURVIVOR_BAD)/operand.log
+	grep -m 1 'solver stage 2 register loaded' $(SURVIVOR_BAD)/stage2.log
+	grep -m 1 'solver stage 3 register loaded' $(SURVIVOR_BAD)/stage3.log
+	@if ( $(call solver_case_run,$(patsubst rtl/trf_solver.sv,$(SURVIVOR_BAD)/diagonal/trf_solver.sv,$(SOLVER_FILES)),$(SOLVER_CORNERS),$(SURVIVOR_BAD)/diagonal.log) ) > /dev/null; \
+	  then echo "solver corner vectors passed the sign test of A11 inverted"; exit 1; fi
+	grep -m 1 'FAIL vector' $(SURVIVOR_BAD)/diagonal.log
+	@echo "survivor tests fail on every mutated copy and on a wrong expected result"
+
+.PHONY: survivor-vectors survivor-tests survivor-tests-bad
