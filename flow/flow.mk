@@ -323,6 +323,17 @@ check-floorplan-bad: build/trf_lane/floorplan.odb tests/floorplan/one_row_off.tc
 
 .PHONY: check-floorplan-bad
 
+# CLOCK TREE ON A FAR TAP
+# The tree script must stop when a branch lands later than its target: here
+# the north channel's groups beside lane 1 are fed from tap 0.
+check-clock-far-tap: build/trf_top/stitch.odb build/trf_lane/logs/clock.log tests/clock/far_tap.tcl flow/trf_top/htree.tcl
+	mkdir -p build/clock-far-tap
+	FLOW_NETLIST=$(TOP_SYNTH) FLOW_SDC=$(TOP_SDC) $(PNR_RUN) tests/clock/far_tap.tcl > build/clock-far-tap/make.log 2>&1 \
+	  || { tail -n 20 build/clock-far-tap/make.log; exit 1; }
+	grep -h '^PASS\|branches land later' build/clock-far-tap/make.log
+
+.PHONY: check-clock-far-tap
+
 # PICTURE
 # OpenROAD draws the routed top from its DEF.
 build/trf_top/final.png: build/trf_top/final.odb flow/picture.tcl

@@ -4,26 +4,22 @@ source flow/lib/macros.tcl
 source flow/trf_top/htree.tcl
 
 # TREE
-# The trunk, arms, branches and taps are placed by script; the tree builder
-# makes only the leaf subtrees below the tile and spine drivers.
+# The trunk, arms, branches, taps, distributions, gates and leaf drivers are
+# placed by script; the tree builder makes only the subtrees below the gates
+# and leaf drivers, and the script then sizes and balances the whole.
 lassign [lane_insertion build/trf_lane/logs/clock.log] lane_early lane_late
 set lane_mean [expr {($lane_early + $lane_late) / 2.0}]
 puts [format "htree: lane insertion %.3f to %.3f ns, aiming at %.3f" $lane_early $lane_late $lane_mean]
-set leaves [build_htree]
-set leaf_nets {}
-dict for {name leaf} $leaves {
-  lappend leaf_nets [lindex $leaf 1]
-}
-lappend leaf_nets {*}$htree_gated_nets
-# The spine's leaf alone holds some 2,100 registers across the centre band;
-# the router's own bound on skew inside a tree, if it has one, is set tight.
-clock_tree_synthesis -clk_nets $leaf_nets -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  {*}$::env(PNR_CTS_SKEW_LIMIT)
+build_htree
+# The router's own bound on skew inside a tree, if it has one, is set tight.
+clock_tree_synthesis -clk_nets $htree_tree_nets -root_buf sky130_fd_sc_hd__clkbuf_8 \
+  -buf_list $htree_sizes {*}$::env(PNR_CTS_SKEW_LIMIT)
 set_propagated_clock [all_clocks]
 
-# BALANCE
-set target [balance_leaves $leaves $lane_mean]
+# SIZING AND BALANCE
+merge_leaf_drivers
+size_clock_cells
+set target [balance_branches [find_branches] $lane_mean]
 puts [format "htree: every top sink aimed at %.3f ns" $target]
 
 keep_clock_tree

@@ -36,16 +36,16 @@ estimate_parasitics -global_routing
 report_top_timing groute_first
 
 # BALANCE ON THE ROUTES
-# The tree was balanced on wires estimated from the placement; its leaves
-# come out up to 0.5 ns later on the global routes. The delay chains are set
-# again on the routes' estimates, at the slow corner as before and without
-# derates, which the SDC puts back.
+# The tree was balanced on wires estimated from the placement, and its
+# branches come out later on the global routes. The balancing delays and
+# trims are set again on the routes' estimates, at the slow corner as before
+# and without derates, which the SDC puts back.
 global_route -start_incremental
 lassign [lane_insertion build/trf_lane/logs/clock.log] lane_early lane_late
 free_clock_tree
 unset_timing_derate
 set htree_late_only 1
-set target [balance_leaves [find_leaves] [expr {($lane_early + $lane_late) / 2.0}] -global_routing]
+set target [balance_branches [find_branches] [expr {($lane_early + $lane_late) / 2.0}] -global_routing]
 set htree_late_only 0
 puts [format "htree: every top sink aimed at %.3f ns on the global routes" $target]
 keep_clock_tree

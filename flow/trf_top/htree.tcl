@@ -1,5 +1,7 @@
+source flow/lib/clock_sinks.tcl
 set htree_trunk_master sky130_fd_sc_hd__clkbuf_16
-set htree_delay_master sky130_fd_sc_hd__clkbuf_4
+set htree_dist_spacing 350.0
+set htree_stub_reach 250.0
 set htree_leg_spacing 400.0
 
 # LANE INSERTION
@@ -136,48 +138,54 @@ proc clock_leg {prefix input x1 y1 x2 y2 spacing} {
   return $net
 }
 
-# Repeaters along a path of x y points, the first beside its source, so that
-# a spreading buffer with many feeds drives short wires only, and then every
-# spacing um, each at a free site near its place; where there is none, as
-# over an SRAM, the wire runs on to the next. Returns the last net.
-proc clock_feed {prefix input points spacing} {
+# DISTRIBUTION
+# Repeaters along a path of x y points, one every spacing um and, if asked,
+# one at its start and one at its end, each at a free site near its place;
+# where there is none, as over an SRAM, the wire runs on to the next.
+# Returns the points that branches can leave from: net, x and y of each
+# repeater's output.
+proc clock_path {prefix input points spacing {at_start 0} {at_end 1}} {
   global htree_trunk_master
+  set block [ord::get_db_block]
   set net $input
   set index 0
-  set travelled $spacing
+  set travelled 0.0
   set step 20.0
+  set taps {}
   set last_x [lindex $points 0]
   set last_y [lindex $points 1]
-  # The first repeater stands beside the source even where the path starts
-  # over an SRAM, as at the root between the geometry banks: walked to its
-  # first free site instead, it was 700 um out, and eight such wires left
-  # 0.64 ns of slew at the spine's spreading buffer.
-  set output [clock_net ${prefix}_$index]
-  if {[catch {clock_buffer ${prefix}_$index $htree_trunk_master $net $output $last_x $last_y 40}]} {
-    odb::dbInst_destroy [[ord::get_db_block] findInst ${prefix}_$index]
-    odb::dbNet_destroy $output
-  } else {
+  if {$at_start} {
+    set output [clock_net ${prefix}_0]
+    set inst [clock_buffer ${prefix}_0 $htree_trunk_master $net $output $last_x $last_y 40]
+    lappend taps [list $output {*}[pin_centre [$inst findITerm X]]]
     set net $output
-    incr index
-    set travelled 0.0
+    set index 1
   }
   for {set i 2} {$i < [llength $points]} {incr i 2} {
     set x2 [lindex $points $i]
     set y2 [lindex $points [expr {$i + 1}]]
     set length [expr {abs($x2 - $last_x) + abs($y2 - $last_y)}]
-    for {set along $step} {$along < $length} {set along [expr {$along + $step}]} {
+    if {$length == 0} {
+      continue
+    }
+    for {set along $step} {$along <= $length + 0.01} {set along [expr {$along + $step}]} {
       set travelled [expr {$travelled + $step}]
-      if {$travelled < $spacing} {
+      set end [expr {$at_end && $i == [llength $points] - 2 && $along + $step > $length + 0.01}]
+      if {$travelled < $spacing && !$end} {
+        continue
+      }
+      if {$travelled < $spacing / 2.0 && $end} {
         continue
       }
       set x [expr {$last_x + ($x2 - $last_x) * $along / $length}]
       set y [expr {$last_y + ($y2 - $last_y) * $along / $length}]
       set output [clock_net ${prefix}_$index]
-      if {[catch {clock_buffer ${prefix}_$index $htree_trunk_master $net $output $x $y 15}]} {
-        odb::dbInst_destroy [[ord::get_db_block] findInst ${prefix}_$index]
+      if {[catch {clock_buffer ${prefix}_$index $htree_trunk_master $net $output $x $y 15} inst]} {
+        odb::dbInst_destroy [$block findInst ${prefix}_$index]
         odb::dbNet_destroy $output
         continue
       }
+      lappend taps [list $output {*}[pin_centre [$inst findITerm X]]]
       set net $output
       incr index
       set travelled 0.0
@@ -185,71 +193,131 @@ proc clock_feed {prefix input points spacing} {
     set last_x $x2
     set last_y $y2
   }
-  return $net
+  return $taps
+}
+
+# A region's distribution: a spreading buffer beside its source, which takes
+# the region's balancing delay ahead of it, and legs of repeaters from there.
+# A leg starts at the spreading buffer (-1) or at the end of an earlier leg.
+# With -at_source the legs start at the source itself, which then carries no
+# balancing delay. Returns every point that a branch can leave from.
+proc clock_distribution {region source_net x y legs {where {}}} {
+  global htree_trunk_master htree_dist_spacing
+  if {$where eq "-at_source"} {
+    set root_net $source_net
+    set root_x $x
+    set root_y $y
+    set points {}
+  } else {
+    set root_net [clock_net clk_${region}_dist_root]
+    set root [clock_buffer clk_${region}_dist_root $htree_trunk_master $source_net $root_net $x $y 40]
+    lassign [pin_centre [$root findITerm X]] root_x root_y
+    set points [list [list $root_net $root_x $root_y]]
+  }
+  set ends {}
+  set index 0
+  foreach leg $legs {
+    set path [lassign $leg from]
+    set start [expr {$from < 0 ? [list $root_net $root_x $root_y] : [lindex $ends $from]}]
+    lassign $start net start_x start_y
+    set taps [clock_path clk_${region}_dist_leg$index $net [list $start_x $start_y {*}$path] $htree_dist_spacing]
+    lappend points {*}$taps
+    lappend ends [expr {[llength $taps] > 0 ? [lindex $taps end] : $start}]
+    incr index
+  }
+  return $points
+}
+
+# REGIONS
+# The lanes' bank-facing channels belong to the tile of the lane above or
+# below them; the rest of the die, between the SRAM rows, is the centre band.
+# A group in a channel more than htree_tile_reach um from its tile's tap
+# hangs from the centre band instead, which aims at the same arrival: tile
+# 0's result registers, placed beside lane 1 600 um from tap 1, landed 0.11
+# ns late from tile 1's distribution with no balancing delay ahead of it.
+set htree_tile_reach 450.0
+proc region_of {x y} {
+  set region [placed_region $x $y]
+  if {[string match tile* $region]} {
+    lassign [dict get $::htree_taps [string index $region end]] tap_name tap_x tap_y
+    if {abs($x - $tap_x) + abs($y - $tap_y) > $::htree_tile_reach} {
+      return centre
+    }
+  }
+  return $region
+}
+
+proc placed_region {x y} {
+  set units [[ord::get_db_block] getDefUnits]
+  set north [[find_macro sky130_sram_* u_hit_bank0] getBBox]
+  set south [[find_macro sky130_sram_* u_hit_bank2] getBBox]
+  set west [[find_macro sky130_sram_* u_geo_bank0] getBBox]
+  set east [[find_macro sky130_sram_* u_geo_bank1] getBBox]
+  set middle [expr {([$west xMax] + [$east xMin]) / 2.0 / $units}]
+  if {$y >= [$north yMax] / double($units)} {
+    return [expr {$x < $middle ? "tile0" : "tile1"}]
+  } elseif {$y <= [$south yMin] / double($units)} {
+    return [expr {$x < $middle ? "tile2" : "tile3"}]
+  }
+  return centre
+}
+
+proc group_centre {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [pin_centre $iterm] sink_x sink_y
+    set x [expr {$x + $sink_x / [llength $iterms]}]
+    set y [expr {$y + $sink_y / [llength $iterms]}]
+  }
+  return [list $x $y]
+}
+
+# BRANCHES
+# A branch leaves its region's distribution at the point nearest to where
+# it goes, through a local buffer beside the point, so that the legs'
+# repeaters drive only the next one and the local buffers: with the
+# branches on the legs themselves, a repeater took 0.5 ns, and the centre
+# band's far ends landed 0.3 ns late with no balancing delay at all. Over
+# htree_stub_reach um away, the branch has repeaters of its own, the first
+# beside the point, so that a trim there drives a short wire, and then every
+# spacing um. Returns the net that reaches x y.
+proc clock_branch {prefix points x y} {
+  global htree_dist_spacing htree_stub_reach
+  set block [ord::get_db_block]
+  set best {}
+  set best_distance Inf
+  foreach point $points {
+    lassign $point net point_x point_y
+    set distance [expr {abs($x - $point_x) + abs($y - $point_y)}]
+    if {$distance < $best_distance} {
+      set best $point
+      set best_distance $distance
+    }
+  }
+  lassign $best net point_x point_y
+  set local_name [[net_driver $net] getName]_local
+  set local [$block findInst $local_name]
+  if {$local eq "NULL"} {
+    set local_net [clock_net $local_name]
+    clock_buffer $local_name $::htree_trunk_master $net $local_net $point_x $point_y 40
+  } else {
+    set local_net [[$local findITerm X] getNet]
+  }
+  if {$best_distance <= $htree_stub_reach} {
+    return $local_net
+  }
+  set stubs [clock_path ${prefix}_stub $local_net [list $point_x $point_y $x $point_y $x $y] $htree_dist_spacing 1 0]
+  if {[llength $stubs] == 0} {
+    return $local_net
+  }
+  return [lindex [lindex $stubs end] 0]
 }
 
 proc pin_centre {iterm_or_bterm} {
   set units [[ord::get_db_block] getDefUnits]
   set box [$iterm_or_bterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
-}
-
-# DELAY CHAINS
-# Buffers inserted between a subtree's driver net and its leaf driver, next
-# to the leaf driver.
-proc chain_length {leaf} {
-  set count 0
-  set inst $leaf
-  while {1} {
-    set driver_net [[$inst findITerm A] getNet]
-    set driver {}
-    foreach iterm [$driver_net getITerms] {
-      if {[$iterm isOutputSignal] && [string match *_delay_* [[$iterm getInst] getName]]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq {}} {
-      return $count
-    }
-    incr count
-    set inst $driver
-  }
-}
-
-proc add_delay_cells {leaf count} {
-  global htree_delay_master
-  set block [ord::get_db_block]
-  set prefix [string map {_leaf {}} [$leaf getName]]
-  lassign [pin_centre [$leaf findITerm A]] x y
-  for {set step 0} {$step < $count} {incr step} {
-    set index [chain_length $leaf]
-    set input [[$leaf findITerm A] getNet]
-    set output [clock_net ${prefix}_delay_net_$index]
-    [$leaf findITerm A] disconnect
-    [$leaf findITerm A] connect $output
-    clock_buffer ${prefix}_delay_$index $htree_delay_master $input $output $x $y
-  }
-}
-
-proc remove_delay_cells {leaf count} {
-  set block [ord::get_db_block]
-  for {set step 0} {$step < $count} {incr step} {
-    set net [[$leaf findITerm A] getNet]
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq {} || ![string match *_delay_* [$driver getName]]} {
-      return
-    }
-    set input [[$driver findITerm A] getNet]
-    [$leaf findITerm A] disconnect
-    [$leaf findITerm A] connect $input
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-  }
 }
 
 # ARRIVALS
@@ -282,38 +350,6 @@ proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# A leaf driver for a group of sinks, beside its source with -at_source,
-# else at the sinks' centre and fed from the source. Returns the leaf as a
-# dictionary entry: driver, net and sinks.
-proc clock_leaf {name source_net source_x source_y sinks {where {}} {spacing 400.0} {via_y {}}} {
-  global htree_trunk_master
-  set x 0.0
-  set y 0.0
-  foreach iterm $sinks {
-    lassign [pin_centre $iterm] sink_x sink_y
-    set x [expr {$x + $sink_x / [llength $sinks]}]
-    set y [expr {$y + $sink_y / [llength $sinks]}]
-  }
-  if {$where eq "-at_source"} {
-    set input $source_net
-    set x [expr {$source_x + 6}]
-    set y $source_y
-  } else {
-    if {$via_y eq {}} {
-      set path [list $source_x $source_y $x $source_y $x $y]
-    } else {
-      set path [list $source_x $source_y $source_x $via_y $x $via_y $x $y]
-    }
-    set input [clock_feed ${name}_feed $source_net $path $spacing]
-  }
-  set net [clock_net $name]
-  clock_buffer ${name}_leaf $htree_trunk_master $input $net $x $y 150
-  foreach iterm $sinks {
-    $iterm connect $net
-  }
-  return [dict create $name [list ${name}_leaf [$net getName] $sinks]]
-}
-
 # Bank and pin of an SRAM clock pin, such as hit_bank2_clk1.
 proc sram_pin_name {iterm} {
   regexp {u_([a-z]+_bank[0-9]+)} [[$iterm getInst] getName] -> bank
@@ -327,8 +363,33 @@ proc gate_name {gate} {
   return [string map {\\ {} . _ / _ [ _ ] _} [regsub {\.u_cell$} [$gate getName] {}]]
 }
 
-# Sinks in groups whose members lie within span um of the group's first.
+# Sinks in groups whose members lie within span um of the group's first,
+# and of at most htree_group_size sinks, a larger group being cut along its
+# longer side: the tree builder gave 260 registers three levels, 0.4 ns
+# more than two, and the centre band's far ends had no time to spare.
+set htree_group_size 96
 proc sink_clusters {sinks span} {
+  set groups {}
+  foreach group [near_clusters $sinks $span] {
+    set count [llength $group]
+    set parts [expr {int(ceil(double($count) / $::htree_group_size))}]
+    if {$parts <= 1} {
+      lappend groups $group
+      continue
+    }
+    set xs [lmap iterm $group {lindex [pin_centre $iterm] 0}]
+    set ys [lmap iterm $group {lindex [pin_centre $iterm] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -real -index 1 [lmap iterm $group {list $iterm [lindex [pin_centre $iterm] $axis]}]]
+    set size [expr {int(ceil(double($count) / $parts))}]
+    for {set first 0} {$first < $count} {incr first $size} {
+      lappend groups [lmap entry [lrange $sorted $first [expr {$first + $size - 1}]] {lindex $entry 0}]
+    }
+  }
+  return $groups
+}
+
+proc near_clusters {sinks span} {
   set clusters {}
   foreach iterm $sinks {
     lassign [pin_centre $iterm] x y
@@ -348,14 +409,50 @@ proc sink_clusters {sinks span} {
   return [lmap cluster $clusters {lindex $cluster 2}]
 }
 
-# GATED LEAVES
-# A clock gate stands beside the sinks behind it, with the leaf driver and
-# its balancing chain ahead of it, so that the sinks rather than the gate are
-# aimed at the lanes' registers. A gate in front of an SRAM pin drives it
-# directly; one in front of registers gets a tree of its own from the tree
-# builder, whose nets collect in htree_gated_nets. Returns the leaf, whose
-# sinks are those behind the gate.
-set htree_gated_nets {}
+# LEAVES AND GATES
+# A leaf driver stands at the centre of a group of registers that no gate
+# holds, and the tree builder makes the tree below it.
+set htree_tree_nets {}
+proc clock_leaf {name points sinks} {
+  global htree_trunk_master htree_tree_nets
+  lassign [group_centre $sinks] x y
+  set input [clock_branch $name $points $x $y]
+  set net [clock_net $name]
+  clock_buffer ${name}_leaf $htree_trunk_master $input $net $x $y 150
+  foreach iterm $sinks {
+    $iterm connect $net
+  }
+  lappend htree_tree_nets [$net getName]
+}
+
+# The tree builder puts a root buffer of its own below each leaf driver,
+# beside it. That buffer then becomes the leaf driver and ours goes, which
+# saves a stage on the way to the group.
+proc merge_leaf_drivers {} {
+  set block [ord::get_db_block]
+  set merged 0
+  foreach inst [$block getInsts] {
+    if {![string match clk_*_leaf [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || ![string match *__clkbuf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set root [[lindex $loads 0] getInst]
+    set input [[$inst findITerm A] getNet]
+    set name [$inst getName]
+    odb::dbInst_destroy $inst
+    [$root findITerm A] disconnect
+    odb::dbNet_destroy $output
+    [$root findITerm A] connect $input
+    $root rename $name
+    incr merged
+  }
+  puts "htree: $merged leaf drivers merged with the tree builder's root buffers"
+}
+
 proc is_clock_gate {inst} {
   return [string match *__sdlclkp_* [[$inst getMaster] getName]]
 }
@@ -370,147 +467,487 @@ proc gated_sinks {gate} {
   return $behind
 }
 
-proc channel_order {y a b} {
-  return [expr {abs($a - $y) < abs($b - $y) ? -1 : 1}]
+# A gate stands beside its sinks, at the centre or, where that lies over an
+# SRAM, beside the nearest sink with a free site.
+proc place_gate {gate sinks} {
+  lassign [group_centre $sinks] x y
+  set spots [list [list 0.0 $x $y]]
+  foreach iterm $sinks {
+    lassign [pin_centre $iterm] sink_x sink_y
+    lappend spots [list [expr {abs($sink_x - $x) + abs($sink_y - $y)}] $sink_x $sink_y]
+  }
+  foreach spot [lsort -real -index 0 $spots] {
+    if {![catch {place_clock_cell $gate [lindex $spot 1] [lindex $spot 2] 60}]} {
+      return
+    }
+  }
+  error "place_gate: no free site beside the sinks of [$gate getName]"
 }
 
-proc gated_leaf {name source_net source_x source_y gate_iterm} {
-  global htree_gated_nets htree_trunk_master
-  set gate [$gate_iterm getInst]
+# A gate whose registers the placer spread apart is cloned, one copy beside
+# each group of them, each copy with the gate's enable and test enable. A
+# bank interface's capture registers line up along their SRAM's read port,
+# which spans 387 um on a hit bank, so registers within 450 um of each other
+# make one group. Every copy hangs from the distribution of the region in
+# which its group lies.
+proc gated_leaves {gate distributions} {
+  global htree_tree_nets
+  set block [ord::get_db_block]
   set gated_net [[$gate findITerm GCLK] getNet]
   $gated_net setSigType CLOCK
   set behind [gated_sinks $gate]
   if {[llength $behind] == 0} {
-    error "gated_leaf: [$gate getName] drives no sink"
+    error "gated_leaves: [$gate getName] drives no sink"
   }
-  set x 0.0
-  set y 0.0
-  set macro 0
-  foreach iterm $behind {
-    lassign [pin_centre $iterm] sink_x sink_y
-    set x [expr {$x + $sink_x / [llength $behind]}]
-    set y [expr {$y + $sink_y / [llength $behind]}]
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set macro 1
+  set macro [expr {[llength $behind] == 1 && [[[[lindex $behind 0] getInst] getMaster] isBlock]}]
+  set groups [expr {$macro ? [list $behind] : [sink_clusters $behind 450.0]}]
+  set copy 0
+  foreach group $groups {
+    if {$copy == 0} {
+      set inst $gate
+      set net $gated_net
+    } else {
+      set inst [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone$copy]
+      set net [clock_net [gate_name $gate]_clone$copy]
+      foreach pin {GATE SCE} {
+        [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$inst findITerm GCLK] connect $net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
     }
-  }
-  # Over an SRAM there is no row: the gate then goes beside the sink nearest
-  # to the centre that has a free site.
-  set spots [list [list 0.0 $x $y]]
-  foreach iterm $behind {
-    lassign [pin_centre $iterm] sink_x sink_y
-    lappend spots [list [expr {abs($sink_x - $x) + abs($sink_y - $y)}] $sink_x $sink_y]
-  }
-  set placed 0
-  foreach spot [lsort -real -index 0 $spots] {
-    if {![catch {place_clock_cell $gate [lindex $spot 1] [lindex $spot 2] 60}]} {
-      set placed 1
-      break
-    }
-  }
-  if {!$placed} {
-    error "gated_leaf: no free site beside the sinks of [$gate getName]"
-  }
-  # A bank interface's capture registers line up along their SRAM's read
-  # port, which spans 387 um on a hit bank, so a gate's registers within
-  # 450 um of each other make one group.
-  set clusters [expr {$macro ? [list $behind] : [sink_clusters $behind 450.0]}]
-  # A group beyond its tile's own lane, over 800 um from the tap, hangs from
-  # the root as well: tile 2's result registers beside lane 3, fed 1.2 mm
-  # along the channel from their tap, came 0.77 ns late.
-  set far [expr {!$macro && abs($x - $source_x) + abs($y - $source_y) > 800.0}]
-  if {[llength $clusters] == 1 && !$far} {
+    place_gate $inst $group
+    lassign [pin_centre [$inst findITerm CLK]] x y
+    set name [gate_name $inst]
+    set input [clock_branch $name [dict get $distributions [region_of {*}[group_centre $group]]] $x $y]
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $input
     if {!$macro} {
-      lappend htree_gated_nets [$gated_net getName]
+      lappend htree_tree_nets [$net getName]
     }
-    set leaf [clock_leaf $name $source_net $source_x $source_y [list $gate_iterm]]
-    return [dict create $name [list ${name}_leaf [lindex [dict get $leaf $name] 1] $behind]]
+    incr copy
   }
+  return [expr {$copy - 1}]
+}
 
-  # Registers of one gate can lie far apart, such as write registers that
-  # the placer spread between the dispatcher and a bank. One tree below the
-  # gate then spanned 1.5 mm and came up to 2 ns late, and a gate at their
-  # centre fed from its tile's tap left its far group 1.9 ns late. Such a
-  # gate stands beside the root instead, at the head of its subtree, and
-  # drives a leaf for each group of its registers, each with its own
-  # balancing chain behind the gate; the buffer ahead of it has no chain.
-  # Their feeds leave the root up or down to the channel beside the geometry
-  # banks and run along it, with a repeater every 300 um: along the spine,
-  # over the banks, one wire ran 700 um without a site and left 0.53 ns of
-  # slew.
-  lassign $::htree_gate_root root_net root_x root_y
-  set placed 0
-  foreach offset {-24 24 -48 48 -72 72} {
-    if {![catch {place_clock_cell $gate $root_x [expr {$root_y + $offset}] 60}]} {
-      set placed 1
-      break
+# CHAINS
+# Delay cells ahead of a pin, named prefix_N: a region's balancing delay
+# ahead of its distribution, or a branch's trim where it leaves the
+# distribution. The library's clock delay cells give a nanosecond for about
+# the power of one clkbuf_8, so they take the bulk and a small buffer the rest.
+set htree_delay_masters {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1
+  sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_2}
+set htree_delay_estimate [dict create sky130_fd_sc_hd__clkdlybuf4s50_1 0.95 sky130_fd_sc_hd__clkdlybuf4s25_1 0.50 \
+  sky130_fd_sc_hd__clkdlybuf4s15_1 0.33 sky130_fd_sc_hd__clkbuf_2 0.14]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
     }
   }
-  if {!$placed} {
-    error "gated_leaf: no free site beside the root for [$gate getName]"
+  return {}
+}
+
+# The chain's cells, first to last.
+proc chain_cells {iterm prefix} {
+  set cells {}
+  set net [$iterm getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq {} || ![regexp "^[regsub -all {\W} $prefix {\\\0}]_\[0-9\]+\$" [$driver getName]]} {
+      return $cells
+    }
+    set cells [linsert $cells 0 $driver]
+    set net [[$driver findITerm A] getNet]
   }
-  lassign [pin_centre $gate_iterm] gate_x gate_y
-  set head_net [clock_net ${name}_head]
-  clock_buffer ${name}_head $htree_trunk_master $root_net $head_net $gate_x $gate_y 60
-  $gate_iterm connect $head_net
-  foreach iterm $behind {
+}
+
+proc chain_delay {iterm prefix} {
+  set cells [chain_cells $iterm $prefix]
+  if {[llength $cells] == 0} {
+    return 0.0
+  }
+  return [expr {[pin_arrival [iterm_name $iterm]] - [pin_arrival [[lindex $cells 0] getName]/A]}]
+}
+
+# Cells for a delay, coarse ones first.
+proc compose_delay {delay} {
+  global htree_delay_masters htree_delay_estimate
+  set finest [dict get $htree_delay_estimate [lindex $htree_delay_masters end]]
+  set masters {}
+  foreach master $htree_delay_masters {
+    set step [dict get $htree_delay_estimate $master]
+    while {$delay >= $step - $finest / 2.0} {
+      lappend masters $master
+      set delay [expr {$delay - $step}]
+    }
+  }
+  return $masters
+}
+
+# The chain ahead of a pin is replaced by the masters given, placed beside
+# the pin, so that its last cell drives a short wire: at the point where a
+# long branch leaves the distribution, its first repeater stands, and a
+# short branch has its trim beside its gate or leaf driver. A trim at the
+# point ahead of a 250 um wire took twice its estimate, and rounds swung
+# between too much and none.
+proc set_chain {iterm prefix masters} {
+  set block [ord::get_db_block]
+  set cells [chain_cells $iterm $prefix]
+  if {[lmap cell $cells {[$cell getMaster] getName}] eq $masters} {
+    return 0
+  }
+  if {[llength $cells] > 0} {
+    set input [[[lindex $cells 0] findITerm A] getNet]
     $iterm disconnect
-  }
-  set units [[ord::get_db_block] getDefUnits]
-  set geometry [[find_macro sky130_sram_* u_geo_bank0] getBBox]
-  set channels [list [expr {[$geometry yMax] / double($units) + 20}] [expr {[$geometry yMin] / double($units) - 20}]]
-  set leaves {}
-  set part 0
-  foreach cluster $clusters {
-    set cluster_y 0.0
-    foreach iterm $cluster {
-      set cluster_y [expr {$cluster_y + [lindex [pin_centre $iterm] 1] / [llength $cluster]}]
+    $iterm connect $input
+    set nets [lmap cell $cells {[$cell findITerm X] getNet}]
+    foreach cell $cells {
+      odb::dbInst_destroy $cell
     }
-    set via_y [lindex [lsort -real -command [list channel_order $cluster_y] $channels] 0]
-    set leaves [dict merge $leaves [clock_leaf ${name}_part$part $gated_net $gate_x $gate_y $cluster {} 300.0 $via_y]]
-    incr part
+    foreach net $nets {
+      if {[llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
   }
-  return $leaves
+  set input [$iterm getNet]
+  lassign [pin_centre $iterm] x y
+  set index 0
+  foreach master $masters {
+    set output [clock_net ${prefix}_$index]
+    clock_buffer ${prefix}_$index $master $input $output $x $y 60
+    set input $output
+    incr index
+  }
+  $iterm disconnect
+  $iterm connect $input
+  return 1
+}
+
+# Delay of each kind of delay cell as placed, for the next round's choice.
+proc measure_delay_cells {} {
+  global htree_delay_masters htree_delay_estimate
+  set sums [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $htree_delay_masters || ![regexp {_(delay|trim)_[0-9]+$} [$inst getName]]} {
+      continue
+    }
+    set delay [expr {[pin_arrival [$inst getName]/X] - [pin_arrival [$inst getName]/A]}]
+    dict lappend sums $master $delay
+  }
+  dict for {master delays} $sums {
+    dict set htree_delay_estimate $master [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+  }
+}
+
+# BRANCHES OF A SAVED TREE
+# Every gate and leaf driver with its sinks, the pin ahead of which its trim
+# stands (its first stub repeater's, or its own clock pin) and its region.
+proc find_branches {} {
+  set block [ord::get_db_block]
+  set branches [dict create]
+  foreach inst [$block getInsts] {
+    if {[is_clock_gate $inst]} {
+      set name [gate_name $inst]
+      set pin [$inst findITerm CLK]
+    } elseif {[regexp {^(clk_\w+)_leaf$} [$inst getName] -> name]} {
+      set pin [$inst findITerm A]
+    } else {
+      continue
+    }
+    set stub [$block findInst ${name}_stub_0]
+    set anchor [expr {$stub eq "NULL" ? $pin : [$stub findITerm A]}]
+    set sinks [dict get [trace_clock_sinks [[$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "X"}]] getNet]] sinks]
+    if {[llength $sinks] == 0} {
+      error "find_branches: [$inst getName] reaches no sink"
+    }
+    set driver [net_driver [$anchor getNet]]
+    while {$driver ne {} && [regexp "^${name}_trim_\[0-9\]+\$" [$driver getName]]} {
+      set driver [net_driver [[$driver findITerm A] getNet]]
+    }
+    if {$driver eq {} || ![regexp {^clk_(tile[0-3]|centre)_dist_\w+_local$} [$driver getName] -> region]} {
+      error "find_branches: [$inst getName] does not hang from a distribution"
+    }
+    dict set branches $name [list [iterm_name $anchor] $region $sinks [$driver getName]]
+  }
+  return $branches
+}
+
+# BALANCE
+# Every branch is aimed at the mean tap arrival plus the lane's insertion.
+# A region's balancing delay is what its latest branch lacks; a point of the
+# distribution gets a trim ahead of its local buffer for what all its
+# branches lack beyond that, and each branch one of its own for the rest.
+# A branch that lands later than the target with no balancing delay ahead
+# of it cannot be mended by delay: that stops the tree. After four changes
+# a chain does not go back to the cells it had two rounds before, so that
+# rounds cannot swing between two choices.
+proc balance_branches {branches lane_mean {wires -placement} {tolerance 0.06}} {
+  set block [ord::get_db_block]
+  set tried [dict create]
+  for {set round 0} {$round < 12} {incr round} {
+    estimate_parasitics $wires
+    measure_delay_cells
+    set tap_sum 0.0
+    foreach tile {0 1 2 3} {
+      set tap_sum [expr {$tap_sum + [pin_arrival u_lane$tile/clk]}]
+    }
+    set target [expr {$tap_sum / 4 + $lane_mean}]
+
+    # Earliness of each branch with no delay ahead of it.
+    set now [dict create]
+    set free [dict create]
+    set worst 0.0
+    set worst_name {}
+    dict for {name branch} $branches {
+      lassign $branch anchor region sinks local
+      set root [$block findInst clk_${region}_dist_root]
+      set chains [list \
+        head $region [expr {$root eq "NULL" ? {} : [iterm_name [$root findITerm A]]}] clk_${region}_delay \
+        point $local ${local}/A ${local}_trim \
+        branch $name $anchor ${name}_trim]
+      set total 0.0
+      foreach {level key pin prefix} $chains {
+        if {![dict exists $now $level $key]} {
+          dict set now $level $key [list $pin $prefix [expr {$pin eq {} ? 0.0 : [chain_delay [find_iterm $pin] $prefix]}]]
+        }
+        set total [expr {$total + [lindex [dict get $now $level $key] 2]}]
+      }
+      set error [expr {$target - [mean_arrival_names $sinks]}]
+      if {abs($error) > $worst} {
+        set worst [expr {abs($error)}]
+        set worst_name $name
+      }
+      dict set free $name [expr {$error + $total}]
+    }
+    puts [format "htree: round %d, branches within %.3f ns of %.3f (%s)" $round $worst $target $worst_name]
+    dict for {name branch} $branches {
+      set error [expr {$target - [mean_arrival_names [lindex $branch 2]]}]
+      if {abs($error) > 0.2} {
+        puts [format "htree:   %s %+.3f ns, free %.3f, at %s, chains %s" $name [expr {-$error}] [dict get $free $name] [lindex $branch 3] \
+          [join [lmap level {head point branch} key [list [lindex $branch 1] [lindex $branch 3] $name] {format %.3f [lindex [dict get $now $level $key] 2]}] /]]
+      }
+    }
+    if {$worst <= $tolerance && $round > 0} {
+      return $target
+    }
+
+    # Delay wanted at each level: the least of what the branches below lack.
+    # Once the upper levels stay, they are taken as they stand.
+    set wanted [dict create]
+    if {$round >= 4} {
+      foreach level {head point} {
+        dict for {key chain} [dict get $now $level] {
+          dict set wanted $level $key [lindex $chain 2]
+        }
+      }
+    }
+    foreach level [expr {$round < 4 ? {head point branch} : {branch}}] {
+      dict for {name branch} $branches {
+        lassign $branch anchor region sinks local
+        set key [dict get {head 1 point 3 branch -} $level]
+        set key [expr {$key eq "-" ? $name : [lindex $branch $key]}]
+        set lack [dict get $free $name]
+        foreach upper {head point} index {1 3} {
+          if {$upper eq $level} {
+            break
+          }
+          set lack [expr {$lack - [dict get $wanted $upper [lindex $branch $index]]}]
+        }
+        if {$level eq "head" && [lindex [dict get $now head $key] 0] eq {}} {
+          if {$lack < -$tolerance} {
+            dict lappend late $region [format "%s %+.3f" $name [expr {-$lack}]]
+          }
+          set lack 0.0
+        }
+        if {![dict exists $wanted $level $key] || $lack < [dict get $wanted $level $key]} {
+          dict set wanted $level $key $lack
+        }
+      }
+    }
+    dict for {region delay} [dict get $wanted head] {
+      if {$delay < -$tolerance} {
+        set names {}
+        dict for {name branch} $branches {
+          if {[lindex $branch 1] eq $region && [dict get $free $name] < -$tolerance} {
+            lappend names [format "%s %+.3f" $name [expr {-[dict get $free $name]}]]
+          }
+        }
+        error "balance_branches: in $region, branches land later than the target $target ns with no balancing delay: [join $names {, }]"
+      }
+    }
+    if {[info exists late]} {
+      dict for {region names} $late {
+        error "balance_branches: in $region, branches land later than the target $target ns with no balancing delay: [join $names {, }]"
+      }
+    }
+
+    # Chains that are off by more than the tolerance get new cells. After
+    # four rounds the balancing delays and the points' trims stay as they
+    # are and only the branches' trims move, each on its own.
+    set changed 0
+    foreach level [expr {$round < 4 ? {head point branch} : {branch}}] {
+      dict for {key delay} [dict get $wanted $level] {
+        lassign [dict get $now $level $key] pin prefix built
+        if {$pin eq {} || abs($delay - $built) <= $tolerance} {
+          continue
+        }
+        # The last cell's delay depends on the wire that it drives, so the
+        # chain's own error against the estimates is carried over.
+        set cells [chain_cells [find_iterm $pin] $prefix]
+        set estimate 0.0
+        foreach cell $cells {
+          set estimate [expr {$estimate + [dict get $::htree_delay_estimate [[$cell getMaster] getName]]}]
+        }
+        set correction [expr {[llength $cells] > 0 ? $built - $estimate : 0.0}]
+        set masters [compose_delay [expr {$delay - $correction}]]
+        set history [expr {[dict exists $tried $prefix] ? [dict get $tried $prefix] : {}}]
+        if {[llength $history] >= 4 && [lindex $history end-1] eq $masters} {
+          continue
+        }
+        dict lappend tried $prefix $masters
+        incr changed [set_chain [find_iterm $pin] $prefix $masters]
+      }
+    }
+    puts "htree: round $round changed $changed chains"
+    if {$changed == 0} {
+      return $target
+    }
+  }
+  puts "htree: the branches did not settle in 12 rounds"
+  return $target
+}
+
+proc find_iterm {name} {
+  set slash [string last / $name]
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+  return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+}
+
+proc mean_arrival_names {names} {
+  set sum 0.0
+  foreach name $names {
+    set sum [expr {$sum + [pin_arrival $name]}]
+  }
+  return [expr {$sum / [llength $names]}]
+}
+
+# SIZING
+# Each clock cell below the taps is the smallest of the sizes that keeps the
+# slew at every pin of its net within the tree's target, taken from the
+# sinks upward so that each cell sees its final load. The distributions'
+# repeaters drive 350 um and more each and are held to a tighter slew: at
+# 0.30 ns they came out as clkbuf_4, about 0.45 ns a stage, and the far
+# ends of the centre band landed 1.9 ns later than the lanes' registers.
+set htree_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set htree_slew_target 0.25
+set htree_dist_slew_target 0.15
+set htree_gate_sizes {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+set htree_size_gates 1
+
+proc slew_target {inst} {
+  if {[regexp {_(dist|stub)_} [$inst getName]] && ![string match *_local [$inst getName]]} {
+    return $::htree_dist_slew_target
+  }
+  return $::htree_slew_target
+}
+
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [sta::find_pin [iterm_name $iterm]]
+    foreach property {slew_max_rise slew_max_fall} {
+      set worst [expr {max($worst, [get_property $pin $property])}]
+    }
+  }
+  return $worst
+}
+
+proc clock_depth {inst} {
+  set depth 0
+  set net [[$inst findITerm [expr {[is_clock_gate $inst] ? "CLK" : "A"}]] getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq {} || [$driver findITerm A] eq "NULL"} {
+      return $depth
+    }
+    incr depth
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc size_clock_cells {{wires -placement}} {
+  global htree_sizes htree_slew_target htree_gate_sizes htree_size_gates
+  set block [ord::get_db_block]
+  estimate_parasitics $wires
+  set cells {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq {} || [$driver getName] eq "" || [regexp {^clk_(trunk|root$|arm_|branch_|tap[0-3]$)} [$driver getName]]} {
+      continue
+    }
+    if {[[$driver getMaster] getName] in $htree_sizes || ($htree_size_gates && [is_clock_gate $driver])} {
+      lappend cells [list [clock_depth $driver] $driver]
+    }
+  }
+  set sized [dict create]
+  foreach entry [lsort -integer -decreasing -index 0 $cells] {
+    set inst [lindex $entry 1]
+    set gate [is_clock_gate $inst]
+    set output [[$inst findITerm [expr {$gate ? "GCLK" : "X"}]] getNet]
+    foreach master [expr {$gate ? $htree_gate_sizes : $htree_sizes}] {
+      replace_cell [get_cells [$inst getName]] [get_lib_cells */$master]
+      if {[net_slew $output] <= [slew_target $inst]} {
+        break
+      }
+    }
+    dict incr sized [[$inst getMaster] getName]
+  }
+  set over 0
+  foreach entry $cells {
+    set inst [lindex $entry 1]
+    if {[net_slew [[$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "X"}]] getNet]] > [slew_target $inst]} {
+      incr over
+    }
+  }
+  puts "htree: clock cells sized: [join [lmap {master count} $sized {format "%d %s" $count [string map {sky130_fd_sc_hd__ {}} $master]}] {, }]; $over nets over their slew target at the largest"
 }
 
 # BUILD
 # The trunk climbs the west channel to the spine and runs along it to the
 # root between the geometry banks. Arms lead from the root back along the
 # spine to the tile gaps, where branches go up and down to one tap under
-# each lane's bank-facing edge. Every top sink is aimed at the lanes'
-# registers rather than at the taps, by a chain of clock buffers ahead of
-# each leaf. Returns the leaves: driver, net and sinks of each.
+# each lane's bank-facing edge. Each tap feeds its tile's distribution and
+# the root the centre band's, and every gate and register group hangs from
+# the distribution of the region in which it is placed.
 proc build_htree {} {
-  global htree_trunk_master htree_leg_spacing
+  global htree_trunk_master htree_leg_spacing htree_tree_nets
   set block [ord::get_db_block]
   set units [$block getDefUnits]
   set die [$block getDieArea]
   set spine_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $units}]
 
   # SINKS
-  # Every pin on the clock net is a sink: lanes, SRAM clock pins, registers
-  # and latches. A tile owns its bank interface, its two banks and the
-  # lock-up latches behind its lane; the spine owns the rest.
+  # Every pin on the clock net but the lanes' is a sink of the top: SRAM
+  # clock pins, registers, latches and the clock gates ahead of them.
   set clock_port [$block findBTerm clk]
   set clock [$clock_port getNet]
   set lanes {}
   for {set tile 0} {$tile < 4} {incr tile} {
     lappend lanes [find_macro trf_lane u_lane$tile]
-    set tile_sinks($tile) {}
   }
-  set spine_sinks {}
+  set top_sinks {}
   foreach iterm [$clock getITerms] {
-    set name [[$iterm getInst] getName]
-    set owner spine
-    for {set tile 0} {$tile < 4} {incr tile} {
-      if {[regexp "^(u_bank_if$tile\\.|u_hit_bank$tile\\.|u_wgt_bank$tile\\.|u_lane$tile\$|scan_lockup_lane${tile}_)" $name]} {
-        set owner $tile
-      }
-    }
-    if {$owner eq "spine"} {
-      lappend spine_sinks $iterm
-    } elseif {$name ne "u_lane$owner"} {
-      lappend tile_sinks($owner) $iterm
+    if {![regexp {^u_lane[0-3]$} [[$iterm getInst] getName]]} {
+      lappend top_sinks $iterm
     }
   }
   foreach iterm [$clock getITerms] {
@@ -566,178 +1003,80 @@ proc build_htree {} {
     }
   }
 
-  # LEAVES
-  # A tap drives its lane, the leaf of the registers in its tile and one
-  # spreading buffer for the rest, so that every tap carries the same load;
-  # the root likewise drives the arms and one spreading buffer for the spine.
-  # Each subtree is cut into leaves: the registers within the tile (or the
-  # spine's registers), groups of the tile's registers that the placer put
-  # elsewhere, such as the result buffer beside the collector, and every
-  # SRAM clock pin alone, because the tree builder balances macros against
-  # registers coarsely. A leaf away from its source is fed along the lane's
-  # channel or the spine. The tree builder takes the leaves' nets.
-  # The spine's gates have a spreading buffer of their own: with the register
-  # groups and SRAM leaves on one, its 37 feeds left 0.78 ns of slew. Gates
-  # whose registers lie far apart hang from it too, in the tiles as well.
-  set gate_spread_net [clock_net clk_spine_gate_spread]
-  clock_buffer clk_spine_gate_spread $htree_trunk_master $root_net $gate_spread_net $root_x [expr {$spine_y - 12}]
-  set ::htree_gate_root [list $gate_spread_net $root_x $spine_y]
-  set leaves {}
+  set ::htree_taps $taps
+
+  # DISTRIBUTIONS
+  # Each tile's runs from its tap along the lane's channel both ways. The
+  # centre band's runs from the root up and down the gap between the
+  # geometry banks to the channels beside them, along both, and down the
+  # west and east ends, where the input and the collector stand; and on up
+  # and down between the hit banks to the middle of the lanes' channels,
+  # beyond the tiles' reach.
+  set distributions [dict create]
   for {set tile 0} {$tile < 4} {incr tile} {
     lassign [dict get $taps $tile] tap_name tap_x tap_y
-    set tap_net [$block findNet clk_tap${tile}_net]
-    set spread_net [clock_net clk_tile${tile}_spread]
-    clock_buffer clk_tile${tile}_spread $htree_trunk_master $tap_net $spread_net [expr {$tap_x - 6}] $tap_y
     set lane_box [[lindex $lanes $tile] getBBox]
-    set north [expr {[$lane_box yMin] / double($units) > $spine_y}]
-    set near {}
-    set far {}
-    foreach iterm $tile_sinks($tile) {
-      lassign [pin_centre $iterm] x y
-      if {[is_clock_gate [$iterm getInst]]} {
-        set leaves [dict merge $leaves [gated_leaf clk_tile${tile}_[gate_name [$iterm getInst]] $spread_net $tap_x $tap_y $iterm]]
-      } elseif {[[[$iterm getInst] getMaster] isBlock]} {
-        set leaves [dict merge $leaves [clock_leaf clk_tile${tile}_[sram_pin_name $iterm] $spread_net $tap_x $tap_y [list $iterm]]]
-      } elseif {$x * $units >= [$lane_box xMin] && $x * $units <= [$lane_box xMax] && ($y > $spine_y) == $north} {
-        lappend near $iterm
-      } else {
-        lappend far $iterm
-      }
-    }
-    # The registers along the lane's edge span its width; one leaf at the tap
-    # made a tree that came up to 0.54 ns later than the lanes' registers, so
-    # they are cut into groups with a leaf at each group's centre.
-    set group 0
-    foreach cluster [sink_clusters $near 350.0] {
-      set leaves [dict merge $leaves [clock_leaf clk_tile${tile}_near$group $spread_net $tap_x $tap_y $cluster]]
-      incr group
-    }
-    set group 0
-    foreach cluster [sink_clusters $far 250.0] {
-      set leaves [dict merge $leaves [clock_leaf clk_tile${tile}_far$group $spread_net $tap_x $tap_y $cluster]]
-      incr group
-    }
+    set west [expr {[$lane_box xMin] / double($units) + 60}]
+    set east [expr {[$lane_box xMax] / double($units) - 60}]
+    dict set distributions tile$tile [clock_distribution tile$tile [$block findNet clk_tap${tile}_net] $tap_x $tap_y \
+      [list [list -1 $west $tap_y] [list -1 $east $tap_y]]]
   }
-  set spine_registers {}
-  set spread_net [clock_net clk_spine_spread]
-  clock_buffer clk_spine_spread $htree_trunk_master $root_net $spread_net $root_x [expr {$spine_y + 12}]
-  foreach iterm $spine_sinks {
-    if {[is_clock_gate [$iterm getInst]]} {
-      set leaves [dict merge $leaves [gated_leaf clk_spine_[gate_name [$iterm getInst]] $gate_spread_net $root_x $spine_y $iterm]]
-    } elseif {[[[$iterm getInst] getMaster] isBlock]} {
-      set leaves [dict merge $leaves [clock_leaf clk_spine_[sram_pin_name $iterm] $spread_net $root_x $spine_y [list $iterm]]]
+  set core [$block getCoreArea]
+  set north_bank [[find_macro sky130_sram_* u_hit_bank0] getBBox]
+  set south_bank [[find_macro sky130_sram_* u_hit_bank2] getBBox]
+  set upper [expr {([$west_geometry yMax] + [$north_bank yMin]) / 2.0 / $units}]
+  set lower [expr {([$west_geometry yMin] + [$south_bank yMax]) / 2.0 / $units}]
+  set west_end [expr {([$core xMin] + [$west_geometry xMin]) / 2.0 / $units}]
+  set east_end [expr {([$core xMax] + [$east_geometry xMax]) / 2.0 / $units}]
+  set north_lane [[lindex $lanes 0] getBBox]
+  set south_lane [[lindex $lanes 2] getBBox]
+  set north_channel [expr {([$north_bank yMax] + [$north_lane yMin]) / 2.0 / $units}]
+  set south_channel [expr {([$south_bank yMin] + [$south_lane yMax]) / 2.0 / $units}]
+  set west_mouth [expr {[$west_geometry xMin] / double($units) + 30}]
+  set east_mouth [expr {[$east_geometry xMax] / double($units) - 30}]
+  dict set distributions centre [clock_distribution centre $root_net $root_x $spine_y [list \
+    [list -1 $root_x $upper] \
+    [list 0 $west_end $upper $west_end $lower] \
+    [list 0 $east_end $upper $east_end $lower] \
+    [list -1 $root_x $lower] \
+    [list 3 $west_mouth $lower] \
+    [list 3 $east_mouth $lower] \
+    [list 0 $root_x $north_channel] \
+    [list 3 $root_x $south_channel]] -at_source]
+
+  # BRANCHES
+  # Gates first, each copy hung from the region in which its sinks lie; then
+  # the registers that no gate holds, in groups of each region.
+  set clones 0
+  set free {}
+  foreach iterm $top_sinks {
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst]} {
+      incr clones [gated_leaves $inst $distributions]
+    } elseif {[[$inst getMaster] isBlock]} {
+      error "build_htree: SRAM clock pin [iterm_name $iterm] has no gate"
     } else {
-      lappend spine_registers $iterm
+      lappend free $iterm
     }
   }
-  # Four register groups at most hang from one spreading buffer, and their
-  # feeds start beside it: twelve on one left 0.58 ns of slew.
-  set group 0
-  set spread_y [expr {$spine_y + 12}]
-  foreach cluster [sink_clusters $spine_registers 500.0] {
-    if {$group > 0 && $group % 4 == 0} {
-      set spread_y [expr {$spine_y + 12 + 12 * ($group / 4)}]
-      set spread_net [clock_net clk_spine_spread_[expr {$group / 4}]]
-      clock_buffer clk_spine_spread_[expr {$group / 4}] $htree_trunk_master $root_net $spread_net $root_x $spread_y
+  set by_region [dict create]
+  foreach iterm $free {
+    dict lappend by_region [region_of {*}[pin_centre $iterm]] $iterm
+  }
+  set groups 0
+  dict for {region sinks} $by_region {
+    set group 0
+    foreach cluster [sink_clusters $sinks 350.0] {
+      clock_leaf clk_${region}_group$group [dict get $distributions $region] $cluster
+      incr group
+      incr groups
     }
-    set leaves [dict merge $leaves [clock_leaf clk_spine_group$group $spread_net $root_x $spread_y $cluster]]
-    incr group
   }
 
-  puts [format "htree: root at %.1f %.1f, tile gaps at x %.1f and %.1f, %d spine sinks, %s tile sinks, %d leaves, %d of them behind gates with trees of their own" \
-    $root_x $spine_y $west_gap $east_gap [llength $spine_sinks] \
-    [join [lmap tile {0 1 2 3} {llength $tile_sinks($tile)}] /] [dict size $leaves] [llength $::htree_gated_nets]]
-  return $leaves
+  puts [format "htree: root at %.1f %.1f, tile gaps at x %.1f and %.1f, %d top sinks, %d gates cloned %d times, %d register groups, %d points of distribution" \
+    $root_x $spine_y $west_gap $east_gap [llength $top_sinks] [llength [lsearch -all -inline [lmap iterm $top_sinks {is_clock_gate [$iterm getInst]}] 1]] $clones $groups \
+    [tcl::mathop::+ {*}[lmap {region points} $distributions {llength $points}]]]
 }
-
-# BALANCE
-# Every leaf subtree gets the delay that brings its sinks' mean arrival to
-# the mean tap arrival plus the lane's insertion. Delay cells are added or
-# taken away until a length repeats, and the chain then keeps the length
-# that came closest.
-proc balance_leaves {leaves lane_mean {wires -placement}} {
-  set block [ord::get_db_block]
-  set tried [dict create]
-  for {set round 0} {$round < 8} {incr round} {
-    estimate_parasitics $wires
-    set tap_sum 0.0
-    foreach tile {0 1 2 3} {
-      set tap_sum [expr {$tap_sum + [pin_arrival u_lane$tile/clk]}]
-    }
-    set target [expr {$tap_sum / 4 + $lane_mean}]
-    set stage_delay [delay_stage_estimate]
-    set changed 0
-    dict for {name leaf} $leaves {
-      lassign $leaf leaf_name net_name sinks
-      set leaf_inst [$block findInst $leaf_name]
-      set length [chain_length $leaf_inst]
-      set error [expr {$target - [mean_arrival $sinks]}]
-      dict set tried $name $length [expr {abs($error)}]
-      set wanted [expr {max(0, $length + int(round($error / $stage_delay)))}]
-      if {[dict exists $tried $name $wanted]} {
-        set wanted [lindex [lsort -stride 2 -index 1 -real [dict get $tried $name]] 0]
-      }
-      puts [format "htree: round %d %s %+.3f ns from %.3f, chain of %d, next %d" \
-        $round $name [expr {-$error}] $target $length $wanted]
-      if {$wanted > $length} {
-        add_delay_cells $leaf_inst [expr {$wanted - $length}]
-        set changed 1
-      } elseif {$wanted < $length} {
-        remove_delay_cells $leaf_inst [expr {$length - $wanted}]
-        set changed 1
-      }
-    }
-    if {!$changed} {
-      return $target
-    }
-  }
-  error "balance_leaves: the chains did not settle in 8 rounds"
-}
-
-# Delay of one chain stage, measured on the first chain that has two, and
-# taken as 0.15 ns before there is one.
-proc delay_stage_estimate {} {
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    if {[string match *_delay_1 [$inst getName]]} {
-      set previous [string map {_delay_1 _delay_0} [$inst getName]]
-      return [expr {[pin_arrival [$inst getName]/X] - [pin_arrival $previous/X]}]
-    }
-  }
-  return 0.15
-}
-
-# The leaves of a saved tree: each leaf driver with the sinks below it,
-# through the tree builder's buffers.
-proc find_leaves {} {
-  set leaves [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^(clk_\w+)_leaf$} [$inst getName] -> name]} {
-      continue
-    }
-    set sinks {}
-    set queue [list [[$inst findITerm X] getNet]]
-    while {[llength $queue] > 0} {
-      set net [lindex $queue 0]
-      set queue [lrange $queue 1 end]
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        if {[regexp {__clkbuf_} [[[$iterm getInst] getMaster] getName]]} {
-          lappend queue [[[$iterm getInst] findITerm X] getNet]
-        } elseif {[is_clock_gate [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK"} {
-          lappend queue [[[$iterm getInst] findITerm GCLK] getNet]
-        } else {
-          lappend sinks $iterm
-        }
-      }
-    }
-    dict set leaves $name [list [$inst getName] [[[$inst findITerm X] getNet] getName] $sinks]
-  }
-  return $leaves
-}
-
 # KEEPING THE TREE
 # Timing repair moves registers along late paths, which lengthens the leaf
 # wires behind a balanced tree by up to a nanosecond. The tree's cells and
