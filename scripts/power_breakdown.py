@@ -10,7 +10,10 @@ buffers, inverters and delay cells on clock nets, and the clock gates),
 macro, or logic. Its clock net is the gate whose output it hangs from,
 traced back through clock buffers and inverters, or 'free clock' when the
 trace ends at the clock port; a clock buffer counts with the registers
-below it. Only figures: nothing is judged here.
+below it. The cells of the clock tree, traced from the clock port through
+buffers, inverters, delay cells and gates, are split by part of the tree
+by the names that the tree script gives them; the rest of the tree's cells
+are the tree builder's subtrees. Only figures: nothing is judged here.
 """
 
 import collections
@@ -44,6 +47,46 @@ def is_clock_cell(cell):
     return any(key in cell for key in ("clkbuf", "clkinv", "clkdlybuf", "sdlclkp", "dlclkp"))
 
 
+# Parts of the top's clock tree by cell name, first match wins. Release
+# 1.3's private feeds and spreading buffers count as distribution, its
+# chains as balancing delay, and the heads of its gates beside the root as
+# leaf drivers. Every other buffer of the tree was made by the tree builder.
+TREE_PARTS = [
+    ("trunk to taps", r"^clk_(trunk_|trunk_leg_|trunk_spine_|root$|arm_|branch_|tap[0-3]$)"),
+    ("balancing delay", r"_(delay|trim)_[0-9]+$"),
+    ("distribution", r"_(dist_|stub_|feed_)|_spread(_[0-9]+)?$|_local$"),
+    ("leaf drivers", r"^clk_\w+_(leaf|head)$"),
+]
+TREE_CELL = re.compile(r"__(clkbuf|buf|clkinv|inv|clkdlybuf|dlygate|dlymetal)")
+
+
+def tree_cells(cells, pins):
+    """Cells of the clock tree below the port clk, and the gates among them."""
+    loads = collections.defaultdict(list)
+    for inst, connections in pins.items():
+        for pin, net in connections.items():
+            if pin not in OUTPUT_PINS:
+                loads[net].append((inst, pin))
+    found, queue, seen = {}, ["clk"], set()
+    while queue:
+        net = queue.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for inst, pin in loads.get(net, []):
+            cell = cells[inst]
+            if "lclkp" in cell and pin == "CLK":
+                found[inst] = "gates"
+                queue.append(pins[inst].get("GCLK"))
+            elif TREE_CELL.search(cell) and pin == "A":
+                found[inst] = None
+                queue.extend(pins[inst][out] for out in ("X", "Y") if out in pins[inst])
+    for inst in found:
+        if found[inst] is None:
+            found[inst] = next((part for part, pattern in TREE_PARTS if re.search(pattern, inst)), "subtrees")
+    return found
+
+
 def main():
     tsv, netlist = sys.argv[1], sys.argv[2]
     cells, pins = read_netlist(netlist)
@@ -68,6 +111,8 @@ def main():
     by_unit = collections.defaultdict(float)
     by_clock = collections.defaultdict(lambda: [0.0, 0.0, 0, 0])
     by_group = collections.defaultdict(lambda: [0.0, 0])
+    tree = tree_cells(cells, pins)
+    by_part = collections.defaultdict(lambda: [0.0, 0])
     total = 0.0
     for line in open(tsv):
         fields = line.rstrip("\n").split("\t")
@@ -75,6 +120,9 @@ def main():
             continue
         inst, cell, power = fields[0], fields[1], float(fields[5])
         total += power
+        if inst in tree:
+            by_part[tree[inst]][0] += power
+            by_part[tree[inst]][1] += 1
         unit = inst.split(".")[0] if "." in inst else "flow"
         connections = pins.get(inst, {})
         clock_net = next((connections[p] for p in CLOCK_PINS if p in connections), None)
@@ -110,6 +158,12 @@ def main():
     for (unit, kind), power in sorted(by_unit.items(), key=lambda item: -item[1]):
         if power * 1e3 >= 0.005:
             print(f"{unit}\t{kind}\t{power * 1e3:.3f}")
+    print("part of the clock tree\tcells\tmW")
+    for part in ["trunk to taps", "distribution", "balancing delay", "gates", "leaf drivers", "subtrees"]:
+        power, count = by_part.get(part, (0.0, 0))
+        print(f"{part}\t{count}\t{power * 1e3:.3f}")
+    tree_power = sum(power for power, count in by_part.values())
+    print(f"clock tree\t{sum(count for power, count in by_part.values())}\t{tree_power * 1e3:.3f}")
     print("unit\tclock net\tregisters or macros\tmW")
     for (unit, domain), (power, count) in sorted(by_group.items(), key=lambda item: -item[1][0]):
         print(f"{unit}\t{domain}\t{count}\t{power * 1e3:.3f}")
