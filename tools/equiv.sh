@@ -92,7 +92,16 @@ lib_list=$(printf "'%s', " "${libs[@]}")
     echo "verilog_design1_top: '$top'"
     echo "verilog_design2_top: '$top'"
     echo "liberty_files: [${lib_list%, }]"
-    echo "mode: replace"
+    # Copies of a clock gate can power up with their latches apart and give their registers an
+    # edge more or fewer before the first reset, so a netlist with them is compared from the reset
+    # that the interface specification sets, three cycles of rst_n at 0.
+    if grep -q 'sky130_fd_sc_hd__sdlclkp_[0-9] .*_clone[0-9]' "$work/in/net.v"; then
+        echo "mode: reset"
+        echo "reset: {rst_n: 0}"
+        echo "reset_cycles: 3"
+    else
+        echo "mode: replace"
+    fi
     echo "golden_x: $golden_x"
     echo "coarse_cells: true"
     echo "clock: ['clk']"
