@@ -431,10 +431,13 @@ proc clock_leaf {name points sinks} {
 proc merge_leaf_drivers {} {
   set block [ord::get_db_block]
   set merged 0
+  set leaves {}
   foreach inst [$block getInsts] {
-    if {![string match clk_*_leaf [$inst getName]]} {
-      continue
+    if {[string match clk_*_leaf [$inst getName]]} {
+      lappend leaves $inst
     }
+  }
+  foreach inst $leaves {
     set output [[$inst findITerm X] getNet]
     set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     if {[llength $loads] != 1 || ![string match *__clkbuf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
@@ -1006,7 +1009,8 @@ proc build_htree {} {
   set ::htree_taps $taps
 
   # DISTRIBUTIONS
-  # Each tile's runs from its tap along the lane's channel both ways. The
+  # Each tile's runs from its tap along the lane's channel both ways, as far
+  # as its reach. The
   # centre band's runs from the root up and down the gap between the
   # geometry banks to the channels beside them, along both, and down the
   # west and east ends, where the input and the collector stand; and on up
@@ -1016,8 +1020,8 @@ proc build_htree {} {
   for {set tile 0} {$tile < 4} {incr tile} {
     lassign [dict get $taps $tile] tap_name tap_x tap_y
     set lane_box [[lindex $lanes $tile] getBBox]
-    set west [expr {[$lane_box xMin] / double($units) + 60}]
-    set east [expr {[$lane_box xMax] / double($units) - 60}]
+    set west [expr {max([$lane_box xMin] / double($units) + 60, $tap_x - $::htree_tile_reach)}]
+    set east [expr {min([$lane_box xMax] / double($units) - 60, $tap_x + $::htree_tile_reach)}]
     dict set distributions tile$tile [clock_distribution tile$tile [$block findNet clk_tap${tile}_net] $tap_x $tap_y \
       [list [list -1 $west $tap_y] [list -1 $east $tap_y]]]
   }
