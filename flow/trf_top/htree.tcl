@@ -843,12 +843,15 @@ proc mean_arrival_names {names} {
 # SIZING
 # Each clock cell below the taps is the smallest of the sizes that keeps the
 # slew at every pin of its net within the tree's target, taken from the
-# sinks upward so that each cell sees its final load. The distributions'
-# repeaters drive 350 um and more each and are held to a tighter slew: at
-# 0.30 ns they came out as clkbuf_4, about 0.45 ns a stage, and the far
-# ends of the centre band landed 1.9 ns later than the lanes' registers.
+# sinks upward so that each cell sees its final load. The target of 0.21 ns
+# at the slow corner keeps register clock pins within sign-off's 150 ps at
+# the typical one: at 0.25 ns, 96 of the top's 3,166 reached 163 ps there.
+# The distributions' repeaters drive 350 um and more each and are held to a
+# tighter slew: at 0.30 ns they came out as clkbuf_4, about 0.45 ns a stage,
+# and the far ends of the centre band landed 1.9 ns later than the lanes'
+# registers.
 set htree_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set htree_slew_target 0.25
+set htree_slew_target 0.21
 set htree_dist_slew_target 0.15
 set htree_gate_sizes {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
 set htree_size_gates 1
