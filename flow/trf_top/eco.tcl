@@ -89,8 +89,38 @@ proc near_hold_ends {margin} {
 }
 set near_ends [near_hold_ends $near_hold_margin]
 set input_ends [dict merge $input_ends $near_ends]
+
+# SRAM HOLD
+# The SRAM hold check takes a negative library hold time as 0, and the
+# views are typical only. SRAM inputs under 0.12 ns of hold at the fast
+# corner, 0.064 ns with the check at 0, take a delay cell ahead of them
+# where setup has a nanosecond to spare: with release 1.4's tree a bank
+# interface's write address into hit bank 3 was left 0.002 ns.
+set sram_hold_margin 0.12
+proc sram_hold_ends {margin} {
+  set ends [dict create]
+  set pins {}
+  foreach inst [get_cells -filter "ref_name =~ sky130_sram_*"] {
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] ni {clk0 clk1} && [llength [get_nets -quiet -of_objects $pin]] > 0} {
+        lappend pins $pin
+      }
+    }
+  }
+  foreach path [find_timing_paths -to $pins -path_delay min -corner ff_n40C_1v95 -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    set setup [get_property $pin slack_max]
+    if {$setup ne "" && $setup > 1.0} {
+      dict set ends [get_full_name $pin] [get_name [get_nets -of_objects $pin]]
+    }
+  }
+  return $ends
+}
+set sram_ends [sram_hold_ends $sram_hold_margin]
+set input_ends [dict merge $input_ends $sram_ends]
 puts "eco: $slews pins over slew, $caps over capacitance, $setup_ends ends miss setup, $hold_ends miss hold on the routed wires"
-puts "eco: [dict size $input_ends] pins from input ports under $input_hold_margin ns of removal slack or $input_data_margin ns of hold, or register pins under $near_hold_margin ns of hold ([dict size $near_ends])"
+puts "eco: [dict size $input_ends] pins from input ports under $input_hold_margin ns of removal slack or $input_data_margin ns of hold, register pins under $near_hold_margin ns of hold ([dict size $near_ends]) or SRAM inputs under $sram_hold_margin ns ([dict size $sram_ends])"
 report_check_types -max_slew -max_capacitance -violators
 
 # DRIVERS OF SLOW NETS
