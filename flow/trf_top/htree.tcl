@@ -741,16 +741,17 @@ proc balance_branches {branches lane_mean {wires -placement} {tolerance 0.06}} {
     }
 
     # Delay wanted at each level: the least of what the branches below lack.
-    # Once the upper levels stay, they are taken as they stand.
+    # Levels that stay are taken as they stand.
+    set moving [lrange {head point branch} [expr {min($round / 4, 2)}] end]
     set wanted [dict create]
-    if {$round >= 4} {
-      foreach level {head point} {
+    foreach level {head point} {
+      if {$level ni $moving} {
         dict for {key chain} [dict get $now $level] {
           dict set wanted $level $key [lindex $chain 2]
         }
       }
     }
-    foreach level [expr {$round < 4 ? {head point branch} : {branch}}] {
+    foreach level $moving {
       dict for {name branch} $branches {
         lassign $branch anchor region sinks local
         set key [dict get {head 1 point 3 branch -} $level]
@@ -791,10 +792,11 @@ proc balance_branches {branches lane_mean {wires -placement} {tolerance 0.06}} {
     }
 
     # Chains that are off by more than the tolerance get new cells. After
-    # four rounds the balancing delays and the points' trims stay as they
-    # are and only the branches' trims move, each on its own.
+    # four rounds the balancing delays stay as they are, and after eight the
+    # points' trims too, so that only the branches' trims move, each on its
+    # own.
     set changed 0
-    foreach level [expr {$round < 4 ? {head point branch} : {branch}}] {
+    foreach level $moving {
       dict for {key delay} [dict get $wanted $level] {
         lassign [dict get $now $level $key] pin prefix built
         if {$pin eq {} || abs($delay - $built) <= $tolerance} {
