@@ -47,19 +47,19 @@ trf_top,bench_latency_cycles_idle_8_hits,738
 trf_top,bench_latency_cycles_max,10138
 trf_top,bench_latency_cycles_min,52
 trf_top,bench_latency_cycles_workload,10138
-trf_top,cell_area_um2,185854
+trf_top,cell_area_um2,170026
 trf_top,core_area_um2,5.53364e+06
 trf_top,die_area_um2,5.63746e+06
-trf_top,excepted_endpoints,34
+trf_top,excepted_endpoints,32
 trf_top,exceptions,7
-trf_top,hold_slack_ns,0.022124
+trf_top,hold_slack_ns,0.043443
 trf_top,max_delays_ns,4
 trf_top,period_ns,8.316
-trf_top,power_mw,134.682
-trf_top,setup_slack_ns,0.252593
+trf_top,power_mw,127.157
+trf_top,setup_slack_ns,0.515588
 trf_top,synth_cells,6570
-trf_top,timed_endpoints,15026
-trf_top,wire_length_um,1.64926e+06
+trf_top,timed_endpoints,15095
+trf_top,wire_length_um,1.57311e+06
 trf_top_eco1,bench_cycles_per_candidate,156
 trf_top_eco1,bench_cycles_per_candidate_whole_run,158
 trf_top_eco1,bench_latency_cycles_idle_0_hits,52
