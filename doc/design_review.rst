@@ -190,6 +190,26 @@ run that has not yet been made is marked as not run.
        Top).
      - ``make check-floorplan``, which measures the channels between
        partitions and holds the clock channel at 40.48 um.
+   * - R20
+     - The release 1.4 plan hung every gate and register group from its
+       own unit's tile. Tile 2's result registers lie beside lane 3, about
+       1.2 mm along the channel from tap 2, and a head and trims can only
+       add delay, so they would land late (0.77 ns in release 1.3's first
+       layouts), with 0.95 ns of skew and 0.77 ns less setup on their
+       paths.
+     - high
+     - A group or gate hangs from the distribution of the region in which
+       it is placed, whatever its unit, and a group in a lane's channel
+       more than 450 um from its tile's tap hangs from the centre band's
+       (tile 0's result registers beside lane 1 landed 0.11 ns late from
+       tap 1 in the first layouts). A gate whose registers lie apart is
+       cloned, one copy beside each group. The tree script stops on a
+       branch that lands later than its target with no balancing delay
+       ahead of it.
+     - ``make check-clock-far-tap`` (in CI), which feeds the north
+       channel's groups from tap 0 and sees the tree stop; the clock
+       check's skew over 20,542 sinks; setup at ss at the top and flat;
+       the project's equivalence and sign-off's on the cloned gates.
 
 Second review
 -------------

@@ -73,22 +73,29 @@ extraction at the corner and without the constraints' derates:
 =============== =============== ================ ================ ================ ========
 Corner          Mean, sign-off  Earliest, all    Mean, all        Latest, all      Run
 =============== =============== ================ ================ ================ ========
-ss_100C_1v60    5.48 ns         5.08 ns          5.22 ns          5.71 ns          top-1.3
-tt_025C_1v80    3.05 ns         2.79 ns          2.88 ns          3.12 ns          top-1.3
-ff_n40C_1v95    2.05 ns         1.86 ns          1.93 ns          2.09 ns          top-1.3
+ss_100C_1v60    5.47 ns         5.08 ns          5.25 ns          5.73 ns          top-1.4
+tt_025C_1v80    3.05 ns         2.80 ns          2.90 ns          3.19 ns          top-1.4
+ff_n40C_1v95    2.03 ns         1.86 ns          1.94 ns          2.11 ns          top-1.4
 =============== =============== ================ ================ ================ ========
 
-Release 1.2 gave 5.70 ns at ss and release 1.0 3.04 ns at tt and 2.05 ns
-at ff, so the chip's tree must be balanced again to the first column.
-``make check-clock-top`` on release 1.3's
-layout gives 6.00 ns at the latest sink with the derates against the limit
-of 7.5 ns, 0.623 ns of skew over all sinks against 0.8 ns, and 61 ps
-between the four lane taps. Clock gates inside the block stop most
-of its registers and every SRAM port clock in idle cycles; every gate
-opens in ``shift`` (its test enable is ``scan_en``), so the chip's scan
-clocking sees every register. The time that the chip has outside the
-block on each port is the budget of "Constraints", section "Top-level
-port budgets".
+Release 1.3 gave 5.48, 3.05 and 2.05 ns in the first column (5.22, 2.88
+and 1.93 ns over all sinks). The mean moved by 10 to 20 ps, well within
+what the chip's tree must hold anyway, but the chip's tree should take the
+first column. ``make check-clock-top`` on release 1.4's layout gives 6.01
+ns at the latest sink with the derates against the limit of 7.5 ns, 0.648
+ns of skew over all sinks against 0.8 ns, and 31 ps between the four lane
+taps.
+
+Below the taps, release 1.4 shares the top's tree: each tile has one
+distribution from its tap and the centre band one from the root, every
+gate stands beside its registers (18 of the 54 gates have 35 copies in all, one
+beside each group of their registers) and every clock cell is sized to its
+load ("Midnightblue-TRF plan", Clocking). The chip sees the same pin, the
+same clock and the same modes. Clock gates inside the block stop most of
+its registers and every SRAM port clock in idle cycles; every gate opens
+in ``shift`` (its test enable is ``scan_en``), so the chip's scan clocking
+sees every register. The time that the chip has outside the block on each
+port is the budget of "Constraints", section "Top-level port budgets".
 
 Reset
 -----
@@ -192,15 +199,16 @@ Power
 -----
 
 At the workload (bench run ``test=workload``, ``func``, tt_025C_1v80)
-sign-off puts the block at 134.7 mW, about 75 mA at 1.80 V (release 1.2: 137.0 mW):
+sign-off puts the block at 127.2 mW, about 71 mA at 1.80 V (release 1.3:
+134.7 mW):
 
 ================================ ========== ==============
 Part                             Power      Run
 ================================ ========== ==============
-four lanes, 14.86 mW each        59.4 mW    lane-1.3
-ten SRAMs                        54.0 mW    top-1.3
-the top's own cells              21.2 mW    top-1.3
-total                            134.7 mW   top-1.3
+four lanes, 14.86 mW each        59.4 mW    lane-1.4
+ten SRAMs                        54.0 mW    top-1.4
+the top's own cells              13.7 mW    top-1.4
+total                            127.2 mW   top-1.4
 ================================ ========== ==============
 
 The SRAM figure is 4.0 mW of their typical Liberty, with each port clock
@@ -213,10 +221,10 @@ sustained one (156 cycles a candidate) draws more.
 The static IR drop limit is 3% of the supply on each rail within the
 block, shared as 2% in the top and 1% inside a lane, because the two drops
 add. With the supply held ideal at the 72 strap ends of each net, the top's
-worst drop is 0.28% (4.97 mV, run top-1.3). A lane's own drop, with its
+worst drop is 0.21% (3.83 mV, run top-1.4). A lane's own drop, with its
 supply fed only where the top's met5 straps cross its met4 straps, is at
 most 0.017% (0.31 mV) for the upright lanes and 0.018% (0.32 mV) for the
-mirrored ones (run lane-1.3), so the two add to 0.29%. The chip's grid
+mirrored ones (run lane-1.4), so the two add to 0.23%. The chip's grid
 must feed every strap end on both edges, and its own drop up to them lies
 outside the block's 3%.
 
@@ -316,6 +324,21 @@ with its release 1.2 and release 1.3 centre (and
 are written by ``scripts/pin_moves.py`` from the routed DEFs. Every view of
 both levels is new, and ``make check-views`` gives all 24 port groups
 within 4.9 ps of the top's own timing at ss and ff (run top-1.3).
+
+Release 1.4
+-----------
+
+Release 1.4 keeps release 1.3's function, ports, pins, outline, layers,
+supply pins, reset, configuration, test chains, latency and throughput.
+Only the top's clock tree below the taps was rebuilt, and the lane's
+views are release 1.3's, byte for byte. The top's netlist, SPEF, GDS and
+Liberty are new, and its LEF keeps the same outline and pins. The mean
+clock insertion moved by at most 20 ps (Clock above), the block's power
+fell by 7.5 mW, and ``make check-views`` gives all 24 port groups within
+4.4 ps of the top's own timing at ss and ff (run top-1.4). 18 of the top's
+clock gates have copies placed beside the groups of their registers, so
+the netlist holds 89 ``sdlclkp`` cells for the RTL's 54 at the top; each
+copy has its gate's enable and its test enable on ``scan_en``.
 
 Estimates and limits
 --------------------

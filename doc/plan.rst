@@ -213,15 +213,16 @@ generated or virtual clock in any mode. The top's tree is scripted:
 - H-tree arms on met5 to the two tile gaps, then met4 branches through the
   gaps between each hit bank and weight bank;
 - four taps, one under each lane's bank-facing edge, each driving the
-  lane's ``clk`` pin and, from the same point, the tile's subtree of
-  ``trf_bank_if`` registers and SRAM clock pins.
+  lane's ``clk`` pin and its tile's distribution;
+- below the taps and the root, one distribution for each tile and one for
+  the centre band, from which every gate and register group of the top
+  hangs (described below).
 
-Every top sink is balanced to the lanes' registers, not to the taps, so
-the tile subtree and the spine's branch carry a delay equal to the lane's
-measured insertion. The planned insertion is about 2.5 ns of trunk, 1.2 ns
-of arms and branches and 1.5 ns inside a lane, 5.2 ns in all against the
-7.5 ns limit. The spread at the four taps is held to 150 ps and the skew
-over every register and SRAM clock pin of both levels to 0.8 ns.
+Every top sink is balanced to the lanes' registers, not to the taps. The
+planned insertion is about 2.5 ns of trunk, 1.2 ns of arms and branches and
+1.5 ns inside a lane, 5.2 ns in all against the 7.5 ns limit. The spread at
+the four taps is held to 150 ps and the skew over every register and SRAM
+clock pin of both levels to 0.8 ns.
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` behind ``trf_clock_gate``,
 with the test enable on ``scan_en``, so every clock runs in ``shift``. Each
@@ -246,13 +247,45 @@ that capture SRAM outputs stay on the free clock. A capture register takes
 the macro's output in the cycle after its select, so gating it by that
 select would load it a cycle early.
 
-The top's tree is built to the sinks behind each gate: the gate stands
-beside its sinks and the balancing delay ahead of it, so gated and free
-sinks are balanced to the lanes' registers alike. A gate whose registers
-the placer spread far apart, such as write registers between the
-dispatcher and a bank, stands beside the root instead and drives a leaf for
-each group of its registers, each with its balancing delay behind the
-gate; so does a gate whose registers lie over 800 um from its tile's tap.
+From release 1.4 the top's tree below the taps is shared, gated and sized
+to its load (run record "Top clock tree"):
+
+- Each tile has one distribution, fed from its tap: a spreading buffer
+  beside the tap, with the tile's balancing delay ahead of it, and a leg of
+  repeaters along the lane's channel each way. The centre band has one fed
+  from the root: legs up and down the gap between the geometry banks to the
+  channels beside them, along both channels, down the west and east ends,
+  and on between the hit banks to the middle of the lanes' channels. Its
+  far ends are the latest of the top's sinks, so it starts at the root
+  itself and carries no balancing delay.
+- A branch leaves a distribution at the point nearest to where it goes,
+  through a local buffer beside that point. Branches that land early get a
+  trim of clock delay cells: ahead of the local buffer for what all of a
+  point's branches lack, and for each branch the rest, beside its first
+  cell. Every distribution aims at the same arrival, the mean of the taps
+  plus the lane's insertion.
+- Every gate stands beside its sinks and hangs from the distribution of the
+  region in which they lie, whatever unit it belongs to, so the tree below
+  it stops when it is closed. A gate whose registers the placer spread
+  apart is cloned, one copy beside each group of them (within 450 um, and
+  at most 96 registers), each copy the same cell with the same enable and
+  its test enable on ``scan_en``. A group in a lane's channel more than
+  450 um from its tile's tap, such as tile 0's result registers beside lane
+  1, hangs from the centre band's distribution, since a head and trims can
+  only add delay. The tree script stops with an error on a branch that
+  lands later than the target with no balancing delay ahead of it (``make
+  check-clock-far-tap`` shows it on groups fed from the far tap).
+- Registers that no gate holds are grouped in the same way under a leaf
+  driver, and the tree builder makes the subtree below each leaf driver and
+  gate.
+- Each clock cell below the taps is the smallest of ``clkbuf_4``,
+  ``clkbuf_8`` and ``clkbuf_16`` that holds its net's slew to 0.25 ns at
+  the slow corner, and to 0.15 ns on the distributions' legs, and each gate
+  the smallest ``sdlclkp`` that does. The balancing delay is built from
+  ``clkdlybuf4s50``, ``clkdlybuf4s25`` and ``clkdlybuf4s15`` cells, with a
+  ``clkbuf_2`` for the last step. ``clkbuf_16`` stays on the trunk, arms,
+  branches and taps.
+
 The clock check follows gate outputs and counts the registers and SRAM
 clock pins behind them, and never a gate, as sinks. From release 1.3 the
 floorplan scripts place the pins of both levels by rule ("Floorplan").

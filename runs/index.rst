@@ -45,6 +45,10 @@ top-1.2       top    2026-12-23 0e57a89  sign-off   +0.107   0         +0.085 0 
 lane-1.3      lane   2026-12-23 cd1afa7  sign-off   +0.354   0         +0.104 0        0     283,577    30,252
 flat-1.3      flat   2026-12-23 cd1afa7  routed     +0.140   0         +0.040 -        -     -          -
 top-1.3       top    2026-12-23 cd1afa7  sign-off   +0.253   0         +0.022 0        0     185,854    15,007
+top-tree-slew top    2026-12-24 b9d99f9  sign-off   +0.455   0         +0.070 0        0     169,470    -
+lane-1.4      lane   2026-12-24 52539c3  sign-off   +0.354   0         +0.104 0        0     283,577    30,252
+flat-1.4      flat   2026-12-24 94747ef  routed     +0.140   0         +0.074 -        -     -          -
+top-1.4       top    2026-12-24 05ed9b3  sign-off   +0.516   0         +0.043 0        0     170,030    14,501
 ============= ====== ========== ======== ========== ======== ========= ====== ======== ===== ========== ========
 
 Records: synth-first (first synthesis of both levels, with the lane's units
@@ -130,3 +134,13 @@ The record "Release 1.3" holds the release checks of commit cd1afa7: CI,
 ``make signoff`` and ``signoff run --release`` of both levels in clean
 clones, all passing on layouts identical to those of the rows lane-1.3 and
 top-1.3.
+
+Rows top-tree-slew, lane-1.4, flat-1.4 and top-1.4 come from the record
+"Top clock tree". top-tree-slew is the top's whole sign-off on the first
+routed layout of the new tree (flow of commit b9d99f9): SIGNOFF FAIL on
+the clocks check alone (clock pin slew at tt up to 162.93 ps against 150
+ps); its cell count was not kept. lane-1.4 is the lane signed off again
+with ``--record`` on its unchanged layout (flow of commit 52539c3, the
+same final DEF as lane-1.3). flat-1.4 and top-1.4 are the layouts of the
+flow at commit 94747ef, the top signed off with ``--record``; commit
+05ed9b3 adds only the records and the picture.
