@@ -86,7 +86,10 @@ against sign-off's 14.89 mW). Each trial's fixes went into the next.
   registers.
 
 The first routed layout of these settings (commit b9d99f9) closed in the
-flow, and sign-off failed one check, clocks: at the typical corner 96 of
+flow (setup +0.486 ns and hold +0.069 ns in its final stage; skew 0.595 ns
+over both levels, 35 ps between the taps and 5.975 ns at the latest sink
+in the clock check). Sign-off gave setup +0.455 ns and hold +0.070 ns (its
+worst paths were not kept) and failed one check, clocks: at the typical corner 96 of
 the top's 3,166 register clock pins had more than 150 ps of slew, at most
 162.93 ps (``u_bank_if1.u_result.spare_q[17]``). The tree's slew target
 went from 0.25 to 0.21 ns at ss, which gave 131 ps at most. That layout
