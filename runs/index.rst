@@ -144,3 +144,8 @@ with ``--record`` on its unchanged layout (flow of commit 52539c3, the
 same final DEF as lane-1.3). flat-1.4 and top-1.4 are the layouts of the
 flow at commit 94747ef, the top signed off with ``--record``; commit
 05ed9b3 adds only the records and the picture.
+
+The record "Release 1.4" holds the release checks of commit 05ed9b3: CI,
+``make signoff`` and ``signoff run --release`` of both levels in clean
+clones, all passing on layouts identical to those of the rows lane-1.4 and
+top-1.4.
