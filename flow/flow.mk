@@ -3,7 +3,8 @@
 # own as ODB and DEF in build/LEVEL. Scripts and constraints enter a stage by
 # content stamps, so it is redone only when their content changes. Netlists,
 # views and databases that make rebuilds in the same run enter by date as well.
-FLOW_LIB := flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/macros.tcl flow/lib/outline.tcl flow/lib/pins.tcl
+FLOW_LIB := flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/macros.tcl flow/lib/outline.tcl flow/lib/pins.tcl \
+  flow/lib/clock_sinks.tcl flow/lib/clock_tree.tcl
 SRAM_LIBRARY := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 LANE_SDC := constraints/trf_lane.func.sdc
@@ -326,7 +327,7 @@ check-floorplan-bad: build/trf_lane/floorplan.odb tests/floorplan/one_row_off.tc
 # CLOCK TREE ON A FAR TAP
 # The tree script must stop when a branch lands later than its target: here
 # the north channel's groups beside lane 1 are fed from tap 0.
-check-clock-far-tap: build/trf_top/stitch.odb build/trf_lane/logs/clock.log tests/clock/far_tap.tcl flow/trf_top/htree.tcl
+check-clock-far-tap: build/trf_top/stitch.odb build/trf_lane/logs/clock.log tests/clock/far_tap.tcl $(FLOW_LIB) flow/trf_top/htree.tcl
 	mkdir -p build/clock-far-tap
 	FLOW_NETLIST=$(TOP_SYNTH) FLOW_SDC=$(TOP_SDC) $(PNR_RUN) tests/clock/far_tap.tcl > build/clock-far-tap/make.log 2>&1 \
 	  || { tail -n 20 build/clock-far-tap/make.log; exit 1; }

@@ -12,14 +12,15 @@ set lane_mean [expr {($lane_early + $lane_late) / 2.0}]
 puts [format "htree: lane insertion %.3f to %.3f ns, aiming at %.3f" $lane_early $lane_late $lane_mean]
 build_htree
 # The router's own bound on skew inside a tree, if it has one, is set tight.
-clock_tree_synthesis -clk_nets $htree_tree_nets -root_buf sky130_fd_sc_hd__clkbuf_8 \
-  -buf_list $htree_sizes {*}$::env(PNR_CTS_SKEW_LIMIT)
+clock_tree_synthesis -clk_nets $tree_subtree_nets -root_buf sky130_fd_sc_hd__clkbuf_8 \
+  -buf_list $tree_sizes {*}$::env(PNR_CTS_SKEW_LIMIT)
 set_propagated_clock [all_clocks]
 
 # SIZING AND BALANCE
 merge_leaf_drivers
 size_clock_cells
-set target [balance_branches [find_branches] $lane_mean]
+set target [balance_branches [find_branches] [list top_target $lane_mean]]
+report_tile_reach $target $lane_mean
 puts [format "htree: every top sink aimed at %.3f ns" $target]
 
 keep_clock_tree

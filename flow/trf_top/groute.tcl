@@ -44,9 +44,11 @@ global_route -start_incremental
 lassign [lane_insertion build/trf_lane/logs/clock.log] lane_early lane_late
 free_clock_tree
 unset_timing_derate
-set htree_late_only 1
-set target [balance_branches [find_branches] [expr {($lane_early + $lane_late) / 2.0}] -global_routing]
-set htree_late_only 0
+set tree_late_only 1
+set lane_mean [expr {($lane_early + $lane_late) / 2.0}]
+set target [balance_branches [find_branches] [list top_target $lane_mean] -global_routing]
+report_tile_reach $target $lane_mean
+set tree_late_only 0
 puts [format "htree: every top sink aimed at %.3f ns on the global routes" $target]
 keep_clock_tree
 read_constraints

@@ -15,12 +15,12 @@ proc region_of {x y} {
 # TREE
 lassign [lane_insertion build/trf_lane/logs/clock.log] lane_early lane_late
 build_htree
-clock_tree_synthesis -clk_nets $htree_tree_nets -root_buf sky130_fd_sc_hd__clkbuf_8 \
-  -buf_list $htree_sizes {*}$::env(PNR_CTS_SKEW_LIMIT)
+clock_tree_synthesis -clk_nets $tree_subtree_nets -root_buf sky130_fd_sc_hd__clkbuf_8 \
+  -buf_list $tree_sizes {*}$::env(PNR_CTS_SKEW_LIMIT)
 set_propagated_clock [all_clocks]
 merge_leaf_drivers
 size_clock_cells
-if {[catch {balance_branches [find_branches] [expr {($lane_early + $lane_late) / 2.0}]} message]} {
+if {[catch {balance_branches [find_branches] [list top_target [expr {($lane_early + $lane_late) / 2.0}]]} message]} {
   puts $message
   if {[string match "*branches land later than the target*" $message]} {
     puts "PASS the tree stops on groups fed from the far tap"
