@@ -1,7 +1,8 @@
 # CLOCK SINKS
 # Sinks of a clock net, traced through clock buffers, inverters, delay
 # cells and clock gates, so that the registers and SRAM pins behind a gate
-# count and the gate itself never does. Returns a dictionary: sinks (pin
+# count and the gate itself never does. Antenna diodes that the router put
+# on a clock net are no sinks. Returns a dictionary: sinks (pin
 # names), gates (instance names) and blocks (hardened partitions' pins).
 proc trace_clock_sinks {net} {
   set sinks {}
@@ -23,7 +24,9 @@ proc trace_clock_sinks {net} {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       set name "[$inst getName]/[[$iterm getMTerm] getName]"
-      if {[string match *__sdlclkp_* [$master getName]]} {
+      if {[$master getType] eq "CORE_ANTENNACELL"} {
+        continue
+      } elseif {[string match *__sdlclkp_* [$master getName]]} {
         if {[[$iterm getMTerm] getName] eq "CLK"} {
           lappend gates [$inst getName]
           lappend queue [[$inst findITerm GCLK] getNet]
