@@ -68,8 +68,9 @@ build/trf_lane/eco.odb: build/trf_lane/route.odb $(LANE_ECO_STAMP)
 build/trf_lane/final.odb: build/trf_lane/eco.odb $(LANE_FINAL_STAMP)
 	$(call pnr_stage,trf_lane,final,$(LANE_SYNTH),$(LANE_SDC))
 
-# Each stage writes its DEF beside its database.
+# Each stage writes its DEF beside its database, and its log.
 build/trf_lane/%.def: build/trf_lane/%.odb ;
+build/trf_lane/logs/%.log: build/trf_lane/%.odb ;
 
 # The GDS is streamed from the final DEF with the kit's cell layouts, and
 # every pin shape is copied from the pin datatype (16) to the drawing one
@@ -182,7 +183,7 @@ build/trf_top/clock.odb: build/trf_top/stitch.odb build/trf_lane/logs/clock.log 
 build/trf_top/hold.odb: build/trf_top/clock.odb $(TOP_HOLD_STAMP)
 	$(call pnr_stage,trf_top,hold,$(TOP_SYNTH),constraints/trf_top.shift.sdc)
 
-build/trf_top/groute.odb: build/trf_top/hold.odb $(TOP_GROUTE_STAMP)
+build/trf_top/groute.odb: build/trf_top/hold.odb build/trf_lane/logs/final.log $(TOP_GROUTE_STAMP)
 	$(call pnr_stage,trf_top,groute,$(TOP_SYNTH),$(TOP_SDC))
 
 build/trf_top/route.odb: build/trf_top/groute.odb $(TOP_ROUTE_STAMP)
@@ -248,11 +249,12 @@ TOP_LAST_NETLIST := build/trf_top/final.v
 
 # CLOCK CHECK
 # Tap spread, insertion, skew over both levels and hold cell area, on the
-# routed top, with its slow corner's extracted parasitics.
+# routed top, with its slow corner's extracted parasitics, and the lane's
+# insertion from the report of its final stage, routed and extracted.
 TOP_CLOCK_CHECK_STAGE := final
-check-clock-top: build/trf_top/$(TOP_CLOCK_CHECK_STAGE).odb build/trf_lane/logs/clock.log build/trf_lane/final.odb flow/trf_top/check_clock.tcl
+check-clock-top: build/trf_top/$(TOP_CLOCK_CHECK_STAGE).odb build/trf_lane/logs/final.log flow/trf_top/check_clock.tcl
 	CHECK_DB=build/trf_top/$(TOP_CLOCK_CHECK_STAGE).odb CHECK_SPEF=build/trf_top/$(TOP_CLOCK_CHECK_STAGE).ss_100C_1v60.spef \
-	  LANE_CLOCK_LOG=build/trf_lane/logs/clock.log LANE_HOLD_REPORT=build/trf_lane/reports/hold_cells.rpt \
+	  LANE_CLOCK_LOG=build/trf_lane/logs/final.log LANE_HOLD_REPORT=build/trf_lane/reports/hold_cells.rpt \
 	  CHECK_REPORT=build/trf_top/reports/check_clock.rpt FLOW_SDC=$(TOP_SDC) $(PNR_RUN) flow/trf_top/check_clock.tcl \
 	  > build/trf_top/logs/check_clock.log 2>&1; status=$$?; grep -h '^PASS\|^FAIL\|^CLOCK' build/trf_top/logs/check_clock.log; exit $$status
 

@@ -52,9 +52,11 @@ set block [ord::get_db_block]
 # SINKS
 # Every register, latch and SRAM clock pin of the top, traced from the clock
 # port through buffers and clock gates, and each lane's clock pin, behind
-# which the lane's own tree adds its reported insertion. The lane's clock
-# stage traces its own registers the same way.
+# which the lane's own tree adds its reported insertion. The lane's stage
+# whose report is read, its final one on the routed and extracted layout,
+# traces its own registers the same way.
 lassign [lane_insertion $lane_log] lane_early lane_late
+set lane_stage [file rootname [file tail $lane_log]]
 set traced [trace_clock_sinks [$block findNet [[[$block findBTerm clk] getNet] getName]]]
 set top_sinks [lsort -unique [dict get $traced sinks]]
 set lanes [lsort [lmap pin [dict get $traced blocks] {lindex [split $pin /] 0}]]
@@ -80,11 +82,11 @@ set all_sinks [expr {[llength $top_sinks] + 4 * $lane_reached}]
 set all_expected [expr {[llength $expected] + 4 * $lane_expected}]
 rule sinks [expr {[llength $lanes] == 4 && [llength $missing] == 0 && [llength $extra] == 0
                   && $lane_missing == 0 && $lane_extra == 0 && $lane_reached > 0 && $all_sinks == $all_expected}] \
-  [format "%d sinks of %d registers, latches and SRAM clock pins of both levels: top %d through %d gates (%d not reached%s, %d other pins%s), 4 lanes of %d through %s gates (%s not reached); lane insertion %s to %s ns from its clock stage" \
+  [format "%d sinks of %d registers, latches and SRAM clock pins of both levels: top %d through %d gates (%d not reached%s, %d other pins%s), 4 lanes of %d through %s gates (%s not reached); lane insertion %s to %s ns from its %s stage report" \
     $all_sinks $all_expected [llength $top_sinks] [llength [dict get $traced gates]] \
     [llength $missing] [expr {[llength $missing] ? " such as [lindex $missing 0]" : ""}] \
     [llength $extra] [expr {[llength $extra] ? " such as [lindex $extra 0]" : ""}] \
-    $lane_reached [expr {$lane_line eq "" ? "no" : $lane_gates}] [expr {$lane_line eq "" ? "no line in $lane_log" : $lane_missing}] $lane_early $lane_late]
+    $lane_reached [expr {$lane_line eq "" ? "no" : $lane_gates}] [expr {$lane_line eq "" ? "no line in $lane_log" : $lane_missing}] $lane_early $lane_late $lane_stage]
 
 # TAPS
 # Each lane's clock pin is driven by its own tap in the top's tree.

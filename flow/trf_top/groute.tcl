@@ -39,9 +39,12 @@ report_top_timing groute_first
 # The tree was balanced on wires estimated from the placement, and its
 # branches come out later on the global routes. The balancing delays and
 # trims are set again on the routes' estimates, at the slow corner as before
-# and without derates, which the SDC puts back.
+# and without derates, which the SDC puts back. The lane's insertion is now
+# the routed and extracted lane's, from its final stage, which lands later
+# than its clock stage's estimate.
 global_route -start_incremental
-lassign [lane_insertion build/trf_lane/logs/clock.log] lane_early lane_late
+lassign [lane_insertion build/trf_lane/logs/final.log] lane_early lane_late
+puts [format "htree: routed lane insertion %.3f to %.3f ns from the lane's final stage" $lane_early $lane_late]
 free_clock_tree
 unset_timing_derate
 set tree_late_only 1
