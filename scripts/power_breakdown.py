@@ -12,8 +12,11 @@ traced back through clock buffers and inverters, or 'free clock' when the
 trace ends at the clock port; a clock buffer counts with the registers
 below it. The cells of the clock tree, traced from the clock port through
 buffers, inverters, delay cells and gates, are split by part of the tree
-by the names that the tree script gives them; the rest of the tree's cells
-are the tree builder's subtrees. Only figures: nothing is judged here.
+by the names that the tree scripts give them, at the top and in the lane.
+The rest of the tree's cells are the tree builder's: its subtrees below a
+gate or leaf driver, and the buffers ahead of the gates, which also feed
+the free registers where the tree builder made the whole tree. Only
+figures: nothing is judged here.
 """
 
 import collections
@@ -47,29 +50,36 @@ def is_clock_cell(cell):
     return any(key in cell for key in ("clkbuf", "clkinv", "clkdlybuf", "sdlclkp", "dlclkp"))
 
 
-# Parts of the top's clock tree by cell name, first match wins. Release
-# 1.3's private feeds and spreading buffers count as distribution, its
-# chains as balancing delay, and the heads of its gates beside the root as
-# leaf drivers. Every other buffer of the tree was made by the tree builder.
+# Parts of the clock tree by cell name, first match wins. The trunk is the
+# top's trunk, root, arms, branches and taps, or the lane's pin buffer and
+# trunk repeaters. Release 1.3's private feeds and spreading buffers count as
+# distribution, its chains as balancing delay, and the heads of its gates
+# beside the root as leaf drivers. Every other buffer of the tree was made by
+# the tree builder.
 TREE_PARTS = [
-    ("trunk to taps", r"^clk_(trunk_|trunk_leg_|trunk_spine_|root$|arm_|branch_|tap[0-3]$)"),
+    ("trunk", r"^clk_(trunk_|trunk_leg_|trunk_spine_|root$|arm_|branch_|tap[0-3]$|pin$|lane_dist_root$)"),
     ("balancing delay", r"_(delay|trim)_[0-9]+$"),
     ("distribution", r"_(dist_|stub_|feed_)|_spread(_[0-9]+)?$|_local$"),
     ("leaf drivers", r"^clk_\w+_(leaf|head)$"),
 ]
+AHEAD = "tree builder's buffers ahead of the gates"
+BELOW = "subtrees"
+PART_ORDER = ["trunk", "distribution", "balancing delay", "gates", "leaf drivers", AHEAD, BELOW]
 TREE_CELL = re.compile(r"__(clkbuf|buf|clkinv|inv|clkdlybuf|dlygate|dlymetal)")
 
 
 def tree_cells(cells, pins):
-    """Cells of the clock tree below the port clk, and the gates among them."""
+    """Cells of the clock tree below the port clk, each with its part."""
     loads = collections.defaultdict(list)
     for inst, connections in pins.items():
         for pin, net in connections.items():
             if pin not in OUTPUT_PINS:
                 loads[net].append((inst, pin))
-    found, queue, seen = {}, ["clk"], set()
+    # Each net carries whether a gate or leaf driver lies between it and the
+    # port, which tells the tree builder's subtrees from its buffers ahead.
+    found, queue, seen = {}, [("clk", False)], set()
     while queue:
-        net = queue.pop()
+        net, below = queue.pop()
         if net in seen:
             continue
         seen.add(net)
@@ -77,13 +87,14 @@ def tree_cells(cells, pins):
             cell = cells[inst]
             if "lclkp" in cell and pin == "CLK":
                 found[inst] = "gates"
-                queue.append(pins[inst].get("GCLK"))
+                queue.append((pins[inst].get("GCLK"), True))
             elif TREE_CELL.search(cell) and pin == "A":
-                found[inst] = None
-                queue.extend(pins[inst][out] for out in ("X", "Y") if out in pins[inst])
-    for inst in found:
-        if found[inst] is None:
-            found[inst] = next((part for part, pattern in TREE_PARTS if re.search(pattern, inst)), "subtrees")
+                part = next((part for part, pattern in TREE_PARTS if re.search(pattern, inst)), None)
+                if part is None:
+                    part = BELOW if below else AHEAD
+                found[inst] = part
+                below_out = below or part == "leaf drivers"
+                queue.extend((pins[inst][out], below_out) for out in ("X", "Y") if out in pins[inst])
     return found
 
 
@@ -159,7 +170,7 @@ def main():
         if power * 1e3 >= 0.005:
             print(f"{unit}\t{kind}\t{power * 1e3:.3f}")
     print("part of the clock tree\tcells\tmW")
-    for part in ["trunk to taps", "distribution", "balancing delay", "gates", "leaf drivers", "subtrees"]:
+    for part in PART_ORDER:
         power, count = by_part.get(part, (0.0, 0))
         print(f"{part}\t{count}\t{power * 1e3:.3f}")
     tree_power = sum(power for power, count in by_part.values())
