@@ -31,7 +31,7 @@ LANE_FLOORPLAN_STAMP := $(call content_stamp,lane-floorplan,$(LANE_SETUP) flow/t
 LANE_POWER_STAMP := $(call content_stamp,lane-power,$(LANE_SETUP) flow/trf_lane/power.tcl)
 LANE_PLACE_STAMP := $(call content_stamp,lane-place,$(LANE_SETUP) flow/trf_lane/place.tcl)
 LANE_SCAN_STAMP := $(call content_stamp,lane-scan,$(LANE_SETUP) flow/lib/stitch.tcl flow/trf_lane/scan.tcl)
-LANE_CLOCK_STAMP := $(call content_stamp,lane-clock,$(LANE_SETUP) flow/trf_lane/clock.tcl)
+LANE_CLOCK_STAMP := $(call content_stamp,lane-clock,$(LANE_SETUP) flow/trf_lane/tree.tcl flow/trf_lane/clock.tcl)
 LANE_GROUTE_STAMP := $(call content_stamp,lane-groute,$(LANE_SETUP) flow/trf_lane/groute.tcl)
 LANE_ROUTE_STAMP := $(call content_stamp,lane-route,$(LANE_SETUP) flow/trf_lane/antenna_check.tcl flow/trf_lane/route.tcl)
 LANE_ECO_STAMP := $(call content_stamp,lane-eco,$(LANE_SETUP) tools/pnr.mk flow/trf_lane/eco.tcl)
@@ -336,6 +336,15 @@ check-clock-far-tap: build/trf_top/stitch.odb build/trf_lane/logs/clock.log test
 	grep -h '^PASS\|branches land later' build/clock-far-tap/make.log
 
 .PHONY: check-clock-far-tap
+
+# The lane's tree must stop too when it is aimed below its latest branch.
+check-clock-lane-late: build/trf_lane/scan.odb tests/clock/lane_late.tcl $(FLOW_LIB) flow/trf_lane/tree.tcl
+	mkdir -p build/clock-lane-late
+	FLOW_NETLIST=$(LANE_SYNTH) FLOW_SDC=$(LANE_SDC) $(PNR_RUN) tests/clock/lane_late.tcl > build/clock-lane-late/make.log 2>&1 \
+	  || { tail -n 20 build/clock-lane-late/make.log; exit 1; }
+	grep -h '^PASS\|branches land later' build/clock-lane-late/make.log | cut -c1-300
+
+.PHONY: check-clock-lane-late
 
 # PICTURE
 # OpenROAD draws the routed top from its DEF.

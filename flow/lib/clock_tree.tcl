@@ -584,6 +584,25 @@ proc measure_delay_cells {} {
 # BRANCHES OF A SAVED TREE
 # Every gate and leaf driver with its sinks, the pin ahead of which its trim
 # stands (its first stub repeater's, or its own clock pin) and its region.
+# Below a gate, the trim stands ahead of the one cell that the gate drives,
+# the root of the tree builder's subtree, where it pulses only when the gate
+# is open.
+set tree_trims_below_gates 0
+proc gated_anchor {gate name} {
+  set net [[$gate findITerm GCLK] getNet]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      error "find_branches: [$gate getName] drives [llength $loads] pins, not one subtree root"
+    }
+    set load [lindex $loads 0]
+    if {![regexp "^${name}_trim_\[0-9\]+\$" [[$load getInst] getName]]} {
+      return $load
+    }
+    set net [[[$load getInst] findITerm X] getNet]
+  }
+}
+
 proc find_branches {} {
   set block [ord::get_db_block]
   set branches [dict create]
@@ -603,6 +622,9 @@ proc find_branches {} {
       error "find_branches: [$inst getName] reaches no sink"
     }
     set driver [net_driver [$anchor getNet]]
+    if {$::tree_trims_below_gates && [is_clock_gate $inst]} {
+      set anchor [gated_anchor $inst $name]
+    }
     while {$driver ne {} && [regexp "^${name}_trim_\[0-9\]+\$" [$driver getName]]} {
       set driver [net_driver [[$driver findITerm A] getNet]]
     }

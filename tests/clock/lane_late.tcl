@@ -1,0 +1,26 @@
+set previous_stage scan
+set corners {ss_100C_1v60 ff_n40C_1v95}
+source flow/trf_lane/setup.tcl
+source flow/trf_lane/tree.tcl
+
+# EARLY TARGET
+# The lane is aimed at the tiles' reach alone, below the latest branch that
+# its tree reaches with no balancing delay, so that branch lands late.
+build_lane_tree
+clock_tree_synthesis -clk_nets $tree_subtree_nets -root_buf sky130_fd_sc_hd__clkbuf_8 \
+  -buf_list $tree_sizes {*}$::env(PNR_CTS_SKEW_LIMIT) \
+  -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 400
+set_propagated_clock [all_clocks]
+detailed_placement
+size_clock_cells
+unset_timing_derate
+set tree_late_only 1
+if {[catch {balance_branches [find_branches] [list expr $lane_tiles_reach]} message]} {
+  puts $message
+  if {[string match "*branches land later than the target*" $message]} {
+    puts "PASS the lane's tree stops on branches later than its target"
+    exit 0
+  }
+}
+puts "FAIL the lane's tree was balanced to a target below its latest branch"
+exit 1
