@@ -25,12 +25,44 @@ foreach corner $corners {
   tee -file $report -append -quiet [list report_checks -path_delay min -corner $corner -digits 3]
 }
 
+# CLOCK SLEW
+# Sign-off holds register clock pins to 150 ps at the typical corner, about
+# 0.25 ns at the slow one. The tree was sized to 0.21 ns on the placement's
+# wire estimate, and the extracted leaves of the widest subtrees reach 0.255
+# ns, so the driver of every leaf over 0.23 ns takes the next size up.
+set clock_slew_limit 0.23
+set clock_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+proc slow_leaves {limit} {
+  set drivers {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[string match *__*df* [[[$iterm getInst] getMaster] getName]]} {
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+    }
+    if {$worst > $limit && $driver ne {}} {
+      lappend drivers $driver
+    }
+  }
+  return $drivers
+}
+set slow_leaves [slow_leaves $clock_slew_limit]
+puts "eco: [llength $slow_leaves] clock leaves over $clock_slew_limit ns at the slow corner"
+
 # Each net's pins, to find the nets that repair splits or joins.
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
 }
 
-set repaired [expr {$setup_ends + $hold_ends + $slews + $caps + $fanouts > 0}]
+set repaired [expr {[llength $slow_leaves] + $setup_ends + $hold_ends + $slews + $caps + $fanouts > 0}]
 if {!$repaired} {
   puts "eco: nothing to repair, no cell or net changed"
 } else {
@@ -61,6 +93,13 @@ if {!$repaired} {
   set_global_routing_layer_adjustment met3 0.1
   set_global_routing_layer_adjustment met4 0.1
   global_route -start_incremental
+  foreach driver $slow_leaves {
+    set size [lsearch $clock_sizes [[$driver getMaster] getName]]
+    if {$size >= 0 && $size < [llength $clock_sizes] - 1} {
+      $driver setDoNotTouch 0
+      replace_cell [get_cells [$driver getName]] [get_lib_cells */[lindex $clock_sizes [expr {$size + 1}]]]
+    }
+  }
   if {$slews + $caps + $fanouts > 0} {
     repair_design -slew_margin 10 -cap_margin 10
   }

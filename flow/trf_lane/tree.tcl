@@ -27,12 +27,17 @@ proc lane_target {branches} {
   set root [$block findInst clk_lane_dist_root]
   set head [chain_delay [$root findITerm A] clk_lane_delay]
   set latest 0.0
+  set latest_name {}
   foreach {name branch} $branches {
     lassign $branch anchor region sinks local
     set chains [expr {$head + [chain_delay [find_iterm $local/A] ${local}_trim] + [chain_delay [find_iterm $anchor] ${name}_trim]}]
-    set latest [expr {max($latest, [mean_arrival_names $sinks] - $chains)}]
+    set natural [expr {[mean_arrival_names $sinks] - $chains}]
+    if {$natural > $latest} {
+      set latest $natural
+      set latest_name $name
+    }
   }
-  puts [format "tree: latest branch %.3f ns with no balancing delay, lane aimed at %.3f ns" $latest [expr {max($::lane_tiles_reach, $latest)}]]
+  puts [format "tree: latest branch %s %.3f ns with no balancing delay, lane aimed at %.3f ns" $latest_name $latest [expr {max($::lane_tiles_reach, $latest)}]]
   return [expr {max($::lane_tiles_reach, $latest)}]
 }
 
