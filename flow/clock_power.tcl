@@ -114,7 +114,7 @@ proc gate_duty {name} {
 # scripts' cell names first, then the tree builder's cells below a gate or
 # leaf driver and those ahead of every gate.
 set parts {
-  trunk {^clk_(trunk_|trunk_leg_|trunk_spine_|root$|arm_|branch_|tap[0-3]$|pin$|lane_dist_root$)}
+  trunk {^clk_(trunk_|trunk_leg_|trunk_spine_|root$|arm_|branch_|tap[0-3]$|pin$|(lane|west|east)_dist_root$)}
   {balancing delay} {_(delay|trim)_[0-9]+$}
   distribution {_(dist_|stub_|feed_)|_spread(_[0-9]+)?$|_local$}
   {leaf drivers} {^clk_\w+_(leaf|head)$}

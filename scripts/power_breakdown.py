@@ -57,7 +57,7 @@ def is_clock_cell(cell):
 # beside the root as leaf drivers. Every other buffer of the tree was made by
 # the tree builder.
 TREE_PARTS = [
-    ("trunk", r"^clk_(trunk_|trunk_leg_|trunk_spine_|root$|arm_|branch_|tap[0-3]$|pin$|lane_dist_root$)"),
+    ("trunk", r"^clk_(trunk_|trunk_leg_|trunk_spine_|root$|arm_|branch_|tap[0-3]$|pin$|(lane|west|east)_dist_root$)"),
     ("balancing delay", r"_(delay|trim)_[0-9]+$"),
     ("distribution", r"_(dist_|stub_|feed_)|_spread(_[0-9]+)?$|_local$"),
     ("leaf drivers", r"^clk_\w+_(leaf|head)$"),

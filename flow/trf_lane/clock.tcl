@@ -29,7 +29,8 @@ unset_timing_derate
 set tree_late_only 1
 set branches [find_branches]
 estimate_parasitics -placement
-balance_branches $branches [list expr [lane_target $branches]]
+set target [balance_branches $branches [list expr [lane_target $branches]]]
+fine_balance $branches $target
 set tree_late_only 0
 keep_clock_tree
 detailed_placement

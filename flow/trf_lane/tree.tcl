@@ -14,22 +14,24 @@ set tree_delay_estimate [dict create sky130_fd_sc_hd__clkdlybuf4s50_1 0.95 sky13
 set lane_point_fanout 10
 
 # TARGET
-# The mean insertion from the clock pin at the slow corner. The top's tile
-# distributions reach their latest gated groups 1.87 to 2.02 ns after the
-# mean tap arrival with no balancing delay, and a lane faster than that
-# would leave a tile's branches late. Where this tree's own latest branch
-# lands later with no balancing delay ahead of it, the lane is aimed at that
-# branch and the tiles take the difference.
-set lane_tiles_reach 2.06
+# The mean insertion from the clock pin at the slow corner. The top aims
+# every one of its sinks at the mean tap arrival plus this insertion, and
+# its distributions can only add delay: the tiles' reach their latest gated
+# groups 1.84 to 2.14 ns after the mean tap with no balancing delay, and the
+# centre band, which has none, its far ends at about 2.16 ns. Aimed at 2.06
+# ns, the lane left the centre band's event gate 0.126 ns late and stopped
+# the top's tree. Where this tree's own latest branch lands later with no
+# balancing delay ahead of it, the lane is aimed at that branch.
+set lane_top_reach 2.16
 
 proc lane_target {branches} {
   set block [ord::get_db_block]
-  set root [$block findInst clk_lane_dist_root]
-  set head [chain_delay [$root findITerm A] clk_lane_delay]
   set latest 0.0
   set latest_name {}
   foreach {name branch} $branches {
     lassign $branch anchor region sinks local
+    set root [$block findInst clk_${region}_dist_root]
+    set head [chain_delay [$root findITerm A] clk_${region}_delay]
     set chains [expr {$head + [chain_delay [find_iterm $local/A] ${local}_trim] + [chain_delay [find_iterm $anchor] ${name}_trim]}]
     set natural [expr {[mean_arrival_names $sinks] - $chains}]
     if {$natural > $latest} {
@@ -37,11 +39,12 @@ proc lane_target {branches} {
       set latest_name $name
     }
   }
-  puts [format "tree: latest branch %s %.3f ns with no balancing delay, lane aimed at %.3f ns" $latest_name $latest [expr {max($::lane_tiles_reach, $latest)}]]
-  return [expr {max($::lane_tiles_reach, $latest)}]
+  puts [format "tree: latest branch %s %.3f ns with no balancing delay, lane aimed at %.3f ns" $latest_name $latest [expr {max($::lane_top_reach, $latest)}]]
+  return [expr {max($::lane_top_reach, $latest)}]
 }
 
-# One region: the whole lane hangs from a single distribution.
+# The gates and groups are collected under one region, and their points
+# are given to the west and east roots once all are known.
 proc region_of {x y} {
   return lane
 }
@@ -97,16 +100,17 @@ proc point_groups {items span size} {
 }
 
 # The branches are grouped where they lie together, and each group hangs
-# from a point buffer at its centre that the root drives.
-proc connect_branches {root_net} {
+# from a point buffer at its centre that the root of its side drives.
+proc connect_branches {roots split_x} {
   global tree_trunk_master lane_point_span lane_point_fanout
   set points {}
   foreach group [point_groups $::lane_branches $lane_point_span $lane_point_fanout] {
     set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
-    set name clk_lane_dist_point[llength $points]_local
+    set side [expr {$x < $split_x ? "west" : "east"}]
+    set name clk_${side}_dist_point[llength $points]_local
     set net [clock_net $name]
-    set inst [clock_buffer $name $tree_trunk_master $root_net $net $x $y 150]
+    set inst [clock_buffer $name $tree_trunk_master [dict get $roots $side] $net $x $y 150]
     lappend points [list $net {*}[pin_centre [$inst findITerm X]]]
     foreach item $group {
       set feed [lindex $item 0]
@@ -122,11 +126,11 @@ proc connect_branches {root_net} {
 }
 
 # TREE
-# The distribution's root stands beside the clock pin, with the lane's
-# balancing delay ahead of it, and drives the points, each at the centre of
-# a group of gates and leaf drivers that lie together. Every gate stands
-# beside its registers; the registers that no gate holds are grouped under
-# leaf drivers in the same way.
+# Two roots stand beside the clock pin, one for the points west of it and
+# one for those east, each with its side's balancing delay ahead of it.
+# Each point stands at the centre of a group of gates and leaf drivers that
+# lie together. Every gate stands beside its registers; the registers that
+# no gate holds are grouped under leaf drivers in the same way.
 proc build_lane_tree {} {
   global tree_trunk_master
   set block [ord::get_db_block]
@@ -140,11 +144,17 @@ proc build_lane_tree {} {
   }
   $clock setSigType CLOCK
 
-  # ROOT
+  # ROOTS
+  # One root for all twelve points had 0.53 ns of slew over 1,000 um, which
+  # slowed every point behind it; each side's root has half the load.
   lassign [pin_centre $clock_port] pin_x pin_y
   set core_bottom [expr {[$core yMin] / double($units)}]
-  set root_net [clock_net clk_lane_dist_root]
-  clock_buffer clk_lane_dist_root $tree_trunk_master $clock $root_net $pin_x [expr {$core_bottom + 2}]
+  set roots [dict create]
+  foreach side {west east} offset {-4 4} {
+    set root_net [clock_net clk_${side}_dist_root]
+    clock_buffer clk_${side}_dist_root $tree_trunk_master $clock $root_net [expr {$pin_x + $offset}] [expr {$core_bottom + 2}]
+    dict set roots $side $root_net
+  }
 
   # BRANCHES
   set distributions [dict create lane {}]
@@ -166,8 +176,77 @@ proc build_lane_tree {} {
     incr groups
   }
   set branches [llength $::lane_branches]
-  set points [connect_branches $root_net]
+  set points [connect_branches $roots $pin_x]
 
   puts [format "tree: root at %.1f, %d gates cloned %d times, %d free registers in %d groups, %d branches under %d points" \
     $pin_x $gates $clones [llength $free] $groups $branches [llength $points]]
+}
+
+# FINE BALANCE
+# A trim is one stage at least, 0.17 ns or more at ss, so the balance leaves
+# branches up to half that off their target. Below each branch's trims, the
+# subtree root (or the leaf driver) and the last trim are then given the
+# sizes that bring the branch nearest its target, within the slew target
+# and with no more drive than they had, so that the power does not rise.
+# A resized cell is left to the next legalization.
+set lane_fine_trim_masters {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
+
+proc drive_sum {masters} {
+  return [tcl::mathop::+ {*}[lmap master $masters {regsub {.*_} $master {}}]]
+}
+
+proc fine_balance {branches target} {
+  global tree_sizes lane_fine_trim_masters tree_slew_target
+  set errors {}
+  set changed 0
+  foreach {name branch} $branches {
+    lassign $branch anchor region sinks local
+    set root [[find_iterm $anchor] getInst]
+    set trim [lindex [chain_cells [find_iterm $anchor] ${name}_trim] end]
+    set cells [expr {$trim eq {} ? [list $root] : [list $root $trim]}]
+    set original [lmap cell $cells {[$cell getMaster] getName}]
+    set choices [list $original]
+    foreach master $tree_sizes {
+      if {$trim eq {}} {
+        lappend choices [list $master]
+        continue
+      }
+      foreach trim_master $lane_fine_trim_masters {
+        lappend choices [list $master $trim_master]
+      }
+    }
+
+    # Nearest choice, the weaker one where two are within 10 ps
+    set best {}
+    foreach choice $choices {
+      set drive [drive_sum $choice]
+      if {$drive > [drive_sum $original]} {
+        continue
+      }
+      foreach cell $cells master $choice {
+        replace_cell [get_cells [$cell getName]] [get_lib_cells */$master]
+      }
+      if {$choice ne $original && ([net_slew [[$root findITerm X] getNet]] > $tree_slew_target
+          || [net_slew [[find_iterm $anchor] getNet]] > $tree_slew_target)} {
+        continue
+      }
+      set error [expr {abs([mean_arrival_names $sinks] - $target)}]
+      if {$best eq {} || $error < [lindex $best 1] - 0.01 || ($error < [lindex $best 1] + 0.01 && $drive < [lindex $best 2])} {
+        set best [list $choice $error $drive]
+      }
+    }
+    set choice [lindex $best 0]
+    foreach cell $cells master $choice {
+      replace_cell [get_cells [$cell getName]] [get_lib_cells */$master]
+    }
+    if {$choice ne $original} {
+      foreach cell $cells {
+        $cell setPlacementStatus PLACED
+      }
+      incr changed
+    }
+    lappend errors [expr {[mean_arrival_names $sinks] - $target}]
+  }
+  set errors [lsort -real $errors]
+  puts [format "tree: fine balance resized %d branches, now %+.3f to %+.3f ns from the target %.3f" $changed [lindex $errors 0] [lindex $errors end] $target]
 }

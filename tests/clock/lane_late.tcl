@@ -4,8 +4,8 @@ source flow/trf_lane/setup.tcl
 source flow/trf_lane/tree.tcl
 
 # EARLY TARGET
-# The lane is aimed at the tiles' reach alone, below the latest branch that
-# its tree reaches with no balancing delay, so that branch lands late.
+# The lane is aimed 0.2 ns below its own target, and so below the latest
+# branch that its tree reaches with no balancing delay, which lands late.
 build_lane_tree
 clock_tree_synthesis -clk_nets $tree_subtree_nets -root_buf sky130_fd_sc_hd__clkbuf_8 \
   -buf_list $tree_sizes {*}$::env(PNR_CTS_SKEW_LIMIT) \
@@ -15,7 +15,10 @@ detailed_placement
 size_clock_cells
 unset_timing_derate
 set tree_late_only 1
-if {[catch {balance_branches [find_branches] [list expr $lane_tiles_reach]} message]} {
+set branches [find_branches]
+estimate_parasitics -placement
+set early [expr {[lane_target $branches] - 0.2}]
+if {[catch {balance_branches $branches [list expr $early]} message]} {
   puts $message
   if {[string match "*branches land later than the target*" $message]} {
     puts "PASS the lane's tree stops on branches later than its target"
