@@ -102,12 +102,12 @@ text = ["hit_count <= hit_word[23:20] > 4'd8"]
 reason = "the parser stores at most eight hits, so the hits-stored field of a slot's context word never exceeds 8"
 
 # POWER
-# Release 1.3 holds the lane's workload power (bench run test=workload, func,
-# typical corner) to 15.0 mW (release 1.2: 14.68 mW), so that a lost gate or
-# enable is seen.
+# The lane's workload power (bench run test=workload, func, typical corner)
+# is held to 14.8 mW (release 1.4: 14.86 mW), so that a lost gate or enable
+# is seen. Release 1.5 aimed at 14.0 mW and did not reach it (tb/pending).
 [[goal]]
 figure = "power_mw"
-max = 15.0
+max = 14.8
 
 # OUTLINE
 # Release 1.3's 133 rows, 1223.60 x 372.64 um, at 60% starting utilization.

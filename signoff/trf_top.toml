@@ -103,13 +103,14 @@ text = ["if (echo_ready) begin"]
 reason = "the barrier holds a configuration packet until the output stage is empty, and nothing else enters it before the echo, so the echo is never offered while the output stage is full"
 
 # POWER
-# Release 1.4 holds the block's workload power to 130 mW (release 1.3:
-# 134.68 mW), with the lanes at their own runs' figures, the SRAMs at their
-# typical Liberty (an estimate) and the 5 mW that the limits add to each, so
-# that a lost gate or enable is seen.
+# The block's workload power is held to 127 mW (release 1.4: 127.16 mW),
+# with the lanes at their own runs' figures, the SRAMs at their typical
+# Liberty (an estimate) and the 5 mW that the limits add to each, so that a
+# lost gate or enable is seen. Release 1.5 aimed at 124 mW and did not reach
+# it (tb/pending).
 [[goal]]
 figure = "power_mw"
-max = 130.0
+max = 127.0
 
 # OUTLINE
 # Release 1.3's die, 2549.32 x 2211.36 um, from the lane at 60% starting
