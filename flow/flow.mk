@@ -346,6 +346,27 @@ check-clock-lane-late: build/trf_lane/scan.odb tests/clock/lane_late.tcl $(FLOW_
 
 .PHONY: check-clock-lane-late
 
+# CLOCK WIRE
+# Routed length of both levels' clock nets, for the run records.
+clock-wire: build/trf_lane/final.odb build/trf_top/final.odb flow/clock_wire.tcl
+	@for level in trf_lane trf_top; do \
+	  CLOCK_WIRE_DB=build/$$level/final.odb $(PNR_RUN) flow/clock_wire.tcl > build/$$level/logs/clock_wire.log 2>&1 \
+	    || { tail -n 5 build/$$level/logs/clock_wire.log; exit 1; }; \
+	  grep -h '^clock wire:' build/$$level/logs/clock_wire.log; done
+
+.PHONY: clock-wire
+
+# CLOCK MAP
+# The lane's clock tree drawn from its routed database, for the run records.
+runs/lane-clock-tree.svg: build/trf_lane/final.odb flow/clock_map.tcl
+	CLOCK_MAP_DB=build/trf_lane/final.odb CLOCK_MAP_SVG=$@ CLOCK_MAP_TITLE="trf_lane, release 1.5" \
+	  $(PNR_RUN) flow/clock_map.tcl > build/trf_lane/logs/clock_map.log 2>&1 || { tail -n 5 build/trf_lane/logs/clock_map.log; exit 1; }
+	grep -h '^clock map:' build/trf_lane/logs/clock_map.log
+
+clock-map: runs/lane-clock-tree.svg
+
+.PHONY: clock-map
+
 # PICTURE
 # OpenROAD draws the routed top from its DEF.
 build/trf_top/final.png: build/trf_top/final.odb flow/picture.tcl
