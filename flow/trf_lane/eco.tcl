@@ -11,6 +11,11 @@ foreach corner $corners {
 }
 report_lane_timing eco_start
 set setup_ends [sta::endpoint_violation_count max]
+# Setup is also repaired where the lane meets it by less than 0.05 ns: flat
+# timing of the block found a solver multiplier path 0.038 ns worse than
+# the lane alone gives it (-0.004 ns flat against +0.034 ns), on the
+# derates of the top's part of the clock path.
+set setup_short [expr {1e9 * [sta::worst_slack_scene [sta::find_scene ss_100C_1v60] max] < 0.05}]
 set hold_ends [sta::endpoint_violation_count min]
 set slews [sta::max_slew_violation_count]
 set caps [sta::max_capacitance_violation_count]
@@ -62,7 +67,7 @@ proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
 }
 
-set repaired [expr {[llength $slow_leaves] + $setup_ends + $hold_ends + $slews + $caps + $fanouts > 0}]
+set repaired [expr {[llength $slow_leaves] + $setup_short + $setup_ends + $hold_ends + $slews + $caps + $fanouts > 0}]
 if {!$repaired} {
   puts "eco: nothing to repair, no cell or net changed"
 } else {
@@ -103,8 +108,21 @@ if {!$repaired} {
   if {$slews + $caps + $fanouts > 0} {
     repair_design -slew_margin 10 -cap_margin 10
   }
-  if {[sta::endpoint_violation_count max] > 0} {
+  # Setup repair may resize the standing cells, which are freed for it and
+  # locked again; a resized cell then finds room at legalization.
+  if {[sta::endpoint_violation_count max] > 0 || $setup_short} {
+    foreach name [array names before] {
+      if {[lindex $before($name) 2] eq "PLACED"} {
+        [$block findInst $name] setPlacementStatus PLACED
+      }
+    }
     repair_timing -setup -setup_margin 0.1
+    foreach name [array names before] {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [lindex $before($name) 2] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
   }
   if {[sta::endpoint_violation_count min] > 0} {
     repair_timing -hold -hold_margin 0.1 {*}$::env(PNR_HOLD_MISSED_ONLY)
