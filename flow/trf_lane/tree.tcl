@@ -16,13 +16,14 @@ set lane_point_fanout 10
 # TARGET
 # The mean insertion from the clock pin at the slow corner. The top aims
 # every one of its sinks at the mean tap arrival plus this insertion, and
-# its distributions can only add delay: the tiles' reach their latest gated
-# groups 1.84 to 2.14 ns after the mean tap with no balancing delay, and the
-# centre band, which has none, its far ends at about 2.16 ns. Aimed at 2.06
-# ns, the lane left the centre band's event gate 0.126 ns late and stopped
+# its distributions can only add delay. Their latest branches with no
+# balancing delay land 2.05 to 2.25 ns after the mean tap, and the figure
+# moves by 0.1 ns with the top's placement, which reads the lane's views:
+# aimed at 2.06 ns, the lane left the centre band's event gate 0.126 ns
+# late, and at 2.16 ns a tile's result gate 0.090 ns late, and each stopped
 # the top's tree. Where this tree's own latest branch lands later with no
 # balancing delay ahead of it, the lane is aimed at that branch.
-set lane_top_reach 2.16
+set lane_top_reach 2.25
 
 proc lane_target {branches} {
   set block [ord::get_db_block]
