@@ -188,7 +188,42 @@ lassign [clock_extremes $top_sinks $taps $lane_early $lane_late] earliest latest
 rule insertion [expr {[lindex $latest 1] <= $insertion_limit}] \
   [format "latest %.3f ns at %s (limit %.1f)" [lindex $latest 1] [lindex $latest 0] $insertion_limit]
 set derated_skew [expr {[lindex $latest 1] - [lindex $earliest 1]}]
-set derated_detail [format "%.3f ns from %s to %s" $derated_skew [lindex $earliest 0] [lindex $latest 0]]
+
+# Shared-path credit: the two ends share the tree from the port to the
+# last cell common to both, where the late and early derates differ by the
+# credit that timing gives a path between them.
+proc tree_drivers {name} {
+  if {[regexp {^(u_lane[0-3]) registers$} $name -> lane]} {
+    set name $lane/clk
+  }
+  set drivers {}
+  set net [[find_iterm $name] getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq {}} {
+      break
+    }
+    set drivers [linsert $drivers 0 $driver]
+    set net [[$driver findITerm [expr {[is_clock_gate $driver] ? "CLK" : "A"}]] getNet]
+  }
+  return $drivers
+}
+set shared {}
+foreach early_driver [tree_drivers [lindex $earliest 0]] late_driver [tree_drivers [lindex $latest 0]] {
+  if {$early_driver eq {} || $early_driver ne $late_driver} {
+    break
+  }
+  set shared $early_driver
+}
+if {$shared eq {}} {
+  rule shared_path 0 "no common clock cell between [lindex $earliest 0] and [lindex $latest 0]"
+  set credit 0.0
+} else {
+  set shared_pin [sta::find_pin [$shared getName]/[expr {[is_clock_gate $shared] ? "GCLK" : "X"}]]
+  set credit [expr {[get_property $shared_pin arrival_max_rise] - [get_property $shared_pin arrival_min_rise]}]
+}
+set derated_detail [format "%.3f ns from %s to %s, %.3f ns with the shared path's credit (%.3f ns to %s)" $derated_skew \
+  [lindex $earliest 0] [lindex $latest 0] [expr {$derated_skew - $credit}] $credit [expr {$shared eq {} ? "none" : [$shared getName]}]]
 
 # Skew is the tree's own: the top's derates are taken off, since on-chip
 # variation is judged by the setup and hold of the paths, with credit for
