@@ -66,6 +66,23 @@ if [ -d "$stages" ]; then
     cp -r "$stages" "$work/in/stages"
 fi
 
+# GATE COPIES
+# Copies of a clock gate are folded into the gate they were copied from, after a check that each takes
+# the same enable and test enable, so the netlist has the RTL's gates and is compared register by
+# register. Compared from the reset with the copies standing, the lane's run found no relation in 1,573 s.
+# Where repair gave a copy's enable a logic copy of its own, the fold refuses, and the netlist is compared
+# as it stands from the reset that the interface specification sets, three cycles of rst_n at 0, since the
+# copies' latches can power up apart.
+mode=replace
+if grep -q 'sky130_fd_sc_hd__sdlclkp_[0-9] .*_clone[0-9]' "$work/in/net.v"; then
+    if python3 scripts/fold_gate_copies.py "$work/in/net.v" "$work/in/folded.v" > "$work/fold.log" 2>&1; then
+        mv "$work/in/folded.v" "$work/in/net.v"
+    else
+        mode=reset
+    fi
+    cat "$work/fold.log"
+fi
+
 # FUNCTIONAL MODE
 # The reset bypass is a gate before the clear pins in both designs, which the pulse rule refuses, so the
 # comparison holds the functional mode that the specification defines. Scan and bypass are left to the
@@ -92,15 +109,10 @@ lib_list=$(printf "'%s', " "${libs[@]}")
     echo "verilog_design1_top: '$top'"
     echo "verilog_design2_top: '$top'"
     echo "liberty_files: [${lib_list%, }]"
-    # Copies of a clock gate can power up with their latches apart and give their registers an
-    # edge more or fewer before the first reset, so a netlist with them is compared from the reset
-    # that the interface specification sets, three cycles of rst_n at 0.
-    if grep -q 'sky130_fd_sc_hd__sdlclkp_[0-9] .*_clone[0-9]' "$work/in/net.v"; then
-        echo "mode: reset"
+    echo "mode: $mode"
+    if [ $mode = reset ]; then
         echo "reset: {rst_n: 0}"
         echo "reset_cycles: 3"
-    else
-        echo "mode: replace"
     fi
     echo "golden_x: $golden_x"
     echo "coarse_cells: true"
