@@ -118,6 +118,17 @@ equiv-top: synth-top $(TOP_LAST_NETLIST)
 
 equiv: equiv-lane equiv-top
 
+# A gate copy whose enable differs from its gate's must stop the fold that the equivalence runs on both
+# levels' netlists: the first copy of the lane's netlist is given the test enable for its enable.
+fold-bad: $(LANE_LAST_NETLIST) scripts/fold_gate_copies.py
+	mkdir -p build/fold-bad
+	python3 -c "import re, sys; t = open(sys.argv[1]).read(); m = re.search(r'sdlclkp_\d+ \S+_clone\d+ .*?\);', t, re.S); \
+	  c = re.sub(r'\.GATE\([^)]*\)', '.GATE(scan_en)', m.group(0)); open(sys.argv[2], 'w').write(t[:m.start()] + c + t[m.end():])" \
+	  $(LANE_LAST_NETLIST) build/fold-bad/net.v
+	@if python3 scripts/fold_gate_copies.py build/fold-bad/net.v build/fold-bad/folded.v > build/fold-bad/fold.log 2>&1; \
+	  then echo "fold-bad: a copy with another enable was folded"; exit 1; fi
+	grep -h 'takes GATE from scan_en' build/fold-bad/fold.log
+
 # LANE SIZING
 # The lane synthesized at every COLUMNS, for the sizing table of the plan; outside CI.
 SIZING_COLUMNS := 1 2 3 4 5 6
@@ -268,7 +279,7 @@ feed-check: build/trf_lane/final.def build/trf_top/final.def scripts/feed_points
 .PHONY: solver feed-check
 
 # CONTINUOUS INTEGRATION
-ci: model-test sim window window-bad gate-check gate-check-bad capture-check capture-check-bad duty-check duty-check-bad survivor-tests survivor-tests-bad xcheck bench mutants synth $(FLOW_CI_TARGETS) early equiv solver feed-check
+ci: model-test sim window window-bad gate-check gate-check-bad capture-check capture-check-bad duty-check duty-check-bad survivor-tests survivor-tests-bad xcheck bench mutants synth $(FLOW_CI_TARGETS) early equiv fold-bad solver feed-check
 
 # FULL SIGN-OFF
 # Outside CI: every level from its own build, the lane first because the top reads its views. The lane's
