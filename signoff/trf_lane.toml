@@ -104,7 +104,7 @@ reason = "the parser stores at most eight hits, so the hits-stored field of a sl
 # POWER
 # The lane's workload power (bench run test=workload, func, typical corner)
 # is held to 14.8 mW (release 1.4: 14.86 mW), so that a lost gate or enable
-# is seen. Release 1.5 aimed at 14.0 mW and did not reach it (tb/pending).
+# is seen. Release 1.5 aimed at 14.0 mW and did not reach it (README, Open).
 [[goal]]
 figure = "power_mw"
 max = 14.8

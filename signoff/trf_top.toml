@@ -107,7 +107,7 @@ reason = "the barrier holds a configuration packet until the output stage is emp
 # with the lanes at their own runs' figures, the SRAMs at their typical
 # Liberty (an estimate) and the 5 mW that the limits add to each, so that a
 # lost gate or enable is seen. Release 1.5 aimed at 124 mW and did not reach
-# it (tb/pending).
+# it (README, Open).
 [[goal]]
 figure = "power_mw"
 max = 127.0
