@@ -210,6 +210,39 @@ run that has not yet been made is marked as not run.
        channel's groups from tap 0 and sees the tree stop; the clock
        check's skew over 20,542 sinks; setup at ss at the top and flat;
        the project's equivalence and sign-off's on the cloned gates.
+   * - R21
+     - The release 1.5 plan aimed the lane at 1.8 ns from its pin. The
+       top aims its sinks at the mean tap plus the lane's insertion and
+       its distributions can only add delay, so a faster lane leaves the
+       top's tiles late and stops the top's tree.
+     - high
+     - The lane is aimed at the later of the top's reach (the latest
+       branch of its distributions with no balancing delay, logged by the
+       top's tree script) and its own latest branch. At 2.06 ns the top's
+       centre band came 0.126 ns late, and at 2.16 ns a tile 0.090 ns late
+       once the lane's views moved the top's placement; it is aimed at
+       2.25 ns (run record "Lane clock tree").
+     - the top's clock and global-route stages ending with no late
+       branch; ``make check-clock-top``; ``make check-clock-lane-late``
+       (in CI), which aims the lane below its latest branch and sees its
+       tree stop.
+   * - R22
+     - The insertion target was below what the prescribed stages give.
+     - medium
+     - The 1.8 ns target was withdrawn; the lane's latest routed insertion
+       at ss was to stay at most 2.548 ns. It is 2.713 ns on release
+       1.5's layouts, a target not met (README, Open).
+     - the lane's final stage report and the run record's table.
+   * - R23
+     - The top's balance and the clock check read the lane's clock-stage
+       latency, 0.07 to 0.11 ns earlier than the routed lane's.
+     - medium
+     - The top's global-route balance and the clock check read the lane's
+       final stage report, and the check names it. On release 1.4's
+       layouts the check gives the same skew, 0.648 ns, whose ends are
+       top sinks.
+     - ``make check-clock-top`` on release 1.4's and release 1.5's
+       layouts.
 
 Second review
 -------------

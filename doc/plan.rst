@@ -286,6 +286,17 @@ to its load (run record "Top clock tree"):
   ``clkbuf_2`` for the last step. ``clkbuf_16`` stays on the trunk, arms,
   branches and taps.
 
+From release 1.5 the lane's tree is scripted too (run record "Lane clock
+tree"). Two roots beside the lane's ``clk`` pin, one for each side, drive
+twelve points, each at the centre of a group of up to ten gates and leaf
+drivers. Every gate stands beside its registers and is cloned only above
+96 registers; the tree builder makes the subtrees below gates and leaf
+drivers in clusters of up to 40 registers; the trims stand below the
+gates, where they pulse only when the gate opens, and a fine balance sizes
+each branch's subtree root and last trim with no more drive. The lane is
+aimed at 2.25 ns from its pin, the reach of the top's distributions, and
+the top's global-route balance reads the routed lane's insertion.
+
 The clock check follows gate outputs and counts the registers and SRAM
 clock pins behind them, and never a gate, as sinks. From release 1.3 the
 floorplan scripts place the pins of both levels by rule ("Floorplan").

@@ -49,6 +49,10 @@ top-tree-slew top    2026-12-24 b9d99f9  sign-off   +0.455   0         +0.070 0 
 lane-1.4      lane   2026-12-24 52539c3  sign-off   +0.354   0         +0.104 0        0     283,577    30,252
 flat-1.4      flat   2026-12-24 94747ef  routed     +0.140   0         +0.074 -        -     -          -
 top-1.4       top    2026-12-24 05ed9b3  sign-off   +0.516   0         +0.043 0        0     170,030    14,501
+lane-1.5-clk  lane   2026-12-24 c291fdd  sign-off   +0.307   0         +0.097 0        0     284,600    -
+lane-1.5      lane   2026-12-24 88078d1  sign-off   +0.160   0         +0.091 0        0     286,109    30,834
+flat-1.5      flat   2026-12-24 4ecf469  routed     +0.052   0         +0.075 -        -     -          -
+top-1.5       top    2026-12-24 88078d1  sign-off   +0.066   0         +0.059 0        0     169,699    14,506
 ============= ====== ========== ======== ========== ======== ========= ====== ======== ===== ========== ========
 
 Records: synth-first (first synthesis of both levels, with the lane's units
@@ -149,3 +153,9 @@ The record "Release 1.4" holds the release checks of commit 05ed9b3: CI,
 ``make signoff`` and ``signoff run --release`` of both levels in clean
 clones, all passing on layouts identical to those of the rows lane-1.4 and
 top-1.4.
+
+Rows lane-1.5-clk, lane-1.5, flat-1.5 and top-1.5 come from the record "Lane
+clock tree". lane-1.5-clk is the first sign-off of the scripted lane tree
+(failed on clock slew at tt, run without ``--record``); lane-1.5 and top-1.5
+are the layouts of the flow of commit 4ecf469 signed off with ``--record``,
+and flat-1.5 is flat timing on the same layouts.
