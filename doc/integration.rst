@@ -73,24 +73,32 @@ extraction at the corner and without the constraints' derates:
 =============== =============== ================ ================ ================ ========
 Corner          Mean, sign-off  Earliest, all    Mean, all        Latest, all      Run
 =============== =============== ================ ================ ================ ========
-ss_100C_1v60    5.47 ns         5.08 ns          5.25 ns          5.73 ns          top-1.4
-tt_025C_1v80    3.05 ns         2.80 ns          2.90 ns          3.19 ns          top-1.4
-ff_n40C_1v95    2.03 ns         1.86 ns          1.94 ns          2.11 ns          top-1.4
+ss_100C_1v60    5.61 ns         5.13 ns          5.42 ns          5.75 ns          top-1.5
+tt_025C_1v80    3.13 ns         2.82 ns          2.99 ns          3.23 ns          top-1.5
+ff_n40C_1v95    2.08 ns         1.87 ns          1.99 ns          2.15 ns          top-1.5
 =============== =============== ================ ================ ================ ========
 
-Release 1.3 gave 5.48, 3.05 and 2.05 ns in the first column (5.22, 2.88
-and 1.93 ns over all sinks). The mean moved by 10 to 20 ps, well within
-what the chip's tree must hold anyway, but the chip's tree should take the
-first column. ``make check-clock-top`` on release 1.4's layout gives 6.01
-ns at the latest sink with the derates against the limit of 7.5 ns, 0.648
-ns of skew over all sinks against 0.8 ns, and 31 ps between the four lane
-taps.
+The lanes' part of these figures is read from the routed and extracted
+lane (its final stage report), not from its clock stage's estimate.
+Release 1.4 gave 5.47, 3.05 and 2.03 ns in the first column (5.25, 2.90
+and 1.94 ns over all sinks): release 1.5's lane tree is aimed later, at
+the latest arrival that the top's tile distributions reach from their tap
+with no balancing delay, so the mean moved 0.14 ns later at ss, 0.08 ns at
+tt and 0.05 ns at ff. The chip's tree must take the first column of this
+release. ``make check-clock-top`` on release 1.5's layout gives 6.04 ns
+at the latest sink with the derates against the limit of 7.5 ns, 0.672 ns
+of skew over all sinks against 0.8 ns (1.162 ns with the constraints'
+derates, 0.965 ns with the shared path's credit), and 22 ps between the
+four lane taps.
 
-Below the taps, release 1.4 shares the top's tree: each tile has one
+Below the taps, the top's tree is shared: each tile has one
 distribution from its tap and the centre band one from the root, every
-gate stands beside its registers (18 of the 54 gates have 35 copies in all, one
-beside each group of their registers) and every clock cell is sized to its
-load ("Midnightblue-TRF plan", Clocking). The chip sees the same pin, the
+gate stands beside its registers (some gates have copies, one beside each
+group of their registers) and every clock cell is sized to its load.
+Since release 1.5 the lane's tree is scripted the same way: two roots
+beside its ``clk`` pin, twelve points, every gate beside its registers
+(12 copies), the free registers under six leaf drivers, and every cell
+sized to the slew target ("Midnightblue-TRF plan", Clocking). The chip sees the same pin, the
 same clock and the same modes. Clock gates inside the block stop most of
 its registers and every SRAM port clock in idle cycles; every gate opens
 in ``shift`` (its test enable is ``scan_en``), so the chip's scan clocking
@@ -199,16 +207,16 @@ Power
 -----
 
 At the workload (bench run ``test=workload``, ``func``, tt_025C_1v80)
-sign-off puts the block at 127.2 mW, about 71 mA at 1.80 V (release 1.3:
-134.7 mW):
+sign-off puts the block at 126.9 mW, about 70 mA at 1.80 V (release 1.4:
+127.2 mW, release 1.3: 134.7 mW):
 
 ================================ ========== ==============
 Part                             Power      Run
 ================================ ========== ==============
-four lanes, 14.86 mW each        59.4 mW    lane-1.4
-ten SRAMs                        54.0 mW    top-1.4
-the top's own cells              13.7 mW    top-1.4
-total                            127.2 mW   top-1.4
+four lanes, 14.79 mW each        59.1 mW    lane-1.5
+ten SRAMs                        54.0 mW    top-1.5
+the top's own cells              13.7 mW    top-1.5
+total                            126.9 mW   top-1.5
 ================================ ========== ==============
 
 The SRAM figure is 4.0 mW of their typical Liberty, with each port clock
@@ -221,10 +229,10 @@ sustained one (156 cycles a candidate) draws more.
 The static IR drop limit is 3% of the supply on each rail within the
 block, shared as 2% in the top and 1% inside a lane, because the two drops
 add. With the supply held ideal at the 72 strap ends of each net, the top's
-worst drop is 0.21% (3.83 mV, run top-1.4). A lane's own drop, with its
+worst drop is 0.21% (3.82 mV, run top-1.5). A lane's own drop, with its
 supply fed only where the top's met5 straps cross its met4 straps, is at
-most 0.017% (0.31 mV) for the upright lanes and 0.018% (0.32 mV) for the
-mirrored ones (run lane-1.4), so the two add to 0.23%. The chip's grid
+most 0.019% (0.35 mV, run lane-1.5; release 1.4 gave 0.017% for the
+upright lanes and 0.018% for the mirrored ones), so the two add to 0.23%. The chip's grid
 must feed every strap end on both edges, and its own drop up to them lies
 outside the block's 3%.
 
@@ -250,7 +258,7 @@ SDC        the constraints of ``func`` and of ``shift``
 ``make check-views`` compares the top's Liberty views with the timing of
 the routed top itself: for every port group the setup and hold of each
 input and the clock-to-output of each output agree within 10 ps or 2% at
-ss and ff (run top-1.3). Every output that also feeds logic inside
+ss and ff (runs top-1.3 to top-1.5). Every output that also feeds logic inside
 the block has a buffer of its own, so the load on a pin moves no inner
 path. The Liberty's setup and hold arcs include the 5% variation of the
 constraints, and its delay arcs do not, so the chip's timing must apply the
@@ -340,6 +348,35 @@ clock gates have copies placed beside the groups of their registers, so
 the netlist holds 89 ``sdlclkp`` cells for the RTL's 54 at the top; each
 copy has its gate's enable and its test enable on ``scan_en``.
 
+Release 1.5
+-----------
+
+Release 1.5 keeps release 1.4's function, ports, pins, outline, layers,
+supply pins, reset, configuration, test chains, latency and throughput
+(52 to 10,138 cycles, 156 cycles a candidate). The lane's clock tree was
+rebuilt (run record "Lane clock tree") and the top's tree balanced again
+to the routed lane; the lane's floorplan, pins and power grid are release
+1.4's, and so are the RTL and the top's floorplan. Every view of both
+levels is new except the LEFs, which keep the same outline and pins:
+
+- The lane's netlist holds 87 ``sdlclkp`` cells for the RTL's 75: 9 gates
+  have 12 copies beside the groups of their registers, each with its
+  gate's enable and its test enable on ``scan_en``. The top's holds 88
+  for its 54 (18 gates, 34 copies).
+- The lane's Liberty views are timed from the routed lane with its new
+  tree: its clock arrival at sign-off is 2.38, 1.31 and 0.87 ns at ss, tt
+  and ff (release 1.4: 2.32, 1.28 and 0.85 ns), so its registers' clock
+  pins lie later behind the lane's ``clk`` pin, and the lane's own
+  arrival spread at sign-off is 0.374 ns (release 1.4: 0.173 ns). The
+  top balances its tree to this lane, and the block's figures above
+  include it.
+- The block's mean clock insertion moved 0.14 ns later at ss, 0.08 ns at
+  tt and 0.05 ns at ff (Clock above), and the chip's tree must take the
+  new figures.
+- The block's power fell by 0.3 mW (Power above), and ``make check-views``
+  gives all 24 port groups within 4.9 ps of the top's own timing at ss
+  and ff (run top-1.5).
+
 Estimates and limits
 --------------------
 
@@ -354,10 +391,10 @@ Estimates and limits
 - The port budgets count from a register at the mean clock arrival of the
   block's registers. With the lanes as timing views, as in the top's own
   timing, the lanes' registers are left out of that mean, and the
-  reference falls about 0.10 ns later at ff (0.22 ns at ss) than in flat
-  timing. Input hold read that way is that much more optimistic than flat
-  timing. The top's ECO holds data pins reached from an input port to
-  0.12 ns of hold at ff for this reason, and flat hold is +0.040 ns
-  (run flat-1.3).
+  reference falls about 0.09 ns later at ff (0.19 ns at ss) than in flat
+  timing (release 1.4: 0.10 and 0.22 ns). Input hold read that way is that
+  much more optimistic than flat timing. The top's ECO holds data pins
+  reached from an input port to 0.12 ns of hold at ff for this reason, and
+  flat hold is +0.075 ns (run flat-1.5; +0.040 ns in run flat-1.3).
 - Only the shift mode is constrained for test. No capture mode is timed and
   no test patterns have been generated.

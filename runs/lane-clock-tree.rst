@@ -123,6 +123,7 @@ flat setup and hold                 +0.140, +0.074 ns        +0.052, +0.075 ns
 SRAM hold at ff, adjusted           +0.065 ns                +0.065 ns
 lane drop                           0.017%                   0.019%
 top drop, worst rail                0.21%                    0.21%
+views against the top, 24 groups    within 4.4 ps            within 4.9 ps
 =================================== ======================== ==========================
 
 The tree's figures are ``scripts/power_breakdown.py`` on each sign-off's
