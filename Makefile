@@ -32,7 +32,7 @@ TOP_PLACED ?= build/trf_top/placed.def
 # Both levels are taken to their GDS.
 LANE_LAST_NETLIST ?= build/trf_lane/final.v
 TOP_LAST_NETLIST ?= build/trf_top/final.v
-FLOW_CI_TARGETS ?= gds-lane views-lane clock-power-lane clock-power-lane-bad gds-top check-floorplan check-floorplan-bad check-clock-far-tap check-clock-lane-late check-flow scan xcheck-gates check-scan-inputs check-scan-inputs-bad check-sram-hold check-sram-hold-bad views check-views check-views-bad
+FLOW_CI_TARGETS ?= gds-lane views-lane clock-power-lane clock-power-lane-bad gds-top check-floorplan check-floorplan-bad check-clock-far-tap check-clock-lane-late check-clock-shared-bad check-flow scan xcheck-gates check-scan-inputs check-scan-inputs-bad check-sram-hold check-sram-hold-bad views check-views check-views-bad
 FLOW_SIGNOFF_TARGETS ?= $(FLOW_CI_TARGETS) check-clock-top flat-timing clock-insertion
 
 # Each stage writes its netlist beside its database.

@@ -346,6 +346,21 @@ check-clock-lane-late: build/trf_lane/scan.odb tests/clock/lane_late.tcl $(FLOW_
 
 .PHONY: check-clock-lane-late
 
+# The clock check must fail when its two extremes share no clock cell, as
+# when a register takes its clock straight from the port: the shared-path
+# credit then has no cell to be read at.
+check-clock-shared-bad: build/trf_top/$(TOP_CLOCK_CHECK_STAGE).odb build/trf_lane/logs/final.log flow/trf_top/check_clock.tcl tests/clock/no_shared.tcl
+	mkdir -p build/clock-shared-bad
+	CHECK_SOURCE_DB=build/trf_top/$(TOP_CLOCK_CHECK_STAGE).odb CHECK_BAD_DB=build/clock-shared-bad/final.odb \
+	  $(PNR_RUN) tests/clock/no_shared.tcl > build/clock-shared-bad/make.log 2>&1 || { tail -n 20 build/clock-shared-bad/make.log; exit 1; }
+	if CHECK_DB=build/clock-shared-bad/final.odb CHECK_SPEF= \
+	  LANE_CLOCK_LOG=build/trf_lane/logs/final.log LANE_HOLD_REPORT=build/trf_lane/reports/hold_cells.rpt \
+	  CHECK_REPORT=build/clock-shared-bad/check_clock.rpt FLOW_SDC=$(TOP_SDC) $(PNR_RUN) flow/trf_top/check_clock.tcl \
+	  > build/clock-shared-bad/check.log 2>&1; then echo "the clock check passed a register clocked from the port"; exit 1; fi
+	grep -h '^FAIL shared_path' build/clock-shared-bad/check.log
+
+.PHONY: check-clock-shared-bad
+
 # CLOCK WIRE
 # Routed length of both levels' clock nets, for the run records.
 clock-wire: build/trf_lane/final.odb build/trf_top/final.odb flow/clock_wire.tcl
