@@ -159,3 +159,7 @@ clock tree". lane-1.5-clk is the first sign-off of the scripted lane tree
 (failed on clock slew at tt, run without ``--record``); lane-1.5 and top-1.5
 are the layouts of the flow of commit 4ecf469 signed off with ``--record``,
 and flat-1.5 is flat timing on the same layouts.
+
+The record "Release 1.5" holds the release checks of commit 2ac15a0: CI,
+``make signoff`` and ``signoff run --release`` of both levels in clean
+clones, on layouts identical to those of the rows lane-1.5 and top-1.5.

@@ -158,9 +158,11 @@ What failed or went unchecked
 - The top's setup margin fell to +0.066 ns, on the ``rst_n`` path to the
   reset bypass mux, which carries two hold cells.
 - The first lane sign-off (clock slew) failed as described above.
-- The release runs in clean clones were not made; the project's
-  equivalence was run on the new netlists (lane folded, top from reset).
+- The release runs in clean clones were made after this record, on
+  commit 2ac15a0 (run record "Release 1.5"); the project's equivalence was
+  run on the new netlists (lane folded, top from reset).
 - The shared-path credit of the clock check and the gate copy fold of the
   equivalence are new; the fold was seen to fail on a copy with another
-  enable (``make fold-bad``), the credit's failure path was not exercised.
+  enable (``make fold-bad``), and the credit on two extremes that share no
+  clock cell (``make check-clock-shared-bad``, added at commit 2ac15a0).
 - No run at another thread count, and density was not checked.
