@@ -102,12 +102,32 @@ text = ["hit_count <= hit_word[23:20] > 4'd8"]
 reason = "the parser stores at most eight hits, so the hits-stored field of a slot's context word never exceeds 8"
 
 # POWER
-# The lane's workload power (bench run test=workload, func, typical corner)
-# is held to 14.8 mW (release 1.4: 14.86 mW), so that a lost gate or enable
-# is seen. Release 1.5 aimed at 14.0 mW and did not reach it (README, Open).
+# Guards against regression, set before release 1.6's first layout. Release
+# 1.5 signed off the lane at 14.785 mW with 3.671 mW in its clock tree;
+# release 1.6 balances the tree again with shorter leaves, which add
+# drivers, and is given a budget of 0.05 mW a lane for it: the tree at most
+# 3.72 mW and the lane at most 14.85 mW (bench run test=workload, func,
+# typical corner). Release 1.5's targets of 3.0 and 14.0 mW stay missed
+# (README, Open).
+[[goal]]
+figure = "clock_power_mw"
+max = 3.72
+
 [[goal]]
 figure = "power_mw"
-max = 14.8
+max = 14.85
+
+# CLOCK BALANCE AND MARGIN
+# Release 1.6's targets: the lane's own clock skew (its registers' arrival
+# spread at the slow corner) at most 0.20 ns, against release 1.5's 0.374
+# ns, and setup at the slow corner at least 0.25 ns, against +0.160 ns.
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.20
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.25
 
 # OUTLINE
 # Release 1.3's 133 rows, 1223.60 x 372.64 um, at 60% starting utilization.

@@ -103,14 +103,22 @@ text = ["if (echo_ready) begin"]
 reason = "the barrier holds a configuration packet until the output stage is empty, and nothing else enters it before the echo, so the echo is never offered while the output stage is full"
 
 # POWER
-# The block's workload power is held to 127 mW (release 1.4: 127.16 mW),
-# with the lanes at their own runs' figures, the SRAMs at their typical
-# Liberty (an estimate) and the 5 mW that the limits add to each, so that a
-# lost gate or enable is seen. Release 1.5 aimed at 124 mW and did not reach
-# it (README, Open).
+# A guard against regression, set before release 1.6's first layout: the
+# block's workload power, with the lanes at their own runs' figures, the
+# SRAMs at their typical Liberty (an estimate) and the 5 mW that the limits
+# add to each, at most 127.1 mW, release 1.5's 126.88 mW with the budget of
+# 0.05 mW a lane that release 1.6's clock balance is given. Release 1.5's
+# target of 124.0 mW stays missed (README, Open).
 [[goal]]
 figure = "power_mw"
-max = 127.0
+max = 127.1
+
+# MARGIN
+# Release 1.6's target: setup at the slow corner at least 0.25 ns, against
+# release 1.5's +0.066 ns on the rst_n path.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.25
 
 # OUTLINE
 # Release 1.3's die, 2549.32 x 2211.36 um, from the lane at 60% starting
