@@ -14,9 +14,10 @@ below it. The cells of the clock tree, traced from the clock port through
 buffers, inverters, delay cells and gates, are split by part of the tree
 by the names that the tree scripts give them, at the top and in the lane.
 The rest of the tree's cells are the tree builder's: its subtrees below a
-gate or leaf driver, and the buffers ahead of the gates, which also feed
-the free registers where the tree builder made the whole tree. Only
-figures: nothing is judged here.
+gate, its leaves of the free registers below a leaf driver, and the buffers
+ahead of the gates, which also feed the free registers where the tree
+builder made the whole tree. Only figures: nothing is judged here. With
+--out, the same tables go to TSV as well.
 """
 
 import collections
@@ -63,8 +64,9 @@ TREE_PARTS = [
     ("leaf drivers", r"^clk_\w+_(leaf|head)$"),
 ]
 AHEAD = "tree builder's buffers ahead of the gates"
-BELOW = "subtrees"
-PART_ORDER = ["trunk", "distribution", "balancing delay", "gates", "leaf drivers", AHEAD, BELOW]
+BELOW = "subtrees below the gates"
+FREE = "free registers' leaves"
+PART_ORDER = ["trunk", "distribution", "balancing delay", "gates", "leaf drivers", AHEAD, BELOW, FREE]
 TREE_CELL = re.compile(r"__(clkbuf|buf|clkinv|inv|clkdlybuf|dlygate|dlymetal)")
 
 
@@ -75,9 +77,10 @@ def tree_cells(cells, pins):
         for pin, net in connections.items():
             if pin not in OUTPUT_PINS:
                 loads[net].append((inst, pin))
-    # Each net carries whether a gate or leaf driver lies between it and the
-    # port, which tells the tree builder's subtrees from its buffers ahead.
-    found, queue, seen = {}, [("clk", False)], set()
+    # Each net carries what lies between it and the port, a gate or a leaf
+    # driver or neither, which tells the tree builder's subtrees below the
+    # gates from its leaves of the free registers and its buffers ahead.
+    found, queue, seen = {}, [("clk", None)], set()
     while queue:
         net, below = queue.pop()
         if net in seen:
@@ -87,19 +90,29 @@ def tree_cells(cells, pins):
             cell = cells[inst]
             if "lclkp" in cell and pin == "CLK":
                 found[inst] = "gates"
-                queue.append((pins[inst].get("GCLK"), True))
+                queue.append((pins[inst].get("GCLK"), BELOW))
             elif TREE_CELL.search(cell) and pin == "A":
                 part = next((part for part, pattern in TREE_PARTS if re.search(pattern, inst)), None)
                 if part is None:
-                    part = BELOW if below else AHEAD
+                    part = below or AHEAD
                 found[inst] = part
-                below_out = below or part == "leaf drivers"
+                below_out = below or (FREE if part == "leaf drivers" else None)
                 queue.extend((pins[inst][out], below_out) for out in ("X", "Y") if out in pins[inst])
     return found
 
 
 def main():
-    tsv, netlist = sys.argv[1], sys.argv[2]
+    arguments = sys.argv[1:]
+    out = None
+    if "--out" in arguments:
+        index = arguments.index("--out")
+        if index + 1 >= len(arguments):
+            sys.exit("power_breakdown: --out needs a file name")
+        out = arguments[index + 1]
+        del arguments[index:index + 2]
+    if len(arguments) != 2:
+        sys.exit(__doc__)
+    tsv, netlist = arguments
     cells, pins = read_netlist(netlist)
     driver = {}
     for inst, connections in pins.items():
@@ -147,8 +160,8 @@ def main():
             kind = "clock"
             domain = root(connections.get("A"))
             # a buffer counts with the registers below it: its own output's root
-            out = connections.get("X") or connections.get("Y")
-            domain = root(out) if out else domain
+            output = connections.get("X") or connections.get("Y")
+            domain = root(output) if output else domain
         elif cell.startswith("sky130_fd_sc_hd__"):
             kind = "logic"
             domain = None
@@ -164,23 +177,30 @@ def main():
             entry = by_clock[domain]
             entry[0 if kind != "clock" else 1] += power
             entry[2 if kind != "clock" else 3] += 1
-    print(f"# {tsv}: {total * 1e3:.3f} mW in all")
-    print("unit\tkind\tmW")
+    lines = []
+    emit = lines.append
+    emit(f"# {tsv}: {total * 1e3:.3f} mW in all")
+    emit("unit\tkind\tmW")
     for (unit, kind), power in sorted(by_unit.items(), key=lambda item: -item[1]):
         if power * 1e3 >= 0.005:
-            print(f"{unit}\t{kind}\t{power * 1e3:.3f}")
-    print("part of the clock tree\tcells\tmW")
+            emit(f"{unit}\t{kind}\t{power * 1e3:.3f}")
+    emit("part of the clock tree\tcells\tmW")
     for part in PART_ORDER:
         power, count = by_part.get(part, (0.0, 0))
-        print(f"{part}\t{count}\t{power * 1e3:.3f}")
+        emit(f"{part}\t{count}\t{power * 1e3:.3f}")
     tree_power = sum(power for power, count in by_part.values())
-    print(f"clock tree\t{sum(count for power, count in by_part.values())}\t{tree_power * 1e3:.3f}")
-    print("unit\tclock net\tregisters or macros\tmW")
+    emit(f"clock tree\t{sum(count for power, count in by_part.values())}\t{tree_power * 1e3:.3f}")
+    emit("unit\tclock net\tregisters or macros\tmW")
     for (unit, domain), (power, count) in sorted(by_group.items(), key=lambda item: -item[1][0]):
-        print(f"{unit}\t{domain}\t{count}\t{power * 1e3:.3f}")
-    print("clock net\tsinks mW\tclock cells mW\tsinks\tclock cells")
+        emit(f"{unit}\t{domain}\t{count}\t{power * 1e3:.3f}")
+    emit("clock net\tsinks mW\tclock cells mW\tsinks\tclock cells")
     for domain, (sinks, clock, count, ccount) in sorted(by_clock.items(), key=lambda item: -item[1][0] - item[1][1]):
-        print(f"{domain}\t{sinks * 1e3:.3f}\t{clock * 1e3:.3f}\t{count}\t{ccount}")
+        emit(f"{domain}\t{sinks * 1e3:.3f}\t{clock * 1e3:.3f}\t{count}\t{ccount}")
+
+    print("\n".join(lines))
+    if out:
+        with open(out, "w") as channel:
+            channel.write("\n".join(lines) + "\n")
 
 
 if __name__ == "__main__":
