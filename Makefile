@@ -291,6 +291,22 @@ signoff: synth $(FLOW_SIGNOFF_TARGETS)
 	signoff run signoff/trf_top.toml 2>&1 | tee build/signoff-full/trf_top.log; test $${PIPESTATUS[0]} -eq 0
 	signoff run signoff/trf_lane.toml -D feed=mirrored --only power,ir --out build/signoff-full/trf_lane-mirrored \
 	  2>&1 | tee build/signoff-full/trf_lane-mirrored.log; test $${PIPESTATUS[0]} -eq 0
+	$(MAKE) check-targets
+
+# PROJECT TARGETS
+# Figures of the last sign-off runs and of flat timing against the targets
+# that the sign-off configurations do not hold; signoff/pending lists the
+# known misses under keys without a colon.
+check-targets:
+	python3 scripts/check_targets.py --build build --pending signoff/pending
+
+# With no pending list, the missed targets must fail.
+check-targets-bad:
+	@if python3 scripts/check_targets.py --build build --pending /dev/null > build/check-targets-bad.log; then \
+	  echo "the target check passed with no pending list"; cat build/check-targets-bad.log; exit 1; fi
+	grep '^FAIL lane-tree-power' build/check-targets-bad.log
+
+.PHONY: check-targets check-targets-bad
 
 # SURVIVOR TESTS
 # Tests for mutants that the locked bench lets through. The lane reset bench resets a lane between clock
