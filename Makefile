@@ -295,10 +295,10 @@ signoff: synth $(FLOW_SIGNOFF_TARGETS)
 
 # PROJECT TARGETS
 # Figures of the last sign-off runs and of flat timing against the targets
-# that the sign-off configurations do not hold; signoff/pending lists the
+# that the sign-off configurations do not hold; tb/pending lists the
 # known misses under keys without a colon.
 check-targets:
-	python3 scripts/check_targets.py --build build --pending signoff/pending
+	python3 scripts/check_targets.py --build build --pending tb/pending
 
 # With no pending list, the missed targets must fail.
 check-targets-bad:

@@ -52,7 +52,7 @@ def read_figure(build, source, figure):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--build", default="build")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     arguments = parser.parse_args()
     build = Path(arguments.build)
     pending = pending_keys(Path(arguments.pending))
