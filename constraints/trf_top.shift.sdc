@@ -48,7 +48,11 @@ set_load 0.020 [get_ports {fit_valid fit_data*}]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Every port, with rst_n driven by the tester on the clock while the bypass is on
+# Every port, with rst_n driven by the tester on the clock while the bypass is on. rst_n's hold here is
+# met by the delay of its own stem, the port buffer and the repeaters that global routing gives its run
+# to the reset synchronizer, and past the bypass by the reset trees of both levels. Hold repair keeps off
+# that stem, which the func mode's 4.0 ns bound times, and the routed layout's ECO puts a delay cell
+# straight ahead of any reset pin that it finds under 0.3 ns of removal slack.
 set_input_delay {*}$outside -max 10.0 $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
 set_output_delay {*}$outside -max 10.0 $outputs

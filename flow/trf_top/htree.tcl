@@ -266,10 +266,34 @@ proc build_htree {} {
 # The nets from the port buffers to the output pins are kept too: a delay
 # cell there belongs at the die's edge, where the clock channel leaves no
 # site, and legalizing one 466 um away left 1.2 ns of slew on scan_out.
+#
+# rst_n's stem, from the port through its buffers to the synchronizer's
+# clear pins and the bypass multiplexers, is kept too. Shift mode times
+# rst_n to every reset pin and the functional mode bounds the stem at 4.0
+# ns, so a hold cell on the stem spends the functional bound on shift
+# mode's hold. At the hold stage the stem has none of the repeaters that
+# global routing gives it, and release 1.5 put 0.425 ns (ff) of hold cells
+# there that the routed stem did not need.
+proc reset_stem_nets {} {
+  set nets {}
+  set queue [list [[[ord::get_db_block] findBTerm rst_n] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf|dlygate\w*)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+        lappend queue [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+  }
+  return [lmap net $nets {get_nets [$net getName]}]
+}
+
 proc repair_hold {args} {
   set block [ord::get_db_block]
   set locked [lock_clock_sinks]
-  set port_nets [get_nets -quiet -of_objects [get_ports -quiet -filter "direction == output"]]
+  set port_nets [concat [get_nets -quiet -of_objects [get_ports -quiet -filter "direction == output"]] [reset_stem_nets]]
   set_dont_touch $port_nets
   foreach inst [$block getInsts] {
     set before([$inst getName]) 1
