@@ -31,10 +31,10 @@ LANE_FLOORPLAN_STAMP := $(call content_stamp,lane-floorplan,$(LANE_SETUP) flow/t
 LANE_POWER_STAMP := $(call content_stamp,lane-power,$(LANE_SETUP) flow/trf_lane/power.tcl)
 LANE_PLACE_STAMP := $(call content_stamp,lane-place,$(LANE_SETUP) flow/trf_lane/place.tcl)
 LANE_SCAN_STAMP := $(call content_stamp,lane-scan,$(LANE_SETUP) flow/lib/stitch.tcl flow/trf_lane/scan.tcl)
-LANE_CLOCK_STAMP := $(call content_stamp,lane-clock,$(LANE_SETUP) flow/trf_lane/tree.tcl flow/trf_lane/clock.tcl)
+LANE_CLOCK_STAMP := $(call content_stamp,lane-clock,$(LANE_SETUP) flow/trf_lane/tree.tcl flow/trf_lane/clock.tcl tests/power/duty_limits.tsv)
 LANE_GROUTE_STAMP := $(call content_stamp,lane-groute,$(LANE_SETUP) flow/trf_lane/groute.tcl)
 LANE_ROUTE_STAMP := $(call content_stamp,lane-route,$(LANE_SETUP) flow/trf_lane/antenna_check.tcl flow/trf_lane/route.tcl)
-LANE_ECO_STAMP := $(call content_stamp,lane-eco,$(LANE_SETUP) tools/pnr.mk flow/trf_lane/eco.tcl)
+LANE_ECO_STAMP := $(call content_stamp,lane-eco,$(LANE_SETUP) tools/pnr.mk flow/trf_lane/tree.tcl flow/trf_lane/eco.tcl tests/power/duty_limits.tsv)
 LANE_FINAL_STAMP := $(call content_stamp,lane-final,$(LANE_SETUP) flow/trf_lane/final.tcl)
 LANE_GDS_STAMP := $(call content_stamp,lane-gds,flow/trf_lane/stream.py)
 
@@ -59,9 +59,9 @@ build/trf_lane/groute.odb: build/trf_lane/clock.odb $(LANE_GROUTE_STAMP)
 build/trf_lane/route.odb: build/trf_lane/groute.odb $(LANE_ROUTE_STAMP)
 	$(call pnr_stage,trf_lane,route,$(LANE_SYNTH),$(LANE_SDC))
 
-# The ECO stage repairs setup, hold, slew and load that remain on the
-# extracted routes, and routes the changed nets again; with none left it only
-# saves the stage.
+# The ECO stage balances the clock tree's branches again on the extracted
+# routes, repairs setup, hold, slew and load that remain, and routes the
+# changed nets again; with none left it only saves the stage.
 build/trf_lane/eco.odb: build/trf_lane/route.odb $(LANE_ECO_STAMP)
 	$(call pnr_stage,trf_lane,eco,$(LANE_SYNTH),$(LANE_SDC))
 
@@ -252,9 +252,18 @@ TOP_LAST_NETLIST := build/trf_top/final.v
 # routed top, with its slow corner's extracted parasitics, and the lane's
 # insertion from the report of its final stage, routed and extracted.
 TOP_CLOCK_CHECK_STAGE := final
-check-clock-top: build/trf_top/$(TOP_CLOCK_CHECK_STAGE).odb build/trf_lane/logs/final.log flow/trf_top/check_clock.tcl
+# The lane's clock arrivals at its registers, nominal at ss on its routed
+# and extracted layout, which the clock check adds to the taps.
+LANE_CLOCK_LEAVES := build/trf_lane/reports/clock_leaves.tsv
+$(LANE_CLOCK_LEAVES): build/trf_lane/final.odb flow/clock_leaves.tcl
+	CLOCK_LEAVES_DB=build/trf_lane/final.odb CLOCK_LEAVES_SPEF=build/trf_lane/final.ss_100C_1v60.spef CLOCK_LEAVES_OUT=$@ \
+	  FLOW_SDC=$(LANE_SDC) $(PNR_RUN) flow/clock_leaves.tcl > build/trf_lane/logs/clock_leaves.log 2>&1 \
+	  || { tail -n 20 build/trf_lane/logs/clock_leaves.log; exit 1; }
+	grep -h '^clock leaves:' build/trf_lane/logs/clock_leaves.log
+
+check-clock-top: build/trf_top/$(TOP_CLOCK_CHECK_STAGE).odb build/trf_lane/logs/final.log $(LANE_CLOCK_LEAVES) flow/trf_top/check_clock.tcl
 	CHECK_DB=build/trf_top/$(TOP_CLOCK_CHECK_STAGE).odb CHECK_SPEF=build/trf_top/$(TOP_CLOCK_CHECK_STAGE).ss_100C_1v60.spef \
-	  LANE_CLOCK_LOG=build/trf_lane/logs/final.log LANE_HOLD_REPORT=build/trf_lane/reports/hold_cells.rpt \
+	  LANE_CLOCK_LOG=build/trf_lane/logs/final.log LANE_CLOCK_LEAVES=$(LANE_CLOCK_LEAVES) LANE_HOLD_REPORT=build/trf_lane/reports/hold_cells.rpt \
 	  CHECK_REPORT=build/trf_top/reports/check_clock.rpt FLOW_SDC=$(TOP_SDC) $(PNR_RUN) flow/trf_top/check_clock.tcl \
 	  > build/trf_top/logs/check_clock.log 2>&1; status=$$?; grep -h '^PASS\|^FAIL\|^CLOCK' build/trf_top/logs/check_clock.log; exit $$status
 
@@ -349,12 +358,12 @@ check-clock-lane-late: build/trf_lane/scan.odb tests/clock/lane_late.tcl $(FLOW_
 # The clock check must fail when its two extremes share no clock cell, as
 # when a register takes its clock straight from the port: the shared-path
 # credit then has no cell to be read at.
-check-clock-shared-bad: build/trf_top/$(TOP_CLOCK_CHECK_STAGE).odb build/trf_lane/logs/final.log flow/trf_top/check_clock.tcl tests/clock/no_shared.tcl
+check-clock-shared-bad: build/trf_top/$(TOP_CLOCK_CHECK_STAGE).odb build/trf_lane/logs/final.log $(LANE_CLOCK_LEAVES) flow/trf_top/check_clock.tcl tests/clock/no_shared.tcl
 	mkdir -p build/clock-shared-bad
 	CHECK_SOURCE_DB=build/trf_top/$(TOP_CLOCK_CHECK_STAGE).odb CHECK_BAD_DB=build/clock-shared-bad/final.odb \
 	  $(PNR_RUN) tests/clock/no_shared.tcl > build/clock-shared-bad/make.log 2>&1 || { tail -n 20 build/clock-shared-bad/make.log; exit 1; }
 	if CHECK_DB=build/clock-shared-bad/final.odb CHECK_SPEF= \
-	  LANE_CLOCK_LOG=build/trf_lane/logs/final.log LANE_HOLD_REPORT=build/trf_lane/reports/hold_cells.rpt \
+	  LANE_CLOCK_LOG=build/trf_lane/logs/final.log LANE_CLOCK_LEAVES=$(LANE_CLOCK_LEAVES) LANE_HOLD_REPORT=build/trf_lane/reports/hold_cells.rpt \
 	  CHECK_REPORT=build/clock-shared-bad/check_clock.rpt FLOW_SDC=$(TOP_SDC) $(PNR_RUN) flow/trf_top/check_clock.tcl \
 	  > build/clock-shared-bad/check.log 2>&1; then echo "the clock check passed a register clocked from the port"; exit 1; fi
 	grep -h '^FAIL shared_path' build/clock-shared-bad/check.log

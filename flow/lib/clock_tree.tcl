@@ -420,6 +420,11 @@ proc place_gate {gate sinks} {
   error "place_gate: no free site beside the sinks of [$gate getName]"
 }
 
+# A level may decide otherwise which groups get a copy of their gate.
+proc gate_groups {gate sinks} {
+  return [sink_clusters $sinks $::tree_gate_span]
+}
+
 # A gate whose registers the placer spread apart is cloned, one copy beside
 # each group of them, each copy with the gate's enable and test enable. A
 # bank interface's capture registers line up along their SRAM's read port,
@@ -436,7 +441,7 @@ proc gated_leaves {gate distributions {branch_command clock_branch}} {
     error "gated_leaves: [$gate getName] drives no sink"
   }
   set macro [expr {[llength $behind] == 1 && [[[[lindex $behind 0] getInst] getMaster] isBlock]}]
-  set groups [expr {$macro ? [list $behind] : [sink_clusters $behind $::tree_gate_span]}]
+  set groups [expr {$macro ? [list $behind] : [gate_groups $gate $behind]}]
   set copy 0
   foreach group $groups {
     if {$copy == 0} {
@@ -530,11 +535,23 @@ proc compose_delay {delay} {
 # short branch has its trim beside its gate or leaf driver. A trim at the
 # point ahead of a 250 um wire took twice its estimate, and rounds swung
 # between too much and none.
+set tree_swap_in_place 0
 proc set_chain {iterm prefix masters} {
   set block [ord::get_db_block]
   set cells [chain_cells $iterm $prefix]
   if {[lmap cell $cells {[$cell getMaster] getName}] eq $masters} {
     return 0
+  }
+
+  # On a routed layout a chain of the same length keeps its cells and wires,
+  # and only their masters change.
+  if {$::tree_swap_in_place && [llength $cells] == [llength $masters]} {
+    foreach cell $cells master $masters {
+      if {[[$cell getMaster] getName] ne $master} {
+        replace_cell [get_cells [$cell getName]] [get_lib_cells */$master]
+      }
+    }
+    return 1
   }
   if {[llength $cells] > 0} {
     set input [[[lindex $cells 0] findITerm A] getNet]
@@ -646,6 +663,9 @@ proc find_branches {} {
 # of it cannot be mended by delay: that stops the tree. After four changes
 # a chain does not go back to the cells it had two rounds before, so that
 # rounds cannot swing between two choices.
+# A level may leave each branch at least tree_branch_room ns of trim of its
+# own, taken from the balancing delays and points' trims above it.
+set tree_branch_room 0.0
 proc balance_branches {branches target_command {wires -placement} {tolerance 0.06}} {
   set block [ord::get_db_block]
   set tried [dict create]
@@ -723,6 +743,9 @@ proc balance_branches {branches target_command {wires -placement} {tolerance 0.0
             break
           }
           set lack [expr {$lack - [dict get $wanted $upper [lindex $branch $index]]}]
+        }
+        if {$level ne "branch"} {
+          set lack [expr {$lack - $::tree_branch_room}]
         }
         if {$level eq "head" && [lindex [dict get $now head $key] 0] eq {}} {
           if {$lack < -$tolerance} {

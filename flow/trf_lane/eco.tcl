@@ -11,11 +11,6 @@ foreach corner $corners {
 }
 report_lane_timing eco_start
 set setup_ends [sta::endpoint_violation_count max]
-# Setup is also repaired where the lane meets it by less than 0.05 ns: flat
-# timing of the block found a solver multiplier path 0.038 ns worse than
-# the lane alone gives it (-0.004 ns flat against +0.034 ns), on the
-# derates of the top's part of the clock path.
-set setup_short [expr {1e9 * [sta::worst_slack_scene [sta::find_scene ss_100C_1v60] max] < 0.05}]
 set hold_ends [sta::endpoint_violation_count min]
 set slews [sta::max_slew_violation_count]
 set caps [sta::max_capacitance_violation_count]
@@ -29,6 +24,29 @@ foreach corner $corners {
   tee -file $report -append -quiet [list report_checks -path_delay max -corner $corner -digits 3]
   tee -file $report -append -quiet [list report_checks -path_delay min -corner $corner -digits 3]
 }
+
+# STANDING LAYOUT
+source flow/trf_lane/tree.tcl
+set lane_fine_in_place 1
+index_rows
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+foreach net [$block getNets] {
+  set pins([$net getName]) [net_pins $net]
+}
+
+# The router follows every change from here on.
+set_routing_layers -signal met1-met4 -clock met1-met4
+set_global_routing_layer_adjustment met1 0.3
+set_global_routing_layer_adjustment met2 0.3
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+global_route -start_incremental
 
 # CLOCK SLEW
 # Sign-off holds register clock pins to 150 ps at the typical corner, about
@@ -61,28 +79,111 @@ proc slow_leaves {limit} {
 }
 set slow_leaves [slow_leaves $clock_slew_limit]
 puts "eco: [llength $slow_leaves] clock leaves over $clock_slew_limit ns at the slow corner"
+set moved_leaves 0
+foreach driver $slow_leaves {
+  set size [lsearch $clock_sizes [[$driver getMaster] getName]]
+  if {$size >= 0 && $size < [llength $clock_sizes] - 1} {
+    set master [lindex $clock_sizes [expr {$size + 1}]]
+    set in_place [expr {[room_for $driver $master] ne {}}]
+    $driver setDoNotTouch 0
+    replace_cell [get_cells [$driver getName]] [get_lib_cells */$master]
+    if {$in_place} {
+      grow_in_place $driver
+    } else {
+      $driver setPlacementStatus PLACED
+      incr moved_leaves
+    }
+  }
+}
+puts "eco: $moved_leaves of them grow where no site is free beside them and are legalized"
 
-# Each net's pins, to find the nets that repair splits or joins.
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+# Those are legalized before the balance, so that it sees where they land.
+if {$moved_leaves > 0} {
+  set standing {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lindex $before([$inst getName]) 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend standing $inst
+    }
+  }
+  detailed_placement
+  unlock_cells $standing
+  index_rows
 }
 
-set repaired [expr {[llength $slow_leaves] + $setup_short + $setup_ends + $hold_ends + $slews + $caps + $fanouts > 0}]
+
+# CLOCK BALANCE
+# The branches were balanced on the placement's wire estimate, and routing
+# moved them apart: in release 1.5 they landed 0.05 to 0.22 ns later, more
+# where the subtree's wire was longer. On the extracted wires at the slow
+# corner without derates, each branch is brought back to the lane's routed
+# mean by its trims' masters and its subtree root's and gate's sizes, so
+# that every wire stays, and a cell grows only where free sites lie beside
+# it.
+set lane_fine_topology 0
+set tree_swap_in_place 1
+free_clock_tree
+unset_timing_derate
+set tree_late_only 1
+set branches [find_branches]
+set sum 0.0
+set count 0
+dict for {name branch} $branches {
+  set sinks [lindex $branch 2]
+  set sum [expr {$sum + [mean_arrival_names $sinks] * [llength $sinks]}]
+  incr count [llength $sinks]
+}
+set balance_target [expr {$sum / $count}]
+set balanced [fine_balance $branches $balance_target]
+
+# The legalizer still moved some grown cells by a site or a row, so they are
+# legalized here and every branch trimmed once more where they landed.
+proc legalize_changed {} {
+  set standing {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] in {PLACED FIRM} && [info exists ::before($name)]
+        && [lindex $::before($name) 0] eq [[$inst getMaster] getName]} {
+      lappend standing [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
+    } elseif {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach entry $standing {
+    [lindex $entry 0] setPlacementStatus [lindex $entry 1]
+  }
+  index_rows
+}
+legalize_changed
+incr balanced [fine_balance $branches $balance_target]
+legalize_changed
+set tree_late_only 0
+read_constraints
+keep_clock_tree
+puts [format "eco: clock balance changed %d branches, aimed at the routed mean %.3f ns" $balanced $balance_target]
+
+# SETUP MARGIN
+# Setup is also repaired where the lane meets it by less than 0.3 ns, on
+# the balanced tree. Sign-off is held to 0.25 ns, and flat timing of the
+# block has found lane paths up to 0.04 ns worse than the lane alone gives
+# them, on the derates of the top's part of the clock path.
+set setup_floor 0.3
+set setup_short [expr {1e9 * [sta::worst_slack_scene [sta::find_scene ss_100C_1v60] max] < $setup_floor}]
+
+set repaired [expr {$balanced + [llength $slow_leaves] + $setup_short + $setup_ends + $hold_ends + $slews + $caps + $fanouts > 0}]
 if {!$repaired} {
   puts "eco: nothing to repair, no cell or net changed"
 } else {
   # STANDING CELLS
   # Every placed cell is locked while repair runs and new cells are
   # legalized, so that no standing cell moves.
-  set block [ord::get_db_block]
   foreach inst [$block getInsts] {
-    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [info exists before([$inst getName])]
+        && [lindex $before([$inst getName]) 0] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
     }
-  }
-  foreach net [$block getNets] {
-    set pins([$net getName]) [net_pins $net]
   }
 
   # REPAIR
@@ -92,19 +193,6 @@ if {!$repaired} {
   # kept in hand because their wires are estimated until extracted. Hold
   # repair leaves alone the ends that already meet its margin, through the
   # router's own option from the environment; by default it pads those too.
-  set_routing_layers -signal met1-met4 -clock met1-met4
-  set_global_routing_layer_adjustment met1 0.3
-  set_global_routing_layer_adjustment met2 0.3
-  set_global_routing_layer_adjustment met3 0.1
-  set_global_routing_layer_adjustment met4 0.1
-  global_route -start_incremental
-  foreach driver $slow_leaves {
-    set size [lsearch $clock_sizes [[$driver getMaster] getName]]
-    if {$size >= 0 && $size < [llength $clock_sizes] - 1} {
-      $driver setDoNotTouch 0
-      replace_cell [get_cells [$driver getName]] [get_lib_cells */[lindex $clock_sizes [expr {$size + 1}]]]
-    }
-  }
   if {$slews + $caps + $fanouts > 0} {
     repair_design -slew_margin 10 -cap_margin 10
   }
@@ -116,7 +204,7 @@ if {!$repaired} {
         [$block findInst $name] setPlacementStatus PLACED
       }
     }
-    repair_timing -setup -setup_margin 0.1
+    repair_timing -setup -setup_margin [expr {$setup_floor + 0.05}]
     foreach name [array names before] {
       set inst [$block findInst $name]
       if {$inst ne "NULL" && [lindex $before($name) 2] eq "PLACED"} {
@@ -170,9 +258,15 @@ if {!$repaired} {
       }
     }
   }
+  # A trim that the balance built again may keep its name and pins, but its
+  # net lost its wire with it.
   foreach net [$block getNets] {
     set name [$net getName]
-    if {[info exists pins($name)] && ![$net isSpecial] && $pins($name) ne [net_pins $net]} {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {([info exists pins($name)] && $pins($name) ne [net_pins $net])
+        || ([$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1)} {
       lappend nets $net
     }
   }

@@ -19,10 +19,11 @@ estimate_parasitics -global_routing
 report_lane_timing groute_first
 
 # REPAIR
-# Slack on the routes' wires, both corners, and the new cells routed in place.
+# Slack on the routes' wires, both corners, with the clock stage's margins,
+# and the new cells routed in place.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.1
+repair_timing -setup -setup_margin 0.35
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/groute.congestion.rpt

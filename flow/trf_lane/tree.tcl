@@ -13,6 +13,13 @@ set tree_delay_estimate [dict create sky130_fd_sc_hd__clkdlybuf4s50_1 0.95 sky13
   sky130_fd_sc_hd__clkdlybuf4s15_1 0.33 sky130_fd_sc_hd__clkbuf_2 0.14 sky130_fd_sc_hd__clkbuf_1 0.10]
 set lane_point_fanout 10
 
+# FREE REGISTERS
+# Leaves of the 273 registers on the free clock, which run at the full rate.
+# The clock power estimate put their leaves at 0.850 mW within 400 um and
+# 0.864 mW within 200 um.
+set lane_free_leaf_size 40
+set lane_free_leaf_span 400
+
 # TARGET
 # The mean insertion from the clock pin at the slow corner. The top aims
 # every one of its sinks at the mean tap arrival plus this insertion, and
@@ -22,8 +29,18 @@ set lane_point_fanout 10
 # aimed at 2.06 ns, the lane left the centre band's event gate 0.126 ns
 # late, and at 2.16 ns a tile's result gate 0.090 ns late, and each stopped
 # the top's tree. Where this tree's own latest branch lands later with no
-# balancing delay ahead of it, the lane is aimed at that branch.
+# balancing delay ahead of it, the lane is aimed after that branch, by the
+# trims' room below.
 set lane_top_reach 2.25
+
+# Every branch keeps a trim of 0.2 ns or more of its own, so that the
+# routed balance can change its master: the fastest trim ahead of a subtree
+# root takes 0.13 to 0.18 ns at ss, so a branch with none, or one that
+# wanted less, was left up to 0.13 ns off its target on the routed lane.
+# The lane is then aimed at least that much after its latest branch with no
+# balancing delay.
+set lane_trim_room 0.2
+set tree_branch_room $lane_trim_room
 
 proc lane_target {branches} {
   set block [ord::get_db_block]
@@ -40,8 +57,61 @@ proc lane_target {branches} {
       set latest_name $name
     }
   }
-  puts [format "tree: latest branch %s %.3f ns with no balancing delay, lane aimed at %.3f ns" $latest_name $latest [expr {max($::lane_top_reach, $latest)}]]
-  return [expr {max($::lane_top_reach, $latest)}]
+  set target [expr {max($::lane_top_reach, $latest + $::lane_trim_room)}]
+  puts [format "tree: latest branch %s %.3f ns with no balancing delay, lane aimed at %.3f ns" $latest_name $latest $target]
+  return $target
+}
+
+# GATE COPIES
+# A gate is copied beside a far group of its registers only where that
+# saves power: the gated wire from the gate out to the group, at the gate's
+# workload duty, against what a copy costs at the full clock rate (its own
+# clock pin and its share of a point, 8.3 uW, review R27). A 40-register
+# group 400 um away pays only above a duty of about 0.3, and groups split
+# by count alone save no wire at all.
+set lane_duty_table tests/power/duty_limits.tsv
+set lane_copy_cost_uw 8.3
+set lane_wire_uw_per_um [expr {0.178e-15 * 1.8 * 1.8 * 120.24e6 * 1e6}]
+set lane_duties [dict create]
+set duty_channel [open $lane_duty_table]
+set duty_text [read $duty_channel]
+close $duty_channel
+if {![regexp {Ceiling: measured duty x ([0-9.]+) \+ ([0-9.]+)} $duty_text -> duty_scale duty_offset]} {
+  error "tree: $lane_duty_table does not state how its ceilings were made"
+}
+foreach line [split $duty_text "\n"] {
+  if {[regexp {^u_lane0\.(\S+)\t([0-9.]+)$} $line -> gate ceiling]} {
+    dict set lane_duties $gate [expr {max(0.0, ($ceiling - $duty_offset) / $duty_scale)}]
+  }
+}
+
+proc gate_groups {gate sinks} {
+  global lane_duties lane_copy_cost_uw lane_wire_uw_per_um
+  set groups [sink_clusters $sinks $::tree_gate_span]
+  if {[llength $groups] == 1} {
+    return $groups
+  }
+  set key [regsub {\.u_cell$} [string map {\\ {}} [$gate getName]] {}]
+  if {![dict exists $lane_duties $key]} {
+    error "tree: no workload duty for [$gate getName] ($key)"
+  }
+  set duty [dict get $lane_duties $key]
+  lassign [group_centre $sinks] x y
+  set kept {}
+  set merged {}
+  foreach group [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups] {
+    lassign [group_centre $group] group_x group_y
+    set distance [expr {abs($group_x - $x) + abs($group_y - $y)}]
+    set gain [expr {$duty * $lane_wire_uw_per_um * $distance - $lane_copy_cost_uw}]
+    if {[llength $kept] == 0 || $gain > 0.0} {
+      lappend kept $group
+    } else {
+      set merged [concat $merged $group]
+    }
+    puts [format "tree: gate %s duty %.3f, group of %d at %.0f um gains %+.1f uW" $key $duty [llength $group] $distance $gain]
+  }
+  lset kept 0 [concat [lindex $kept 0] $merged]
+  return $kept
 }
 
 # The gates and groups are collected under one region, and their points
@@ -185,69 +255,293 @@ proc build_lane_tree {} {
 
 # FINE BALANCE
 # A trim is one stage at least, 0.17 ns or more at ss, so the balance leaves
-# branches up to half that off their target. Below each branch's trims, the
-# subtree root (or the leaf driver) and the last trim are then given the
-# sizes that bring the branch nearest its target, within the slew target
-# and with no more drive than they had, so that the power does not rise.
-# A resized cell is left to the next legalization.
-set lane_fine_trim_masters {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
+# branches up to half that off their target. Each branch is then brought
+# nearer by its last trim's master, in the library's smallest steps, and by
+# its subtree root's (or leaf driver's) size, within the slew target. A
+# branch with no trim may take one, and a late one may lose its last. Of two
+# choices within 10 ps of each other the one with less drive is taken.
+set lane_fine_trim_masters {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkdlybuf4s15_1
+  sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s18_2
+  sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_1
+  sky130_fd_sc_hd__clkdlybuf4s50_2}
+set lane_fine_tolerance 0.015
+
+# A subtree root may go up to the routed lane's leaf limit, 0.23 ns, where a
+# size less would bring its branch in: at 0.21 ns a clkbuf_8 at 0.221 ns was
+# refused and its branch left 0.12 ns late.
+set lane_fine_slew_target 0.23
 
 proc drive_sum {masters} {
-  return [tcl::mathop::+ {*}[lmap master $masters {regsub {.*_} $master {}}]]
+  return [tcl::mathop::+ 0 {*}[lmap master $masters {regsub {.*_} $master {}}]]
+}
+
+proc branch_error {sinks target} {
+  return [expr {[mean_arrival_names $sinks] - $target}]
+}
+
+# Chains to try ahead of a branch's anchor: the one it has, any one of its
+# cells in each fine master, and where cells may come and go, one less or
+# one more. On the routed lane only masters change, since a new cell's wire
+# is estimated until it is routed.
+set lane_fine_topology 1
+proc trim_choices {chain error} {
+  global lane_fine_trim_masters lane_fine_topology
+  set choices [list $chain]
+  if {[llength $chain] > 0} {
+    for {set index 0} {$index < [llength $chain]} {incr index} {
+      foreach master $lane_fine_trim_masters {
+        lappend choices [lreplace $chain $index $index $master]
+      }
+    }
+    if {$error > 0.0 && $lane_fine_topology} {
+      lappend choices [lrange $chain 0 end-1]
+    }
+  }
+  if {$error < -0.03 && $lane_fine_topology} {
+    foreach master {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+        sky130_fd_sc_hd__clkbuf_16} {
+      lappend choices [concat $chain [list $master]]
+    }
+  }
+  return [lsort -unique $choices]
+}
+
+# ROOM ON THE ROUTED LANE
+# A cell grows on the routed lane only where free sites lie within 10 um of
+# it in its row, and goes there: legalized, grown cells moved up to 74 um
+# and landed their branches up to 0.35 ns off.
+set lane_fine_in_place 0
+# Cells with placement padding keep a site free on each side.
+proc index_entry {inst} {
+  set box [$inst getBBox]
+  set pad [expr {[regexp {__(conb_1|and2_0)$} [[$inst getMaster] getName]] ? 460 : 0}]
+  return [list [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}] [$inst getName]]
+}
+
+proc index_rows {} {
+  set ::lane_rows [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isPlaced]} {
+      dict lappend ::lane_rows [[$inst getBBox] yMin] [index_entry $inst]
+    }
+  }
+}
+
+proc index_cells {cells} {
+  foreach inst $cells {
+    dict lappend ::lane_rows [[$inst getBBox] yMin] [index_entry $inst]
+  }
+}
+
+# The origin, x and y, at which inst fits with master's width, in its own
+# row or the next ones and within 10 um of where it stands, or nothing.
+proc room_for {inst master} {
+  set width [[[ord::get_db] findMaster $master] getWidth]
+  set box [$inst getBBox]
+  if {$width <= [$box xMax] - [$box xMin]} {
+    return [list [$box xMin] [$box yMin]]
+  }
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set reach [expr {10 * [$block getDefUnits] / $site}]
+  for {set step 0} {$step <= $reach} {incr step} {
+    foreach y [list [$box yMin] [expr {[$box yMin] - $height}] [expr {[$box yMin] + $height}]] {
+      if {![dict exists $::lane_rows $y]} {
+        continue
+      }
+      foreach x [list [expr {[$box xMin] - $step * $site}] [expr {[$box xMin] + $step * $site}]] {
+        if {$x < [$core xMin] || $x + $width > [$core xMax]} {
+          continue
+        }
+        set free 1
+        foreach entry [dict get $::lane_rows $y] {
+          lassign $entry x1 x2 name
+          if {$name ne [$inst getName] && $x1 < $x + $width && $x < $x2} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          return [list $x $y]
+        }
+      }
+    }
+  }
+  return {}
+}
+
+proc grow_in_place {inst} {
+  if {!$::lane_fine_in_place} {
+    $inst setPlacementStatus PLACED
+    return
+  }
+  lassign [room_for $inst [[$inst getMaster] getName]] x y
+  set old_y [[$inst getBBox] yMin]
+  dict set ::lane_rows $old_y [lmap entry [dict get $::lane_rows $old_y] {expr {[lindex $entry 2] eq [$inst getName] ? [continue] : $entry}}]
+  $inst setPlacementStatus PLACED
+  if {$y != $old_y} {
+    foreach row [[ord::get_db_block] getRows] {
+      if {[[$row getBBox] yMin] == $y} {
+        $inst setOrient [$row getOrient]
+      }
+    }
+  }
+  $inst setLocation $x $y
+  set box [$inst getBBox]
+  dict lappend ::lane_rows $y [list [$box xMin] [$box xMax] [$inst getName]]
+}
+
+proc fits {inst master} {
+  return [expr {!$::lane_fine_in_place || [room_for $inst $master] ne {}}]
+}
+
+proc chain_fits {cells masters} {
+  if {!$::tree_swap_in_place || [llength $cells] != [llength $masters]} {
+    return 1
+  }
+  foreach cell $cells master $masters {
+    if {![fits $cell $master]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc trim_branch {name branch target} {
+  global tree_sizes tree_slew_target lane_fine_tolerance lane_fine_slew_target
+  lassign $branch anchor region sinks local
+  set error [branch_error $sinks $target]
+  if {abs($error) <= $lane_fine_tolerance} {
+    return [list 0 $error]
+  }
+  set root [[find_iterm $anchor] getInst]
+  set root_original [[$root getMaster] getName]
+  set chain_original [lmap cell [chain_cells [find_iterm $anchor] ${name}_trim] {[$cell getMaster] getName}]
+  set best [list $root_original $chain_original [expr {abs($error)}] [drive_sum [concat $root_original $chain_original]]]
+  set cells_original [chain_cells [find_iterm $anchor] ${name}_trim]
+
+  # A choice may not raise a slew over the target, nor over what it was where
+  # the branch stands there already.
+  set root_limit [expr {max($lane_fine_slew_target, [net_slew [[$root findITerm X] getNet]] + 0.005)}]
+  set anchor_limit [expr {max($lane_fine_slew_target, [net_slew [[find_iterm $anchor] getNet]] + 0.005)}]
+  foreach chain [trim_choices $chain_original $error] {
+    if {![chain_fits $cells_original $chain]} {
+      continue
+    }
+    set_chain [find_iterm $anchor] ${name}_trim $chain
+    if {$::lane_fine_in_place && !$::tree_swap_in_place} {
+      index_cells [chain_cells [find_iterm $anchor] ${name}_trim]
+    }
+    foreach master [expr {$::lane_fine_in_place ? [list $root_original] : $tree_sizes}] {
+      if {![fits $root $master]} {
+        continue
+      }
+      replace_cell [get_cells [$root getName]] [get_lib_cells */$master]
+      if {[net_slew [[$root findITerm X] getNet]] > $root_limit
+          || [net_slew [[find_iterm $anchor] getNet]] > $anchor_limit} {
+        continue
+      }
+      set off [expr {abs([branch_error $sinks $target])}]
+      set drive [drive_sum [concat $master $chain]]
+      if {$off < [lindex $best 2] - 0.01 || ($off < [lindex $best 2] + 0.01 && $drive < [lindex $best 3])} {
+        set best [list $master $chain $off $drive]
+      }
+    }
+  }
+  lassign $best master chain
+  set_chain [find_iterm $anchor] ${name}_trim $chain
+  if {$::lane_fine_in_place && !$::tree_swap_in_place} {
+    index_cells [chain_cells [find_iterm $anchor] ${name}_trim]
+  }
+  replace_cell [get_cells [$root getName]] [get_lib_cells */$master]
+  set changed [expr {$master ne $root_original || $chain ne $chain_original}]
+  if {$master ne $root_original} {
+    grow_in_place $root
+  }
+  if {$::lane_fine_in_place && $::tree_swap_in_place} {
+    foreach cell $cells_original old $chain_original new $chain {
+      if {$old ne $new} {
+        grow_in_place $cell
+      }
+    }
+  }
+
+  # On the routed lane a late branch may lose its last trim where that
+  # trim's own delay would bring it nearer: the wire into the trim then
+  # drives the root, and no cell is built.
+  # With another trim left, whose master can then slow the branch again, the
+  # last goes wherever that helps at all.
+  if {!$::lane_fine_topology && [lindex $best 2] > $lane_fine_tolerance && [llength $chain] > 0
+      && [branch_error $sinks $target] > 0.0} {
+    set last [lindex [chain_cells [find_iterm $anchor] ${name}_trim] end]
+    set own [expr {[pin_arrival [$last getName]/X] - [pin_arrival [$last getName]/A]}]
+    set after [expr {abs([branch_error $sinks $target] - $own)}]
+    if {$after < [lindex $best 2] - 0.02 || ([llength $chain] > 1 && [branch_error $sinks $target] - $own > -0.15)} {
+      set input [[$last findITerm A] getNet]
+      set output [[$last findITerm X] getNet]
+      [find_iterm $anchor] disconnect
+      [find_iterm $anchor] connect $input
+      odb::dbInst_destroy $last
+      if {[llength [$output getITerms]] == 0} {
+        odb::dbNet_destroy $output
+      }
+      set changed 1
+      if {[llength $chain] > 1} {
+        return [list 1 [lindex [trim_branch $name $branch $target] 1]]
+      }
+      lset best 2 [expr {abs([branch_error $sinks $target])}]
+    }
+  }
+
+  # The gate's own size, where the rest could not bring the branch in
+  set first [lindex [chain_cells [find_iterm $anchor] ${name}_trim] 0]
+  set gate [net_driver [[expr {$first eq {} ? [find_iterm $anchor] : [$first findITerm A]}] getNet]]
+  if {[lindex $best 2] > $lane_fine_tolerance && $gate ne {} && [is_clock_gate $gate]} {
+    set gate_original [[$gate getMaster] getName]
+    set best_gate [list $gate_original [lindex $best 2] [drive_sum $gate_original]]
+    foreach gate_master $::tree_gate_sizes {
+      if {![fits $gate $gate_master]} {
+        continue
+      }
+      replace_cell [get_cells [$gate getName]] [get_lib_cells */$gate_master]
+      if {[net_slew [[$gate findITerm GCLK] getNet]] > $tree_slew_target} {
+        continue
+      }
+      set off [expr {abs([branch_error $sinks $target])}]
+      set drive [drive_sum $gate_master]
+      if {$off < [lindex $best_gate 1] - 0.01 || ($off < [lindex $best_gate 1] + 0.01 && $drive < [lindex $best_gate 2])} {
+        set best_gate [list $gate_master $off $drive]
+      }
+    }
+    replace_cell [get_cells [$gate getName]] [get_lib_cells */[lindex $best_gate 0]]
+    if {[lindex $best_gate 0] ne $gate_original} {
+      grow_in_place $gate
+      set changed 1
+    }
+  }
+  return [list $changed [branch_error $sinks $target]]
 }
 
 proc fine_balance {branches target} {
-  global tree_sizes lane_fine_trim_masters tree_slew_target
   set errors {}
   set changed 0
   foreach {name branch} $branches {
-    lassign $branch anchor region sinks local
-    set root [[find_iterm $anchor] getInst]
-    set trim [lindex [chain_cells [find_iterm $anchor] ${name}_trim] end]
-    set cells [expr {$trim eq {} ? [list $root] : [list $root $trim]}]
-    set original [lmap cell $cells {[$cell getMaster] getName}]
-    set choices [list $original]
-    foreach master $tree_sizes {
-      if {$trim eq {}} {
-        lappend choices [list $master]
-        continue
-      }
-      foreach trim_master $lane_fine_trim_masters {
-        lappend choices [list $master $trim_master]
-      }
+    if {$::lane_fine_in_place && $::lane_fine_topology} {
+      index_rows
     }
-
-    # Nearest choice, the weaker one where two are within 10 ps
-    set best {}
-    foreach choice $choices {
-      set drive [drive_sum $choice]
-      if {$drive > [drive_sum $original]} {
-        continue
-      }
-      foreach cell $cells master $choice {
-        replace_cell [get_cells [$cell getName]] [get_lib_cells */$master]
-      }
-      if {$choice ne $original && ([net_slew [[$root findITerm X] getNet]] > $tree_slew_target
-          || [net_slew [[find_iterm $anchor] getNet]] > $tree_slew_target)} {
-        continue
-      }
-      set error [expr {abs([mean_arrival_names $sinks] - $target)}]
-      if {$best eq {} || $error < [lindex $best 1] - 0.01 || ($error < [lindex $best 1] + 0.01 && $drive < [lindex $best 2])} {
-        set best [list $choice $error $drive]
-      }
+    lassign [trim_branch $name $branch $target] moved error
+    incr changed $moved
+    lappend errors $error
+    if {abs($error) > 0.03} {
+      set anchor [find_iterm [lindex $branch 0]]
+      puts [format "tree:   %s %+.3f ns, root %s, trims %s" $name $error [[[$anchor getInst] getMaster] getName] \
+        [lmap cell [chain_cells $anchor ${name}_trim] {[$cell getMaster] getName}]]
     }
-    set choice [lindex $best 0]
-    foreach cell $cells master $choice {
-      replace_cell [get_cells [$cell getName]] [get_lib_cells */$master]
-    }
-    if {$choice ne $original} {
-      foreach cell $cells {
-        $cell setPlacementStatus PLACED
-      }
-      incr changed
-    }
-    lappend errors [expr {[mean_arrival_names $sinks] - $target}]
   }
   set errors [lsort -real $errors]
-  puts [format "tree: fine balance resized %d branches, now %+.3f to %+.3f ns from the target %.3f" $changed [lindex $errors 0] [lindex $errors end] $target]
+  puts [format "tree: fine balance changed %d branches, now %+.3f to %+.3f ns from the target %.3f" $changed [lindex $errors 0] [lindex $errors end] $target]
+  return $changed
 }

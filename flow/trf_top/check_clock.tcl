@@ -1,5 +1,6 @@
 set database $::env(CHECK_DB)
 set lane_log $::env(LANE_CLOCK_LOG)
+set lane_leaves $::env(LANE_CLOCK_LEAVES)
 set report $::env(CHECK_REPORT)
 source flow/trf_top/htree.tcl
 source flow/lib/clock_sinks.tcl
@@ -225,16 +226,51 @@ if {$shared eq {}} {
 set derated_detail [format "%.3f ns from %s to %s, %.3f ns with the shared path's credit (%.3f ns to %s)" $derated_skew \
   [lindex $earliest 0] [lindex $latest 0] [expr {$derated_skew - $credit}] $credit [expr {$shared eq {} ? "none" : [$shared getName]}]]
 
-# Skew is the tree's own: the top's derates are taken off, since on-chip
-# variation is judged by the setup and hold of the paths, with credit for
-# the shared clock path. The lane's range keeps its own derates, which makes
-# it wider than the lane's tree.
+# Skew over both levels is the spread of nominal arrivals at the slow
+# corner at every sink: the top's with its derates taken off, and each
+# lane's at its clock pin plus the routed lane's own nominal arrivals at its
+# registers, from the lane's clock leaf table. On-chip variation is judged
+# by the setup and hold of the paths, so the derated figures, without and
+# with the shared path's credit, stand beside it only.
+if {![file exists $lane_leaves]} {
+  rule skew 0 "no lane clock leaf table $lane_leaves"
+  set lane_nominal {0.0 0.0}
+} else {
+  set channel [open $lane_leaves]
+  set leaf_text [read $channel]
+  close $channel
+  set nominal_early {}
+  set nominal_late {}
+  set lane_leaf_source ""
+  foreach line [split $leaf_text "\n"] {
+    set fields [split $line "\t"]
+    if {[string match "# Written by*" $line]} {
+      set lane_leaf_source [string range $line 2 end]
+    } elseif {[lindex $fields 0] eq "leaf"} {
+      set early [lindex $fields 5]
+      set late [lindex $fields 7]
+      if {$nominal_early eq {} || $early < $nominal_early} {
+        set nominal_early $early
+      }
+      if {$nominal_late eq {} || $late > $nominal_late} {
+        set nominal_late $late
+      }
+    }
+  }
+  if {$nominal_early eq {} || ![string match "*ss nominal, extracted" $lane_leaf_source]} {
+    rule skew 0 "no extracted nominal leaf rows in $lane_leaves"
+    set nominal_early 0.0
+    set nominal_late 0.0
+  }
+  set lane_nominal [list $nominal_early $nominal_late]
+}
 unset_timing_derate
-lassign [clock_extremes $top_sinks $taps $lane_early $lane_late] earliest latest
+lassign [clock_extremes $top_sinks $taps {*}$lane_nominal] earliest latest
 set skew [expr {[lindex $latest 1] - [lindex $earliest 1]}]
 rule skew [expr {$skew <= $skew_limit}] \
-  [format "%.3f ns from %s (%.3f) to %s (%.3f) (limit %.1f); with the SDC's derates and no shared-path credit %s" $skew \
-    [lindex $earliest 0] [lindex $earliest 1] [lindex $latest 0] [lindex $latest 1] $skew_limit $derated_detail]
+  [format "%.3f ns nominal at ss from %s (%.3f) to %s (%.3f) (limit %.1f), the lanes' registers at %.3f to %.3f ns from their pin (%s); with the SDC's derates and the lane's final stage report %s" \
+    $skew [lindex $earliest 0] [lindex $earliest 1] [lindex $latest 0] [lindex $latest 1] $skew_limit \
+    {*}$lane_nominal $lane_leaves $derated_detail]
 
 # HOLD CELLS
 # Under the limit in each level, the lane's against the lane's cells, and

@@ -5,9 +5,9 @@ source flow/trf_lane/tree.tcl
 
 # EARLY TARGET
 # The lane is aimed 0.2 ns below the latest branch that its tree reaches
-# with no balancing delay, which then lands late. The top's reach is set
-# aside here: the lane's own target is the later of the two, and 0.2 ns
-# below the top's reach may still lie after every branch.
+# with no balancing delay, which then lands late. The top's reach and the
+# trims' room are set aside here: the lane's own target is the later of the
+# two, and 0.2 ns below the top's reach may still lie after every branch.
 build_lane_tree
 clock_tree_synthesis -clk_nets $tree_subtree_nets -root_buf sky130_fd_sc_hd__clkbuf_8 \
   -buf_list $tree_sizes {*}$::env(PNR_CTS_SKEW_LIMIT) \
@@ -20,6 +20,8 @@ set tree_late_only 1
 set branches [find_branches]
 estimate_parasitics -placement
 set lane_top_reach 0.0
+set lane_trim_room 0.0
+set tree_branch_room 0.0
 set early [expr {[lane_target $branches] - 0.2}]
 if {[catch {balance_branches $branches [list expr $early]} message]} {
   puts $message
