@@ -382,12 +382,13 @@ clock-wire: build/trf_lane/final.odb build/trf_top/final.odb flow/clock_wire.tcl
 
 # CLOCK MAP
 # The lane's clock tree drawn from its routed database, for the run records.
-runs/lane-clock-tree.svg: build/trf_lane/final.odb flow/clock_map.tcl
-	CLOCK_MAP_DB=build/trf_lane/final.odb CLOCK_MAP_SVG=$@ CLOCK_MAP_TITLE="trf_lane, release 1.5" \
+# Release 1.5's map stays beside its run record, as that release drew it.
+runs/lane-clock-balance.svg: build/trf_lane/final.odb flow/clock_map.tcl
+	CLOCK_MAP_DB=build/trf_lane/final.odb CLOCK_MAP_SVG=$@ CLOCK_MAP_TITLE="trf_lane, release 1.6" \
 	  $(PNR_RUN) flow/clock_map.tcl > build/trf_lane/logs/clock_map.log 2>&1 || { tail -n 5 build/trf_lane/logs/clock_map.log; exit 1; }
 	grep -h '^clock map:' build/trf_lane/logs/clock_map.log
 
-clock-map: runs/lane-clock-tree.svg
+clock-map: runs/lane-clock-balance.svg
 
 .PHONY: clock-map
 

@@ -117,9 +117,11 @@ if {$moved_leaves > 0} {
 # moved them apart: in release 1.5 they landed 0.05 to 0.22 ns later, more
 # where the subtree's wire was longer. On the extracted wires at the slow
 # corner without derates, each branch is brought back to the lane's routed
-# mean by its trims' masters and its subtree root's and gate's sizes, so
-# that every wire stays, and a cell grows only where free sites lie beside
-# it.
+# mean by its trims' and gate's masters, or by dropping a trim, so that no
+# cell or wire is added, and a cell grows only where free sites lie beside
+# it. A subtree root keeps its size here: its net is the branch's longest,
+# and routed again it landed branches up to 0.08 ns from where they were
+# aimed.
 set lane_fine_topology 0
 set tree_swap_in_place 1
 free_clock_tree
