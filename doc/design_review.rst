@@ -243,6 +243,55 @@ run that has not yet been made is marked as not run.
        top sinks.
      - ``make check-clock-top`` on release 1.4's and release 1.5's
        layouts.
+   * - R24
+     - Release 1.5's table of the lane's tree put the free registers'
+       leaves ahead of the gates in release 1.4 and among the subtrees in
+       release 1.5, so its subtrees seemed to rise by 0.7 mW and its 3.0 mW
+       target rested on an unequal sum.
+     - high
+     - The power breakdown gives the free registers' leaves as a part of
+       their own (release 1.5: 0.774 mW in 24 cells, apart from 1.626 mW in
+       342 below the gates). Release 1.6 does not aim at the tree's power,
+       and release 1.5's 3.0, 14.0 and 124.0 mW targets stand as listed
+       misses (``make check-targets``).
+     - ``scripts/power_breakdown.py`` on release 1.5's and release 1.6's
+       sign-off instance power (run record "Lane clock balance").
+   * - R25
+     - A bound of 2.548 ns on the lane's latest routed insertion cannot
+       hold while its mean follows the top's tiles (R21).
+     - high
+     - The latest insertion is reported, not bound. The lane's own skew at
+       sign-off, at most 0.20 ns, is the target.
+     - Sign-off's ``clock_skew_ns`` for the lane (``--record``) and the
+       lane's routed insertion in the run record.
+   * - R26
+     - The lane's 14.0 mW and the block's 124.0 mW were out of reach even
+       at the first draft's sum.
+     - medium
+     - No power target. The configurations keep guards with a budget of
+       0.05 mW a lane for the balance, set before the first layout: the
+       lane's tree at most 3.72 mW, the lane at most 14.85 mW, the block
+       at most 127.1 mW.
+     - Sign-off's ``power_mw`` and ``clock_power_mw`` goals at both levels.
+   * - R27
+     - Copying gates by span costs more than the leaf wire that it saves.
+     - medium
+     - A gate is copied only where the clock power estimate shows a gain,
+       its workload duty times the gated wire saved against 8.3 uW for the
+       copy at the full rate. The clock stage logs each group's gain.
+     - The clock stage's log (no group gains, so none of the 75 gates is
+       copied) and the clock power estimate by branch before and after
+       (run record "Lane clock balance").
+   * - R28
+     - The clock check's skew over both levels added the lane's derated
+       extremes to the top's mean arrivals, mixing two definitions.
+     - medium
+     - The skew over both levels is the spread of nominal arrivals at ss
+       at every sink, the lanes' from the routed lane's leaf table without
+       derates. The derated figures without and with shared-path credit
+       stand beside it. The plan's Clocking section states this.
+     - ``make check-clock-top``, naming the definition and its sources, on
+       release 1.5's layouts (0.618 ns) and release 1.6's.
 
 Second review
 -------------

@@ -73,32 +73,33 @@ extraction at the corner and without the constraints' derates:
 =============== =============== ================ ================ ================ ========
 Corner          Mean, sign-off  Earliest, all    Mean, all        Latest, all      Run
 =============== =============== ================ ================ ================ ========
-ss_100C_1v60    5.61 ns         5.13 ns          5.42 ns          5.75 ns          top-1.5
-tt_025C_1v80    3.13 ns         2.82 ns          2.99 ns          3.23 ns          top-1.5
-ff_n40C_1v95    2.08 ns         1.87 ns          1.99 ns          2.15 ns          top-1.5
+ss_100C_1v60    5.89 ns         5.59 ns          5.74 ns          6.06 ns          top-1.6
+tt_025C_1v80    3.31 ns         3.07 ns          3.17 ns          3.40 ns          top-1.6
+ff_n40C_1v95    2.21 ns         2.04 ns          2.11 ns          2.26 ns          top-1.6
 =============== =============== ================ ================ ================ ========
 
 The lanes' part of these figures is read from the routed and extracted
 lane (its final stage report), not from its clock stage's estimate.
-Release 1.4 gave 5.47, 3.05 and 2.03 ns in the first column (5.25, 2.90
-and 1.94 ns over all sinks): release 1.5's lane tree is aimed later, at
-the latest arrival that the top's tile distributions reach from their tap
-with no balancing delay, so the mean moved 0.14 ns later at ss, 0.08 ns at
-tt and 0.05 ns at ff. The chip's tree must take the first column of this
-release. ``make check-clock-top`` on release 1.5's layout gives 6.04 ns
-at the latest sink with the derates against the limit of 7.5 ns, 0.672 ns
-of skew over all sinks against 0.8 ns (1.162 ns with the constraints'
-derates, 0.965 ns with the shared path's credit), and 22 ps between the
-four lane taps.
+Release 1.5 gave 5.61, 3.13 and 2.08 ns in the first column (5.42, 2.99
+and 1.99 ns over all sinks): release 1.6's lane keeps 0.2 ns of trim on
+every branch for its routed balance and copies no gate, so it is aimed
+later, and the mean moved 0.28 ns later at ss, 0.18 ns at tt and 0.13 ns
+at ff. The chip's tree must take the first column of this release. ``make
+check-clock-top`` on release 1.6's layout gives 6.36 ns at the latest sink
+with the derates against the limit of 7.5 ns, 0.471 ns of skew over all
+sinks against 0.8 ns as nominal arrivals at ss (1.053 ns with the
+constraints' derates, 0.857 ns with the shared path's credit; release
+1.5's layouts give 0.618, 1.162 and 0.965 ns), and 96 ps between the four
+lane taps.
 
 Below the taps, the top's tree is shared: each tile has one
 distribution from its tap and the centre band one from the root, every
 gate stands beside its registers (some gates have copies, one beside each
 group of their registers) and every clock cell is sized to its load.
 Since release 1.5 the lane's tree is scripted the same way: two roots
-beside its ``clk`` pin, twelve points, every gate beside its registers
-(12 copies), the free registers under six leaf drivers, and every cell
-sized to the slew target ("Midnightblue-TRF plan", Clocking). The chip sees the same pin, the
+beside its ``clk`` pin, eleven points, every gate beside its registers
+(no copies since release 1.6), the free registers under six leaf drivers,
+and every branch trimmed to one arrival on the routed lane ("Midnightblue-TRF plan", Clocking). The chip sees the same pin, the
 same clock and the same modes. Clock gates inside the block stop most of
 its registers and every SRAM port clock in idle cycles; every gate opens
 in ``shift`` (its test enable is ``scan_en``), so the chip's scan clocking
@@ -207,16 +208,16 @@ Power
 -----
 
 At the workload (bench run ``test=workload``, ``func``, tt_025C_1v80)
-sign-off puts the block at 126.9 mW, about 70 mA at 1.80 V (release 1.4:
-127.2 mW, release 1.3: 134.7 mW):
+sign-off puts the block at 128.3 mW, about 71 mA at 1.80 V (release 1.5:
+126.9 mW, release 1.4: 127.2 mW):
 
 ================================ ========== ==============
 Part                             Power      Run
 ================================ ========== ==============
-four lanes, 14.79 mW each        59.1 mW    lane-1.5
-ten SRAMs                        54.0 mW    top-1.5
-the top's own cells              13.7 mW    top-1.5
-total                            126.9 mW   top-1.5
+four lanes, 15.07 mW each        60.3 mW    lane-1.6
+ten SRAMs                        54.0 mW    top-1.6
+the top's own cells              14.0 mW    top-1.6
+total                            128.3 mW   top-1.6
 ================================ ========== ==============
 
 The SRAM figure is 4.0 mW of their typical Liberty, with each port clock
@@ -229,10 +230,10 @@ sustained one (156 cycles a candidate) draws more.
 The static IR drop limit is 3% of the supply on each rail within the
 block, shared as 2% in the top and 1% inside a lane, because the two drops
 add. With the supply held ideal at the 72 strap ends of each net, the top's
-worst drop is 0.21% (3.82 mV, run top-1.5). A lane's own drop, with its
-supply fed only where the top's met5 straps cross its met4 straps, is at
-most 0.019% (0.35 mV, run lane-1.5; release 1.4 gave 0.017% for the
-upright lanes and 0.018% for the mirrored ones), so the two add to 0.23%. The chip's grid
+worst drop is 0.21% (3.84 mV, run top-1.6). A lane's own drop, with its
+supply fed only where the top's met5 straps cross its met4 straps, is
+0.019% (0.34 mV, run lane-1.6, upright lanes; ``make signoff`` also runs
+the mirrored lanes' feed), so the two add to 0.23%. The chip's grid
 must feed every strap end on both edges, and its own drop up to them lies
 outside the block's 3%.
 
@@ -377,6 +378,32 @@ levels is new except the LEFs, which keep the same outline and pins:
   gives all 24 port groups within 4.9 ps of the top's own timing at ss
   and ff (run top-1.5).
 
+Release 1.6
+-----------
+
+Release 1.6 keeps release 1.5's function, ports, pins, outline, layers,
+supply pins, configuration, test chains, latency and throughput. The
+lane's tree was balanced again (run record "Lane clock balance"), the top's
+tree balanced to the routed lane, and the top's hold repair kept off
+``rst_n``'s stem. The RTL, both floorplans and the LEFs are release 1.5's;
+every other view is new:
+
+- The lane's netlist holds the RTL's 75 ``sdlclkp`` cells and no copy. The
+  top's holds 92 for its 54.
+- The lane's Liberty views are timed from the routed lane with its
+  balanced tree: its clock arrival at sign-off is 2.70, 1.48 and 0.98 ns
+  at ss, tt and ff (release 1.5: 2.38, 1.31 and 0.87 ns), and the lane's
+  own arrival spread at sign-off is 0.188 ns (release 1.5: 0.374 ns).
+- The block's mean clock insertion moved 0.28 ns later at ss, 0.18 ns at
+  tt and 0.13 ns at ff (Clock above), and the chip's tree must take the
+  new figures.
+- ``rst_n`` reaches the synchronizer and the bypass through its stem with
+  no hold cell; its functional bound of 4.0 ns is met with about 1.4 ns to
+  spare.
+- The block's power rose by 1.4 mW (Power above), and ``make check-views``
+  gives all 24 port groups within 4.5 ps of the top's own timing at ss and
+  ff (run top-1.6).
+
 Estimates and limits
 --------------------
 
@@ -391,10 +418,10 @@ Estimates and limits
 - The port budgets count from a register at the mean clock arrival of the
   block's registers. With the lanes as timing views, as in the top's own
   timing, the lanes' registers are left out of that mean, and the
-  reference falls about 0.09 ns later at ff (0.19 ns at ss) than in flat
-  timing (release 1.4: 0.10 and 0.22 ns). Input hold read that way is that
+  reference falls about 0.10 ns later at ff (0.15 ns at ss) than in flat
+  timing (release 1.5: 0.09 and 0.19 ns). Input hold read that way is that
   much more optimistic than flat timing. The top's ECO holds data pins
   reached from an input port to 0.12 ns of hold at ff for this reason, and
-  flat hold is +0.075 ns (run flat-1.5; +0.040 ns in run flat-1.3).
+  flat hold is +0.053 ns (run flat-1.6; +0.075 ns in run flat-1.5).
 - Only the shift mode is constrained for test. No capture mode is timed and
   no test patterns have been generated.

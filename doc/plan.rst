@@ -224,6 +224,16 @@ planned insertion is about 2.5 ns of trunk, 1.2 ns of arms and branches and
 the four taps is held to 150 ps and the skew over every register and SRAM
 clock pin of both levels to 0.8 ns.
 
+From release 1.6 the skew over both levels is the spread of nominal
+arrivals at the slow corner at every sink: the top's from its routed and
+extracted layout with the derates taken off, and each lane's as the
+arrival at its clock pin plus the routed lane's own nominal arrivals at its
+registers. On-chip variation is applied in the timing checks, path by
+path, with credit for the shared clock path. The clock check gives the
+derated figure beside it, without and with that credit, the lanes' part
+then from the lane's final stage report. A lane's own skew is the spread
+of its registers' arrivals at the slow corner, which sign-off reports.
+
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` behind ``trf_clock_gate``,
 with the test enable on ``scan_en``, so every clock runs in ``shift``. Each
 gate's enable comes from a register with a reset or is forced on while
@@ -288,14 +298,31 @@ to its load (run record "Top clock tree"):
 
 From release 1.5 the lane's tree is scripted too (run record "Lane clock
 tree"). Two roots beside the lane's ``clk`` pin, one for each side, drive
-twelve points, each at the centre of a group of up to ten gates and leaf
-drivers. Every gate stands beside its registers and is cloned only above
-96 registers; the tree builder makes the subtrees below gates and leaf
-drivers in clusters of up to 40 registers; the trims stand below the
-gates, where they pulse only when the gate opens, and a fine balance sizes
-each branch's subtree root and last trim with no more drive. The lane is
-aimed at 2.25 ns from its pin, the reach of the top's distributions, and
-the top's global-route balance reads the routed lane's insertion.
+points, each at the centre of a group of up to ten gates and leaf drivers.
+Every gate stands beside its registers; the tree builder makes the
+subtrees below gates and leaf drivers in clusters of up to 40 registers
+within 400 um; the trims stand below the gates, where they pulse only when
+the gate opens. The top's global-route balance reads the routed lane's
+insertion.
+
+Release 1.6 balances the lane's tree finer (run record "Lane clock
+balance"):
+
+- A gate is copied only where the clock power estimate shows a gain, its
+  workload duty times the gated wire saved against 8.3 uW for the copy at
+  the full rate. None of the 75 gates gains, so none is copied.
+- Every branch keeps at least 0.2 ns of trim of its own, taken from the
+  balancing delays and points' trims above it, and the lane is aimed that
+  much after its latest branch with no balancing delay, 2.58 ns from its
+  pin at the clock stage. That is later than the 2.25 ns that the top's
+  tiles reach, so the top's tiles still balance to it.
+- At the clock stage a fine balance tries each branch's trims in the
+  library's clock buffers and delay cells, a cell more or less, and its
+  subtree root's and gate's sizes.
+- The routed lane's ECO trims each branch again to the routed mean on its
+  extracted wires, by its trims' and gate's masters or by dropping a trim,
+  so that no cell or wire is added, and a cell grows only where free sites
+  lie beside it.
 
 The clock check follows gate outputs and counts the registers and SRAM
 clock pins behind them, and never a gate, as sinks. From release 1.3 the

@@ -53,6 +53,9 @@ lane-1.5-clk  lane   2026-12-24 c291fdd  sign-off   +0.307   0         +0.097 0 
 lane-1.5      lane   2026-12-24 88078d1  sign-off   +0.160   0         +0.091 0        0     286,109    30,834
 flat-1.5      flat   2026-12-24 4ecf469  routed     +0.052   0         +0.075 -        -     -          -
 top-1.5       top    2026-12-24 88078d1  sign-off   +0.066   0         +0.059 0        0     169,699    14,506
+lane-1.6      lane   2026-12-24 0c21eee  sign-off   +0.520   0         +0.085 0        0     291,070    32,166
+flat-1.6      flat   2026-12-24 0c21eee  routed     +0.348   0         +0.053 -        -     -          -
+top-1.6       top    2026-12-24 0c21eee  sign-off   +0.317   0         +0.040 0        0     170,250    14,587
 ============= ====== ========== ======== ========== ======== ========= ====== ======== ===== ========== ========
 
 Records: synth-first (first synthesis of both levels, with the lane's units
@@ -163,3 +166,9 @@ and flat-1.5 is flat timing on the same layouts.
 The record "Release 1.5" holds the release checks of commit 2ac15a0: CI,
 ``make signoff`` and ``signoff run --release`` of both levels in clean
 clones, on layouts identical to those of the rows lane-1.5 and top-1.5.
+
+Rows lane-1.6, flat-1.6 and top-1.6 come from the record "Lane clock
+balance": the layouts of the flow of commit 0c21eee signed off with
+``--record``. The lane failed only its power goals and the top its power
+goal and its level check, which reads the lane's run; those misses stand in
+``tb/pending``.

@@ -98,7 +98,8 @@ tree: builder's buffers ahead       1.878 mW, 86             -
 tree: balancing delay               -                        0.092 mW, 57
 tree: gates                         0.334 mW, 75             0.343 mW, 87
 tree: leaf drivers                  -                        0.046 mW, 6
-tree: subtrees                      1.694 mW, 298            2.400 mW, 366
+tree: subtrees below the gates      1.694 mW, 298            1.626 mW, 342
+tree: free registers' leaves        (in the buffers ahead)   0.774 mW, 24
 lane power, workload                14.860 mW                14.785 mW
 top's own cells, power              17.72 mW                 17.74 mW
 top's clock tree, breakdown         7.38 mW                  7.406 mW
@@ -148,10 +149,15 @@ What failed or went unchecked
 
 - Targets not met: the lane's tree 3.671 mW against 3.0 mW, the lane
   14.785 mW against 14.0 mW, the block 126.88 mW against 124.0 mW, and
-  the lane's latest routed insertion 2.713 ns against 2.548 ns. The
-  subtrees below the gates and leaf drivers, 2.4 mW, are mostly the
-  registers' clock pins and leaf wires, which the tree does not change,
-  and the top's distributions bind the lane's insertion from below.
+  the lane's latest routed insertion 2.713 ns against 2.548 ns. This
+  record first set the subtrees' 2.4 mW against release 1.4's 1.694 mW
+  and read the difference as the registers' clock pins and leaf wires.
+  The rows were unequal: release 1.4's buffers ahead of the gates also
+  fed the 273 free registers, and release 1.5's 2.4 mW held their leaves.
+  Like for like, the subtrees below the gates fell from 1.694 to 1.626
+  mW, and the free registers' leaves take 0.774 mW (corrected in release
+  1.6, design review R24; run record "Lane clock balance"). The targets
+  of 3.0, 14.0 and 124.0 mW rested on the unequal sum.
 - The lane's own arrival spread grew (sign-off's clock skew 0.374 ns
   against 0.173 ns): the trims' steps are 0.17 ns or more at ss, and the
   routed wires spread the branches by another 0.1 ns.
