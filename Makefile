@@ -119,11 +119,14 @@ equiv-top: synth-top $(TOP_LAST_NETLIST)
 equiv: equiv-lane equiv-top
 
 # A gate copy whose enable differs from its gate's must stop the fold that the equivalence runs on both
-# levels' netlists: the first copy of the lane's netlist is given the test enable for its enable.
+# levels' netlists. The lane has no copies since release 1.6, so the first gate of its netlist is given a
+# copy beside it whose enable is the test enable.
 fold-bad: $(LANE_LAST_NETLIST) scripts/fold_gate_copies.py
 	mkdir -p build/fold-bad
-	python3 -c "import re, sys; t = open(sys.argv[1]).read(); m = re.search(r'sdlclkp_\d+ \S+_clone\d+ .*?\);', t, re.S); \
-	  c = re.sub(r'\.GATE\([^)]*\)', '.GATE(scan_en)', m.group(0)); open(sys.argv[2], 'w').write(t[:m.start()] + c + t[m.end():])" \
+	python3 -c "import re, sys; t = open(sys.argv[1]).read(); \
+	  m = re.search(r'(sky130_fd_sc_hd__sdlclkp_\d+)\s+(\\\S+|\S+)\s*\((.*?)\);', t, re.S); \
+	  b = re.sub(r'\.GCLK\([^)]*\)', '.GCLK(fold_bad_gclk)', re.sub(r'\.GATE\([^)]*\)', '.GATE(scan_en)', m.group(3))); \
+	  c = '\n ' + m.group(1) + ' ' + m.group(2) + '_clone1 (' + b + ');'; open(sys.argv[2], 'w').write(t[:m.end()] + c + t[m.end():])" \
 	  $(LANE_LAST_NETLIST) build/fold-bad/net.v
 	@if python3 scripts/fold_gate_copies.py build/fold-bad/net.v build/fold-bad/folded.v > build/fold-bad/fold.log 2>&1; \
 	  then echo "fold-bad: a copy with another enable was folded"; exit 1; fi
