@@ -172,3 +172,8 @@ balance": the layouts of the flow of commit 0c21eee signed off with
 ``--record``. The lane failed only its power goals and the top its power
 goal and its level check, which reads the lane's run; those misses stand in
 ``tb/pending``.
+
+The record "Release 1.6" holds the release checks of commit 2c4e5d3: CI and
+``make signoff`` in clean clones, passing with both levels open on their
+power goals, on layouts identical to those of the rows lane-1.6 and
+top-1.6, and ``signoff run --release``, which fails on those goals.
