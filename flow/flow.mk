@@ -261,6 +261,41 @@ $(LANE_CLOCK_LEAVES): build/trf_lane/final.odb flow/clock_leaves.tcl
 	  || { tail -n 20 build/trf_lane/logs/clock_leaves.log; exit 1; }
 	grep -h '^clock leaves:' build/trf_lane/logs/clock_leaves.log
 
+# CLOCK STAGES (design review R29)
+# The lane's clock network stage by stage at ss, nominal: the clock stage's
+# estimate on the kit's rules, as it balances, against the routed and
+# extracted lane before the ECO and after it; scripts/clock_stages.py sets
+# them side by side by branch. Only figures: nothing is judged here.
+LANE_CLOCK_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+LANE_CLOCK_STAGES := $(foreach kind,clock route final,build/trf_lane/reports/clock_stages.$(kind).tsv)
+build/trf_lane/reports/clock_stages.clock.tsv: build/trf_lane/clock.odb flow/clock_stages.tcl tools/estimate_rules.tcl
+	mkdir -p build/trf_lane/reports build/trf_lane/logs
+	CLOCK_STAGES_DB=$< CLOCK_STAGES_SPEF= CLOCK_STAGES_RULES=$(LANE_CLOCK_RULES) CLOCK_STAGES_OUT=$@ FLOW_SDC=$(LANE_SDC) \
+	  $(PNR_RUN) flow/clock_stages.tcl > build/trf_lane/logs/clock_stages.clock.log 2>&1 \
+	  || { tail -n 20 build/trf_lane/logs/clock_stages.clock.log; exit 1; }
+build/trf_lane/reports/clock_stages.%.tsv: build/trf_lane/%.odb flow/clock_stages.tcl
+	mkdir -p build/trf_lane/reports build/trf_lane/logs
+	CLOCK_STAGES_DB=$< CLOCK_STAGES_SPEF=build/trf_lane/$*.ss_100C_1v60.spef CLOCK_STAGES_OUT=$@ FLOW_SDC=$(LANE_SDC) \
+	  $(PNR_RUN) flow/clock_stages.tcl > build/trf_lane/logs/clock_stages.$*.log 2>&1 \
+	  || { tail -n 20 build/trf_lane/logs/clock_stages.$*.log; exit 1; }
+
+clock-stages: $(LANE_CLOCK_STAGES) scripts/clock_stages.py
+	python3 scripts/clock_stages.py build/trf_lane/reports/clock_stages.clock.tsv build/trf_lane/reports/clock_stages.route.tsv \
+	  --branches build/trf_lane/reports/clock_stages.branches.tsv
+	python3 scripts/clock_stages.py build/trf_lane/reports/clock_stages.route.tsv build/trf_lane/reports/clock_stages.final.tsv \
+	  --branches build/trf_lane/reports/clock_stages.eco.tsv
+
+# A table that lacks a register pin of the other is refused.
+clock-stages-bad: $(LANE_CLOCK_STAGES) scripts/clock_stages.py
+	mkdir -p build/clock-stages-bad
+	awk -F'\t' '!($$1 == "sink" && !seen++)' build/trf_lane/reports/clock_stages.route.tsv > build/clock-stages-bad/route.tsv
+	@if python3 scripts/clock_stages.py build/trf_lane/reports/clock_stages.clock.tsv build/clock-stages-bad/route.tsv \
+	  > build/clock-stages-bad/out.txt 2>&1; then echo "clock stages passed a table without one register pin"; exit 1; fi
+	grep "clock stages: ERROR the tables' register pins differ" build/clock-stages-bad/out.txt
+	@echo "clock stages stop on a table without one register pin"
+
+.PHONY: clock-stages clock-stages-bad
+
 check-clock-top: build/trf_top/$(TOP_CLOCK_CHECK_STAGE).odb build/trf_lane/logs/final.log $(LANE_CLOCK_LEAVES) flow/trf_top/check_clock.tcl
 	CHECK_DB=build/trf_top/$(TOP_CLOCK_CHECK_STAGE).odb CHECK_SPEF=build/trf_top/$(TOP_CLOCK_CHECK_STAGE).ss_100C_1v60.spef \
 	  LANE_CLOCK_LOG=build/trf_lane/logs/final.log LANE_CLOCK_LEAVES=$(LANE_CLOCK_LEAVES) LANE_HOLD_REPORT=build/trf_lane/reports/hold_cells.rpt \
