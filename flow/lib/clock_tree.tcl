@@ -666,6 +666,10 @@ proc find_branches {} {
 # A level may leave each branch at least tree_branch_room ns of trim of its
 # own, taken from the balancing delays and points' trims above it.
 set tree_branch_room 0.0
+# A level may also keep its points free of trims: a point's trim runs at
+# the full clock rate, where the same delay below each gate runs at the
+# gate's duty.
+set tree_point_trims 1
 proc balance_branches {branches target_command {wires -placement} {tolerance 0.06}} {
   set block [ord::get_db_block]
   set tried [dict create]
@@ -746,6 +750,9 @@ proc balance_branches {branches target_command {wires -placement} {tolerance 0.0
         }
         if {$level ne "branch"} {
           set lack [expr {$lack - $::tree_branch_room}]
+        }
+        if {$level eq "point" && !$::tree_point_trims} {
+          set lack 0.0
         }
         if {$level eq "head" && [lindex [dict get $now head $key] 0] eq {}} {
           if {$lack < -$tolerance} {

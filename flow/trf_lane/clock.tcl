@@ -27,10 +27,32 @@ set_propagated_clock [all_clocks]
 # left branches up to 0.14 ns off their target.
 detailed_placement
 
-# SIZING AND BALANCE
-# With the fast corner loaded too, the early arrival is the fast corner's,
-# so the tree is balanced on the slow corner's late arrival without derates.
+# SIZING
+# Each clock cell takes the smallest size that meets its slew target on the
+# platform's layer values. The targets were set on these values, and on
+# them the routed lane met sign-off's clock slew limit of 150 ps at the
+# typical corner with 140 ps (release 1.6); sized on the kit's rules below,
+# the same tree took 178 clkbuf_16 against 130, for no limit.
 size_clock_cells
+
+# BALANCE
+# The branches are balanced on estimates that foretell the extraction at
+# the slow corner (design review R29, run record "Lane clock lateness"). On
+# the platform's layer values the estimate gave the clock wire a fifth less
+# capacitance than the routed lane's extraction, and each cell of the tree
+# a heavier load than it saw, so every branch landed 0.05 to 0.25 ns (mean
+# 0.13) after its aim; the wires' own delay changed by 3 ps, and the layers
+# did not matter. With the kit's rules for the slow corner the same
+# placement estimated within 0.003 ns of the routed mean, and each branch
+# -0.05 to +0.09 ns from its routed arrival. Data paths are repaired on the
+# platform's values again, as before: on the kit's rules the repair here
+# resized 10,690 cells against 6,442 and added 1,200 cells that the routed
+# lane did not need (setup +0.36 ns at the route stage against a margin of
+# 0.2 ns). With the fast corner loaded too, the early arrival is the fast
+# corner's, so the tree is balanced on the slow corner's late arrival
+# without derates.
+set estimate_rules $kit/../libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+source $::env(PNR_ESTIMATE_RULES_TCL)
 unset_timing_derate
 set tree_late_only 1
 set branches [find_branches]
@@ -38,6 +60,7 @@ estimate_parasitics -placement
 set target [balance_branches $branches [list expr [lane_target $branches]]]
 fine_balance $branches $target
 set tree_late_only 0
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 keep_clock_tree
 detailed_placement
 check_placement
@@ -49,12 +72,15 @@ set ::clock_tree_built 1
 read_constraints
 
 # REPAIR
-# Setup at the slow corner with 0.35 ns in hand, since sign-off is held to
-# 0.25 ns and routing took up to 0.1 ns, then hold at the fast one with
-# 0.1 ns. The registers stay where the tree found them.
+# Setup at the slow corner with 0.15 ns in hand, then hold at the fast one
+# with 0.1 ns. Flat timing of the block follows the flow's own lane slack,
+# not sign-off's (design review R31): it is held to 0.10 ns and has run up
+# to 0.04 ns below the lane alone, so the flow's final lane slack is held to
+# 0.15 ns at each stage; sign-off has read the lane 0.08 to 0.17 ns better
+# than the flow. The registers stay where the tree found them.
 estimate_parasitics -placement
 set locked [lock_clock_sinks]
-repair_timing -setup -setup_margin 0.35
+repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin 0.1
 unlock_cells $locked
 detailed_placement

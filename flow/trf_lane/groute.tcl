@@ -23,7 +23,7 @@ report_lane_timing groute_first
 # and the new cells routed in place.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.35
+repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/groute.congestion.rpt

@@ -33,34 +33,62 @@ set lane_free_leaf_span 400
 # trims' room below.
 set lane_top_reach 2.25
 
-# Every branch keeps a trim of 0.2 ns or more of its own, so that the
-# routed balance can change its master: the fastest trim ahead of a subtree
-# root takes 0.13 to 0.18 ns at ss, so a branch with none, or one that
-# wanted less, was left up to 0.13 ns off its target on the routed lane.
-# The lane is then aimed at least that much after its latest branch with no
-# balancing delay.
+# Every branch keeps a trim of its own, so that the routed balance can
+# change its master: the fastest trim ahead of a subtree root takes 0.13 to
+# 0.18 ns at ss, so a branch with none, or one that wanted less, was left
+# up to 0.13 ns off its target on the routed lane. The room is that
+# fastest trim and the routed error that the estimate leaves: balanced on
+# estimates that foretell extraction, branches landed -0.03 to +0.08 ns
+# from their clock-stage figure (standard deviation 0.03 ns; run record
+# "Lane clock lateness"), so a late branch needs about 0.2 ns of trim to
+# come back by its master alone. In trials with rooms of 0.1, 0.13 and
+# 0.15 ns, where branches near the aim got no trim or only the fastest, the
+# routed lane kept 0.25 to 0.27 ns of spread. The lane is then aimed at
+# least that much after its latest branch with no balancing delay.
 set lane_trim_room 0.2
 set tree_branch_room $lane_trim_room
 
+# POINTS
+# Every balancing delay below the heads stands below the gates, where it
+# runs at the gate's duty: a point's trim runs at the full rate (release
+# 1.6's five point trims took 0.035 mW, its 77 trims below the gates
+# 0.050 mW).
+set tree_point_trims 0
+
 proc lane_target {branches} {
   set block [ord::get_db_block]
-  set latest 0.0
-  set latest_name {}
+  set naturals {}
   foreach {name branch} $branches {
     lassign $branch anchor region sinks local
     set root [$block findInst clk_${region}_dist_root]
     set head [chain_delay [$root findITerm A] clk_${region}_delay]
     set chains [expr {$head + [chain_delay [find_iterm $local/A] ${local}_trim] + [chain_delay [find_iterm $anchor] ${name}_trim]}]
-    set natural [expr {[mean_arrival_names $sinks] - $chains}]
-    if {$natural > $latest} {
-      set latest $natural
-      set latest_name $name
+    lappend naturals [list $name [expr {[mean_arrival_names $sinks] - $chains}] [llength $sinks]]
+  }
+  set naturals [lsort -real -decreasing -index 1 $naturals]
+  lassign [lindex $naturals 0] latest_name latest
+  lassign [lindex $naturals 1] next_name next
+  set target [expr {max($::lane_top_reach, $latest + $::lane_trim_room)}]
+  if {!$::lane_target_told} {
+    set ::lane_target_told 1
+    foreach entry [lrange $naturals 0 4] {
+      lassign $entry name natural count
+      puts [format "tree: branch %s %.3f ns with no balancing delay (%d registers)" $name $natural $count]
+    }
+    # Design review R32: copies of the latest branch's gate could bring the
+    # aim at most to the next branch, or to the top's reach.
+    set lead [expr {max(0.0, $target - max($::lane_top_reach, $next + $::lane_trim_room))}]
+    set worth [expr {$lead * $::lane_top_uw_per_ns}]
+    puts [format "tree: copies of %s could bring the aim at most %.3f ns earlier (next %s %.3f ns), worth %.1f uW a lane in the top's balancing delay against %.1f uW a copy" \
+      $latest_name $lead $next_name $next $worth $::lane_copy_cost_uw]
+    if {$worth > $::lane_copy_cost_uw && [lsearch -exact [lmap gate $::lane_split_gates {string map {. _ [ _ ] _} $gate}] $latest_name] < 0} {
+      error "tree: copies of $latest_name may pay ($worth uW a lane against $::lane_copy_cost_uw uW a copy): weigh them and list the gate in lane_split_gates, or leave it"
     }
   }
-  set target [expr {max($::lane_top_reach, $latest + $::lane_trim_room)}]
   puts [format "tree: latest branch %s %.3f ns with no balancing delay, lane aimed at %.3f ns" $latest_name $latest $target]
   return $target
 }
+set lane_target_told 0
 
 # GATE COPIES
 # A gate is copied beside a far group of its registers only where that
@@ -69,6 +97,15 @@ proc lane_target {branches} {
 # clock pin and its share of a point, 8.3 uW, review R27). A 40-register
 # group 400 um away pays only above a duty of about 0.3, and groups split
 # by count alone save no wire at all.
+# A lane aimed earlier also saves the top's balancing delay: 0.27 mW for
+# 0.32 ns over four lanes in release 1.6, 211 uW a nanosecond for each lane
+# (design review R32). The aim is held by the latest branch with no
+# balancing delay, so the clock stage weighs copies of its gate by how far
+# the next branch would let the aim come, and stops where they may pay and
+# the gate is not listed in lane_split_gates, whose gates keep every group
+# of their registers apart.
+set lane_top_uw_per_ns 211.0
+set lane_split_gates {u_mac_array.g_column[0].u_gate u_mac_array.u_measurement_gate}
 set lane_duty_table tests/power/duty_limits.tsv
 set lane_copy_cost_uw 8.3
 set lane_wire_uw_per_um [expr {0.178e-15 * 1.8 * 1.8 * 120.24e6 * 1e6}]
@@ -94,6 +131,10 @@ proc gate_groups {gate sinks} {
   set key [regsub {\.u_cell$} [string map {\\ {}} [$gate getName]] {}]
   if {![dict exists $lane_duties $key]} {
     error "tree: no workload duty for [$gate getName] ($key)"
+  }
+  if {$key in $::lane_split_gates} {
+    puts "tree: gate $key keeps its [llength $groups] groups apart (lane_split_gates)"
+    return $groups
   }
   set duty [dict get $lane_duties $key]
   lassign [group_centre $sinks] x y
