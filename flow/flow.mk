@@ -407,11 +407,12 @@ check-clock-shared-bad: build/trf_top/$(TOP_CLOCK_CHECK_STAGE).odb build/trf_lan
 
 # CLOCK WIRE
 # Routed length of both levels' clock nets, for the run records.
-clock-wire: build/trf_lane/final.odb build/trf_top/final.odb flow/clock_wire.tcl
+clock-wire: build/trf_lane/final.odb build/trf_top/final.odb flow/clock_wire.tcl scripts/clock_layers.py
 	@for level in trf_lane trf_top; do \
 	  CLOCK_WIRE_DB=build/$$level/final.odb $(PNR_RUN) flow/clock_wire.tcl > build/$$level/logs/clock_wire.log 2>&1 \
 	    || { tail -n 5 build/$$level/logs/clock_wire.log; exit 1; }; \
-	  grep -h '^clock wire:' build/$$level/logs/clock_wire.log; done
+	  grep -h '^clock wire:' build/$$level/logs/clock_wire.log; \
+	  python3 scripts/clock_layers.py build/$$level/final.def || exit 1; done
 
 .PHONY: clock-wire
 
