@@ -211,6 +211,53 @@ proc point_groups {items span size} {
   return $groups
 }
 
+# The free registers in groups within 350 um of each group's first, of 96
+# at most. A group of fewer than lane_free_least registers joins the
+# nearest group whose centre lies within lane_free_leaf_span of its own:
+# each group is a branch at the full rate, with a leaf driver, trims and
+# the tree builder's root, and release 1.7's first layout had two registers
+# 88 um from a group of 80 on a branch of their own (about 30 uW), and 16
+# on another 236 um from a second group of 80. With both joined the lane
+# took 14.825 mW and its tree 3.752 mW at sign-off, against 14.884 and
+# 3.777 mW, although the tree builder gave the group of 96 a third level;
+# with the two registers joined alone, 14.837 and 3.777 mW, and 0.217 ns of
+# own skew (run record "Lane clock lateness").
+set lane_free_least 24
+proc free_groups {free} {
+  set groups [sink_clusters $free 350.0]
+  set kept {}
+  while {[llength $groups] > 0} {
+    set groups [lsort -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $groups]
+    set small [lindex $groups 0]
+    set rest [lrange $groups 1 end]
+    if {[llength $small] >= $::lane_free_least || [llength $rest] + [llength $kept] == 0} {
+      return [concat $kept $groups]
+    }
+    lassign [group_centre $small] x y
+    set nearest -1
+    set best $::lane_free_leaf_span
+    set others [concat $rest $kept]
+    for {set index 0} {$index < [llength $others]} {incr index} {
+      lassign [group_centre [lindex $others $index]] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$distance <= $best} {
+        set best $distance
+        set nearest $index
+      }
+    }
+    if {$nearest < 0} {
+      lappend kept $small
+      set groups $rest
+      continue
+    }
+    puts [format "tree: %d free registers join a group of %d, %.0f um away" [llength $small] [llength [lindex $others $nearest]] $best]
+    lset others $nearest [concat [lindex $others $nearest] $small]
+    set groups [lrange $others 0 [expr {[llength $rest] - 1}]]
+    set kept [lrange $others [llength $rest] end]
+  }
+  return $kept
+}
+
 # The branches are grouped where they lie together, and each group hangs
 # from a point buffer at its centre that the root of its side drives.
 proc connect_branches {roots split_x} {
@@ -283,7 +330,7 @@ proc build_lane_tree {} {
     }
   }
   set groups 0
-  foreach cluster [sink_clusters $free 350.0] {
+  foreach cluster [free_groups $free] {
     clock_leaf clk_lane_group$groups {} $cluster defer_branch
     incr groups
   }
