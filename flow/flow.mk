@@ -406,7 +406,8 @@ check-clock-shared-bad: build/trf_top/$(TOP_CLOCK_CHECK_STAGE).odb build/trf_lan
 .PHONY: check-clock-shared-bad
 
 # CLOCK WIRE
-# Routed length of both levels' clock nets, for the run records.
+# Routed length of both levels' clock nets, in all and by layer, for the
+# run records.
 clock-wire: build/trf_lane/final.odb build/trf_top/final.odb flow/clock_wire.tcl scripts/clock_layers.py
 	@for level in trf_lane trf_top; do \
 	  CLOCK_WIRE_DB=build/$$level/final.odb $(PNR_RUN) flow/clock_wire.tcl > build/$$level/logs/clock_wire.log 2>&1 \
@@ -418,13 +419,14 @@ clock-wire: build/trf_lane/final.odb build/trf_top/final.odb flow/clock_wire.tcl
 
 # CLOCK MAP
 # The lane's clock tree drawn from its routed database, for the run records.
-# Release 1.5's map stays beside its run record, as that release drew it.
-runs/lane-clock-balance.svg: build/trf_lane/final.odb flow/clock_map.tcl
-	CLOCK_MAP_DB=build/trf_lane/final.odb CLOCK_MAP_SVG=$@ CLOCK_MAP_TITLE="trf_lane, release 1.6" \
+# Release 1.5's and release 1.6's maps stay beside their run records, as
+# those releases drew them.
+runs/lane-clock-lateness.svg: build/trf_lane/final.odb flow/clock_map.tcl
+	CLOCK_MAP_DB=build/trf_lane/final.odb CLOCK_MAP_SVG=$@ CLOCK_MAP_TITLE="trf_lane, release 1.7" \
 	  $(PNR_RUN) flow/clock_map.tcl > build/trf_lane/logs/clock_map.log 2>&1 || { tail -n 5 build/trf_lane/logs/clock_map.log; exit 1; }
 	grep -h '^clock map:' build/trf_lane/logs/clock_map.log
 
-clock-map: runs/lane-clock-balance.svg
+clock-map: runs/lane-clock-lateness.svg
 
 .PHONY: clock-map
 
