@@ -119,8 +119,9 @@ equiv-top: synth-top $(TOP_LAST_NETLIST)
 equiv: equiv-lane equiv-top
 
 # A gate copy whose enable differs from its gate's must stop the fold that the equivalence runs on both
-# levels' netlists. The lane has no copies since release 1.6, so the first gate of its netlist is given a
-# copy beside it whose enable is the test enable.
+# levels' netlists. The first gate of the lane's netlist is given a copy beside it whose enable is the test
+# enable, so that the case does not rest on the copies that the lane's tree makes (none in release 1.6,
+# three in release 1.7).
 fold-bad: $(LANE_LAST_NETLIST) scripts/fold_gate_copies.py
 	mkdir -p build/fold-bad
 	python3 -c "import re, sys; t = open(sys.argv[1]).read(); \
