@@ -167,13 +167,16 @@ keep_clock_tree
 puts [format "eco: clock balance changed %d branches, aimed at the routed mean %.3f ns" $balanced $balance_target]
 
 # SETUP MARGIN
-# Setup is also repaired where the lane meets it by less than 0.15 ns, on
+# Setup is also repaired where the lane meets it by less than 0.2 ns, on
 # the balanced tree. Flat timing of the block follows this slack, not
 # sign-off's (design review R31): it is held to 0.10 ns and has found lane
 # paths up to 0.04 ns worse than the lane alone gives them, on the derates
 # of the top's part of the clock path. Sign-off, held to 0.25 ns, has read
-# the lane 0.08 to 0.17 ns better than this stage.
-set setup_floor 0.15
+# the lane's register paths 0.08 to 0.17 ns better than this stage, but
+# its input paths only 0.05 ns better: at a floor of 0.15 ns the routed
+# lane kept +0.186 ns here and +0.236 ns at sign-off, on res_ready into the
+# result skid.
+set setup_floor 0.2
 set setup_short [expr {1e9 * [sta::worst_slack_scene [sta::find_scene ss_100C_1v60] max] < $setup_floor}]
 
 set repaired [expr {$balanced + [llength $slow_leaves] + $setup_short + $setup_ends + $hold_ends + $slews + $caps + $fanouts > 0}]

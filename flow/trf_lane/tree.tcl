@@ -38,10 +38,11 @@ set lane_top_reach 2.25
 # 0.18 ns at ss, so a branch with none, or one that wanted less, was left
 # up to 0.13 ns off its target on the routed lane. The room is that
 # fastest trim and the routed error that the estimate leaves: balanced on
-# estimates that foretell extraction, branches landed -0.03 to +0.08 ns
-# from their clock-stage figure (standard deviation 0.03 ns; run record
-# "Lane clock lateness"), so a late branch needs about 0.2 ns of trim to
-# come back by its master alone. In trials with rooms of 0.1, 0.13 and
+# estimates that foretell extraction, branches landed -0.03 to +0.10 ns
+# from their clock-stage figure, most within 0.05 ns (standard deviation
+# 0.03 ns; run record "Lane clock lateness"), so a late branch needs about
+# 0.2 ns of trim to come back by its master alone, and the ECO drops a trim
+# where that is nearer. In trials with rooms of 0.1, 0.13 and
 # 0.15 ns, where branches near the aim got no trim or only the fastest, the
 # routed lane kept 0.25 to 0.27 ns of spread. The lane is then aimed at
 # least that much after its latest branch with no balancing delay.
