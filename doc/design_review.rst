@@ -292,6 +292,63 @@ run that has not yet been made is marked as not run.
        stand beside it. The plan's Clocking section states this.
      - ``make check-clock-top``, naming the definition and its sources, on
        release 1.5's layouts (0.618 ns) and release 1.6's.
+   * - R29
+     - The release 1.7 plan's draft named the clock's routing layers as
+       the cause of the lane's routed lateness, on no measurement: an
+       Elmore sum leaves the slew and cells' delays out, and nothing on
+       disk decided it.
+     - high
+     - The clock stage's estimate and the routed extraction were compared
+       stage by stage on release 1.6's lane (``make clock-stages``): the
+       branches landed 0.129 ns later on average, 0.126 ns of it in the
+       cells' delays under about a fifth more wire capacitance and 3 ps in
+       the wires' own delay; the layers did not matter, and the router
+       does not price clock wire by ``set_wire_rc -clock``. The tree is now
+       balanced on estimates that foretell the kit's extraction.
+     - ``make clock-stages`` on release 1.6's and release 1.7's lanes, and
+       each branch's routed offset from its clock-stage figure before
+       (+0.053 to +0.250 ns) and after (-0.03 to +0.10 ns) in the run
+       record "Lane clock lateness".
+   * - R30
+     - Moving the clock to met3 and met4 would cost 0.05 to 0.10 mW a lane,
+       which the plan did not count.
+     - high
+     - No layer change was made, since the comparison of R29 did not show
+       the layers as the cause; each lever's figure is given.
+     - ``make clock-wire``, the clock wire by layer before and after, and
+       the breakdown by part in the run record "Lane clock lateness".
+   * - R31
+     - A repair margin set from sign-off's correlation leaves flat timing,
+       which follows the flow's own slack, under its 0.10 ns target.
+     - high
+     - Setup is repaired to 0.15 ns at the clock and global route stages,
+       the flat target with the 0.04 ns that flat timing has run below the
+       lane alone, and to 0.2 ns in the ECO, since sign-off reads the
+       lane's input paths only 0.05 ns better than the flow (+0.236 ns at
+       sign-off with a floor of 0.15 ns); the balance is measured on the
+       routed lane after the repair.
+     - ``make flat-timing``, the leaf table after the repair, and
+       sign-off's setup at both levels (run record "Lane clock lateness").
+   * - R32
+     - The lane's aim is held by one gate's subtree, whose copies the rule
+       rejected without counting the top's balancing delay, and the block
+       guard binds before the lane's.
+     - medium
+     - The clock stage weighs copies of the gate that holds the aim by the
+       top's balancing delay that an earlier lane saves (211 uW a ns a
+       lane) and stops where they may pay and the gate is not listed; two
+       gates keep their groups apart, and the aim came from 2.733 to 2.562
+       ns at the clock stage. The plan states the binding arithmetic.
+     - The clock stage's log (its five latest branches and the weighing),
+       the top's breakdown, and sign-off's goals at both levels.
+   * - R33
+     - The copies' worth was read from a sum that left the points out.
+     - medium
+     - The run record's breakdown gives every part of the tree, summing to
+       sign-off's ``clock_power_mw``, and judges copies on points, gates
+       and subtrees together with R32's cross-level term.
+     - The breakdown table of the run record "Lane clock lateness", whose
+       parts sum to sign-off's figure.
 
 Second review
 -------------

@@ -73,24 +73,24 @@ extraction at the corner and without the constraints' derates:
 =============== =============== ================ ================ ================ ========
 Corner          Mean, sign-off  Earliest, all    Mean, all        Latest, all      Run
 =============== =============== ================ ================ ================ ========
-ss_100C_1v60    5.89 ns         5.59 ns          5.74 ns          6.06 ns          top-1.6
-tt_025C_1v80    3.31 ns         3.07 ns          3.17 ns          3.40 ns          top-1.6
-ff_n40C_1v95    2.21 ns         2.04 ns          2.11 ns          2.26 ns          top-1.6
+ss_100C_1v60    5.71 ns         5.38 ns          5.52 ns          5.95 ns          top-1.7
+tt_025C_1v80    3.19 ns         2.96 ns          3.04 ns          3.33 ns          top-1.7
+ff_n40C_1v95    2.12 ns         1.96 ns          2.03 ns          2.21 ns          top-1.7
 =============== =============== ================ ================ ================ ========
 
 The lanes' part of these figures is read from the routed and extracted
 lane (its final stage report), not from its clock stage's estimate.
-Release 1.5 gave 5.61, 3.13 and 2.08 ns in the first column (5.42, 2.99
-and 1.99 ns over all sinks): release 1.6's lane keeps 0.2 ns of trim on
-every branch for its routed balance and copies no gate, so it is aimed
-later, and the mean moved 0.28 ns later at ss, 0.18 ns at tt and 0.13 ns
-at ff. The chip's tree must take the first column of this release. ``make
-check-clock-top`` on release 1.6's layout gives 6.36 ns at the latest sink
-with the derates against the limit of 7.5 ns, 0.471 ns of skew over all
-sinks against 0.8 ns as nominal arrivals at ss (1.053 ns with the
-constraints' derates, 0.857 ns with the shared path's credit; release
-1.5's layouts give 0.618, 1.162 and 0.965 ns), and 96 ps between the four
-lane taps.
+Release 1.6 gave 5.89, 3.31 and 2.21 ns in the first column (5.74, 3.17
+and 2.11 ns over all sinks): release 1.7's lane is balanced on estimates
+that foretell its extraction and two of its gates keep their register
+groups apart, so it is aimed earlier, and the mean moved 0.18 ns earlier
+at ss, 0.12 ns at tt and 0.09 ns at ff. The chip's tree must take the
+first column of this release. ``make check-clock-top`` on release 1.7's
+layout gives 6.25 ns at the latest sink with the derates against the limit
+of 7.5 ns, 0.573 ns of skew over all sinks against 0.8 ns as nominal
+arrivals at ss (1.140 ns with the constraints' derates, 0.943 ns with the
+shared path's credit; release 1.6's layouts give 0.471, 1.053 and 0.857
+ns), and 37 ps between the four lane taps.
 
 Below the taps, the top's tree is shared: each tile has one
 distribution from its tap and the centre band one from the root, every
@@ -98,7 +98,8 @@ gate stands beside its registers (some gates have copies, one beside each
 group of their registers) and every clock cell is sized to its load.
 Since release 1.5 the lane's tree is scripted the same way: two roots
 beside its ``clk`` pin, eleven points, every gate beside its registers
-(no copies since release 1.6), the free registers under six leaf drivers,
+(three copies of two gates in release 1.7), the free registers under four
+leaf drivers,
 and every branch trimmed to one arrival on the routed lane ("Midnightblue-TRF plan", Clocking). The chip sees the same pin, the
 same clock and the same modes. Clock gates inside the block stop most of
 its registers and every SRAM port clock in idle cycles; every gate opens
@@ -208,16 +209,16 @@ Power
 -----
 
 At the workload (bench run ``test=workload``, ``func``, tt_025C_1v80)
-sign-off puts the block at 128.3 mW, about 71 mA at 1.80 V (release 1.5:
-126.9 mW, release 1.4: 127.2 mW):
+sign-off puts the block at 127.2 mW, about 71 mA at 1.80 V (release 1.6:
+128.3 mW, release 1.5: 126.9 mW):
 
 ================================ ========== ==============
 Part                             Power      Run
 ================================ ========== ==============
-four lanes, 15.07 mW each        60.3 mW    lane-1.6
-ten SRAMs                        54.0 mW    top-1.6
-the top's own cells              14.0 mW    top-1.6
-total                            128.3 mW   top-1.6
+four lanes, 14.83 mW each        59.3 mW    lane-1.7
+ten SRAMs                        54.0 mW    top-1.7
+the top's own cells              13.8 mW    top-1.7
+total                            127.2 mW   top-1.7
 ================================ ========== ==============
 
 The SRAM figure is 4.0 mW of their typical Liberty, with each port clock
@@ -230,9 +231,9 @@ sustained one (156 cycles a candidate) draws more.
 The static IR drop limit is 3% of the supply on each rail within the
 block, shared as 2% in the top and 1% inside a lane, because the two drops
 add. With the supply held ideal at the 72 strap ends of each net, the top's
-worst drop is 0.21% (3.84 mV, run top-1.6). A lane's own drop, with its
+worst drop is 0.21% (3.81 mV, run top-1.7). A lane's own drop, with its
 supply fed only where the top's met5 straps cross its met4 straps, is
-0.019% (0.34 mV, run lane-1.6, upright lanes; ``make signoff`` also runs
+0.019% (0.34 mV, run lane-1.7, upright lanes; ``make signoff`` also runs
 the mirrored lanes' feed), so the two add to 0.23%. The chip's grid
 must feed every strap end on both edges, and its own drop up to them lies
 outside the block's 3%.
@@ -404,6 +405,33 @@ every other view is new:
   gives all 24 port groups within 4.5 ps of the top's own timing at ss and
   ff (run top-1.6).
 
+Release 1.7
+-----------
+
+Release 1.7 keeps release 1.6's function, ports, pins, outline, layers,
+supply pins, configuration, test chains, latency and throughput. The
+lane's tree is balanced on estimates that foretell its extraction, its
+points carry no trims, two of its gates keep their register groups apart
+and its free registers stand in four groups (run record "Lane clock
+lateness"); the top's tree balances to the routed lane. The RTL, both
+floorplans and the LEFs are release 1.6's; every other view is new:
+
+- The lane's netlist holds the RTL's 75 ``sdlclkp`` cells and three
+  copies (one of column 0's gate, two of the measurement gate), each the
+  same cell with the same enable and its test enable on ``scan_en``. The
+  top's holds 92 for its 54.
+- The lane's Liberty views are timed from the routed lane: its clock
+  arrival at sign-off is 2.53, 1.39 and 0.92 ns at ss, tt and ff (release
+  1.6: 2.70, 1.48 and 0.98 ns), and its own arrival spread at sign-off is
+  0.171 ns (release 1.6: 0.188 ns).
+- The block's mean clock insertion moved 0.18 ns earlier at ss, 0.12 ns at
+  tt and 0.09 ns at ff (Clock above), and the chip's tree must take the new
+  figures.
+- The block's power fell by 1.1 mW to 127.2 mW (Power above), 0.1 mW over
+  the guard set before release 1.6's first layout, and ``make
+  check-views`` gives all 24 port groups within 4.9 ps of the top's own
+  timing at ss and ff (run top-1.7).
+
 Estimates and limits
 --------------------
 
@@ -422,6 +450,6 @@ Estimates and limits
   timing (release 1.5: 0.09 and 0.19 ns). Input hold read that way is that
   much more optimistic than flat timing. The top's ECO holds data pins
   reached from an input port to 0.12 ns of hold at ff for this reason, and
-  flat hold is +0.053 ns (run flat-1.6; +0.075 ns in run flat-1.5).
+  flat hold is +0.051 ns (run flat-1.7; +0.053 ns in run flat-1.6).
 - Only the shift mode is constrained for test. No capture mode is timed and
   no test patterns have been generated.

@@ -324,6 +324,37 @@ balance"):
   so that no cell or wire is added, and a cell grows only where free sites
   lie beside it.
 
+Release 1.7 keeps that tree and moves its balance to the cause of its
+lateness (run record "Lane clock lateness"):
+
+- The tree is sized on the platform's layer values, as before, and
+  balanced on estimates that foretell the kit's extraction at the slow
+  corner. On the platform's values the routed branches had landed 0.05 to
+  0.25 ns after their aim, the clock wire carrying about a fifth more
+  capacitance than estimated; on the kit's rules they land -0.03 to +0.10
+  ns from it. Every branch keeps 0.2 ns of trim, the fastest trim and that
+  error.
+- No point carries a trim, so all balancing delay below the heads runs
+  below the gates, at their duty.
+- A copy of the gate that holds the lane's aim is weighed by the top's
+  balancing delay that an earlier lane saves, 211 uW a ns for each lane,
+  against 8.3 uW a copy. The measurement gate and column 0's gate keep
+  their groups apart (three copies in all), and the lane is aimed at 2.56
+  ns from its pin at the clock stage (release 1.6: 2.58 ns on an estimate
+  0.13 ns early; 2.73 ns in its terms now).
+- Free registers' groups of fewer than 24 join the nearest group within
+  400 um, since each group is a full-rate branch.
+- Setup is repaired to 0.15 ns at the lane's clock and global route
+  stages, the floor that flat timing needs, since flat timing follows the
+  flow's lane slack, and to 0.2 ns in its ECO, since sign-off reads the
+  lane's input paths only 0.05 ns better than the flow.
+
+The block's workload power is the top's own cells, four lanes and 5 mW for
+each of the ten SRAMs. Against release 1.6's guard of 127.1 mW, with 50 mW
+for the SRAMs, the top and four lanes have 77.1 mW: each lane at most 14.84
+mW with the top at release 1.5's 17.74 mW, and at most 14.77 mW at release
+1.6's 18.01 mW, so the block's guard binds before the lane's 14.85 mW.
+
 The clock check follows gate outputs and counts the registers and SRAM
 clock pins behind them, and never a gate, as sinks. From release 1.3 the
 floorplan scripts place the pins of both levels by rule ("Floorplan").

@@ -56,6 +56,9 @@ top-1.5       top    2026-12-24 88078d1  sign-off   +0.066   0         +0.059 0 
 lane-1.6      lane   2026-12-24 0c21eee  sign-off   +0.520   0         +0.085 0        0     291,070    32,166
 flat-1.6      flat   2026-12-24 0c21eee  routed     +0.348   0         +0.053 -        -     -          -
 top-1.6       top    2026-12-24 0c21eee  sign-off   +0.317   0         +0.040 0        0     170,250    14,587
+lane-1.7      lane   2026-12-25 209c2a6  sign-off   +0.328   0         +0.095 0        0     287,680    30,600
+flat-1.7      flat   2026-12-25 209c2a6  routed     +0.214   0         +0.051 -        -     -          -
+top-1.7       top    2026-12-25 209c2a6  sign-off   +0.748   0         +0.074 0        0     170,039    14,605
 ============= ====== ========== ======== ========== ======== ========= ====== ======== ===== ========== ========
 
 Records: synth-first (first synthesis of both levels, with the lane's units
@@ -177,3 +180,11 @@ The record "Release 1.6" holds the release checks of commit 2c4e5d3: CI and
 ``make signoff`` in clean clones, passing with both levels open on their
 power goals, on layouts identical to those of the rows lane-1.6 and
 top-1.6, and ``signoff run --release``, which fails on those goals.
+
+Rows lane-1.7, flat-1.7 and top-1.7 come from the record "Lane clock
+lateness": the layouts of the flow of commit 209c2a6 signed off with
+``--record``. The lane is open only on its tree's power guard and the top
+on the block's power guard and its level check, which reads the lane's run;
+those misses stand in ``tb/pending`` after the third attempt. The record's
+trials (t0 to t16) are not rows: each was judged by the leaf table and, some,
+by sign-off's power and clock checks alone.
