@@ -188,3 +188,9 @@ on the block's power guard and its level check, which reads the lane's run;
 those misses stand in ``tb/pending`` after the third attempt. The record's
 trials (t0 to t16) are not rows: each was judged by the leaf table and, some,
 by sign-off's power and clock checks alone.
+
+The record "Release 1.7" holds the release checks of commit 7944d8b: CI and
+``make signoff`` in clean clones, passing with both levels open on the two
+power guards that ``tb/pending`` lists, on layouts identical to those of
+the rows lane-1.7 and top-1.7, and ``signoff run --release``, which fails
+on those guards.
