@@ -340,4 +340,8 @@ What failed or went unchecked
 - The top's own power is not stable to 0.1 mW across lanes that differ in
   data repair alone, and the R32 weighing rests on release 1.6's figure of
   0.84 mW a ns for the top, which this layout did not bear out.
-- No run at another thread count, and density was not checked.
+- One run at another thread count: the lane rebuilt from commit f9ea928
+  in a clean clone with the router on 8 threads (``make gds-lane
+  PNR_THREADS=8``, synthesis on its 4) gave a final DEF with the md5 sum of
+  the 4-thread build, f327c38f904758228f07ab76f238687c. The top was not
+  rebuilt at another thread count, and density was not checked.
