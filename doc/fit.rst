@@ -42,10 +42,36 @@ For each measurement, with the parameters of the current pass::
     res  = sat18(m - pred)
     u    = sat18((res * s) >> 2)            normalized residual, 6 fractional bits
     g[i] = sat18((h[i] * s) >> 10)          scaled row, i = 0..3
-    k    = min(|u| >> 3, 63)                weight step, 1/8 sigma each
+    a    = |u|                              0 to 131072
+    k    = step(a)                          weight step, 0 to 63
 
-``|u|`` is taken on the 18-bit value, so ``|-131072|`` is 131072 and gives
-k = 63.
+``|u|`` is taken on the 18-bit value, so ``|-131072|`` is 131072. The step
+covers the whole range of ``a`` (1/64 sigma a unit): steps of 1/8 sigma
+below 2 sigma, 1/4 sigma below 4 and 1/2 sigma below 8, then four steps an
+octave up to 2048 sigma. With ``e = bitlen(a) - 1``::
+
+    a < 128          k = a >> 3                          0 to 15
+    128 <= a < 256   k = 16 + ((a - 128) >> 4)           16 to 23
+    256 <= a < 512   k = 24 + ((a - 256) >> 5)           24 to 31
+    512 <= a         k = min(32 + 4*(e - 9) + ((a >> (e - 2)) & 3), 63)
+
+Step k holds the magnitudes ``low(k) <= a < high(k)``, and step 63 also
+131072; its centre is ``(low(k) + high(k)) / 128`` sigma:
+
+========= ======================== ======================== ============
+k         low(k)                   high(k)                  width, sigma
+========= ======================== ======================== ============
+0 to 15   8 k                      8 k + 8                  1/8
+16 to 23  128 + 16 (k - 16)        144 + 16 (k - 16)        1/4
+24 to 31  256 + 32 (k - 24)        288 + 32 (k - 24)        1/2
+32 to 63  (4 + j) << (e - 2)       (5 + j) << (e - 2)       2^(e - 8)
+========= ======================== ======================== ============
+
+where, for k of 32 to 63, ``e = 9 + (k - 32) / 4`` and ``j = (k - 32) % 4``
+(integer division): 8 to 10 sigma is step 32, 1792 to 2048 sigma step 63.
+A table holds Huber weights ``min(1, c / |u|)`` or Tukey weights, which are
+0 beyond c, for any tuning constant, since no step reaches past 2048 sigma,
+where u saturates.
 
 Weight
 ------

@@ -165,8 +165,11 @@ resolutions, ``s_phi`` in 15:0 and ``s_z`` in 31:16 (both unsigned).
 
 Weight: word ``{pass, k}`` (pass in 7:6, k in 5:0) holds the weight used in
 that pass for a normalized residual of magnitude step k, as an unsigned
-number in 15:0 with 15 fractional bits. Bits 31:16 are not used. Tukey,
-Huber and the tuning constant of each pass are chosen by the contents.
+number in 15:0 with 15 fractional bits. Bits 31:16 are not used. The steps
+are 1/8 sigma wide below 2 sigma, 1/4 below 4, 1/2 below 8, and four to an
+octave from 8 to 2048 sigma, where the normalized residual saturates
+("Fixed-point fit", section Residual). Tukey, Huber and the tuning
+constant of each pass are chosen by the contents.
 
 Hit bank: a lane's bank holds 16 slots of 32 words. Slot s starts at word
 32 s. Words 0 to 2 of a slot are the candidate's context, words 3 to 7 are

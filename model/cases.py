@@ -227,6 +227,13 @@ def write_solver(path):
 # RESIDUAL VECTORS
 
 RESIDUAL_DIGITS = 79
+RESIDUAL_VECTORS = 256
+ROUNDING_VECTORS = 24
+
+# Magnitudes of u on both sides of the step edges: 1/8 sigma, 2, 4 and 8 sigma, the quarters of the
+# octave above 8 sigma, and every octave edge up to the rail.
+STEP_EDGES = (0, 7, 8, 127, 128, 255, 256, 511, 512, 639, 640, 767, 768, 895, 896, 1023, 1024, 2047, 2048,
+              4095, 4096, 8191, 8192, 16383, 16384, 32767, 32768, 65535, 65536, 131071)
 
 
 def residual_line(m, h, s, p):
@@ -242,6 +249,16 @@ def random_row(generator):
     return model.row_z(generator.randrange(65536))
 
 
+def exact_residual(value):
+    """(m, s) whose u is exactly value at p = 0: s = 4, so that u equals res, where m can carry value,
+    else the smallest s above 4 that reaches it."""
+    for s in range(4, 65536):
+        m = -((-4 * value) // s)
+        if -32768 <= m <= 32767 and (m * s) >> 2 == value:
+            return m, s
+    raise ValueError(value)
+
+
 def residual_vectors(seed=13):
     generator = random.Random(seed)
     geometry = model.geometry_table()
@@ -249,7 +266,7 @@ def residual_vectors(seed=13):
     vectors = []
 
     # measurements of synthetic tracks, near the truth
-    while len(vectors) < 128:
+    while len(vectors) < 112:
         truth = model.random_truth(generator)
         modules = model.layer_modules(generator, 8)
         hits = model.expand_hits(model.track_hits(generator, truth, modules, geometry, outliers=(2,)), geometry)
@@ -260,15 +277,15 @@ def residual_vectors(seed=13):
             vectors.append((m, h, s, p))
 
     # full range
-    for index in range(64):
+    for index in range(48):
         vectors.append((generator.randint(-32768, 32767), random_row(generator), generator.randrange(65536),
                         random_p(generator)))
 
-    # step boundaries with s = 4, so u equals res
-    for magnitude in (0, 1, 7, 8, 9, 15, 16, 503, 504, 505, 511, 512, 32767):
-        for sign in (1, -1):
-            vectors.append((sign * magnitude, model.row_phi(0, 0), 4, [0] * 4))
-    vectors.append((-32768, model.row_phi(0, 0), 4, [0] * 4))
+    # step boundaries, both signs
+    values = [sign * magnitude for magnitude in STEP_EDGES for sign in (1, -1) if magnitude or sign > 0]
+    for value in values + [-(1 << 17)]:
+        m, s = exact_residual(value)
+        vectors.append((m, model.row_phi(0, 0), s, [0] * 4))
 
     # u at the 18-bit rails, res at the rails, g saturating
     vectors.append((-32768, model.row_phi(0, 0), 65535, [0] * 4))
@@ -285,12 +302,13 @@ def residual_vectors(seed=13):
     vectors.append((-32768, model.row_phi(0, 0), 32768 // 4 * 2, [(1 << 23) - 1, 0, 0, 0]))
 
     # rounding of pred toward minus infinity
-    while len(vectors) < 256:
+    assert len(vectors) <= RESIDUAL_VECTORS - ROUNDING_VECTORS, len(vectors)
+    while len(vectors) < RESIDUAL_VECTORS:
         row = random_row(generator)
         p = [generator.randint(-1 << 10, 1 << 10) for _ in range(4)]
         vectors.append((generator.randint(-4, 4), row, generator.randrange(1024), p))
 
-    return vectors[:256]
+    return vectors[:RESIDUAL_VECTORS]
 
 
 def write_residual(path):
@@ -459,6 +477,15 @@ def case_framing():
     return case
 
 
+# A candidate whose hit 3 (module 51) lies 100 units, about 105 sigma, above its track
+# (1200, -300, 400, 250). Under the standard Huber table its fit stays within a unit of a
+# floating-point Huber fit.
+OUTLIER_CANDIDATE = (0x0080000000000123, 0x01040186fede04ba, 0x000001b1048c0003, 0x000001cc04960013,
+                     0x000001e504490023, 0x0000020104bc0033, 0x0000021d04080043, 0x0000023804280053,
+                     0x0000025103c60063, 0x0000026e03d30073)
+OUTLIER_SIZES = (50, -50, 100, -100, 200, -200, 500, -500)
+
+
 def case_config():
     case = Case("config", 8)
     generator = case.generator
@@ -475,6 +502,22 @@ def case_config():
     case.add(model.config_packet(1, start, data, case.config_id()))
     for index in range(12):
         add_track(case, generator.randint(0, 8))
+
+    # one r-phi outlier far out under the Huber table
+    case.add([(word, int(index == len(OUTLIER_CANDIDATE) - 1)) for index, word in enumerate(OUTLIER_CANDIDATE)])
+    fitted = model.decode_result(case.outputs[-1][0])["p"]
+    errors = []
+    for size in OUTLIER_SIZES:
+        truth = model.random_truth(generator)
+        hits = model.track_hits(generator, truth, model.layer_modules(generator, 8), STANDARD_GEOMETRY,
+                                outliers=(generator.randrange(8),), outlier_size=size)
+        case.add(model.candidate_packet(case.candidate_id(), model.first_fit(generator, truth), hits,
+                                        flags=generator.randrange(16)))
+        errors.append(model.decode_result(case.outputs[-1][0])["p"][0] - truth[0])
+    case.summary.append("Huber table: candidate 0123 gives p ({}); p0 less the truth of the tracks with an "
+                        "outlier of {} units: {}".format(", ".join(str(value) for value in fitted),
+                                                         ", ".join(str(size) for size in OUTLIER_SIZES),
+                                                         ", ".join(str(error) for error in errors)))
 
     # empty packet, then modules 16..47 moved
     case.add(model.config_packet(0, 16, [], case.config_id()))

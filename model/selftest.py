@@ -1,4 +1,5 @@
 import filecmp
+import math
 import os
 import random
 import sys
@@ -36,17 +37,23 @@ def read_hex(path):
     return words
 
 
-def least_squares(hits):
-    """Floating-point weighted least squares of the linear model."""
+def normal_equations(hits, weights=None):
+    """Floating-point weighted normal equations of the linear model, with one weight a measurement."""
     normal = [[0.0] * 4 for _ in range(4)]
     right = [0.0] * 4
-    for m, h, s in model.measurements(hits):
+    for index, (m, h, s) in enumerate(model.measurements(hits)):
         row = [value / model.ONE for value in h]
-        weight = (s / 256.0) ** 2
+        weight = (s / 256.0) ** 2 * (1.0 if weights is None else weights[index])
         for i in range(4):
             right[i] += weight * row[i] * m
             for j in range(4):
                 normal[i][j] += weight * row[i] * row[j]
+    return normal, right
+
+
+def gauss(normal, right):
+    normal = [list(row) for row in normal]
+    right = list(right)
     for column in range(4):
         pivot = normal[column][column]
         for row in range(column + 1, 4):
@@ -58,6 +65,27 @@ def least_squares(hits):
     for i in (3, 2, 1, 0):
         solution[i] = (right[i] - sum(normal[i][j] * solution[j] for j in range(i + 1, 4))) / normal[i][i]
     return solution
+
+
+def least_squares(hits):
+    """Floating-point weighted least squares of the linear model."""
+    return gauss(*normal_equations(hits))
+
+
+def huber_irls(start, hits, constants):
+    """Floating-point Huber fit of len(constants) passes from start. Each pass weighs a measurement by
+    min(1, c / |u|), u its residual in sigma at the parameters of the pass before, or by 1 where c is
+    None. Returns the parameters and their standard errors in the last pass, both in header units."""
+    p = [float(value) for value in start]
+    for constant in constants:
+        weights = []
+        for m, h, s in model.measurements(hits):
+            u = (m - sum(h[i] * p[i] for i in range(4)) / model.ONE) * s / 256.0
+            weights.append(1.0 if constant is None else model.huber(abs(u), constant))
+        normal, right = normal_equations(hits, weights)
+        p = gauss(normal, right)
+    errors = [math.sqrt(gauss(normal, [float(i == j) for j in range(4)])[i]) for i in range(4)]
+    return p, errors
 
 
 # PACKING
@@ -153,6 +181,99 @@ def test_fit():
         result = model.fit(start, [], tukey)
         expect(result["p_out"] == start and result["singular"] and result["chi2_out"] == 0
                and result["wsum_out"] == 0, "0-hit candidate {}".format(start))
+
+
+# WEIGHT STEPS
+
+def test_steps():
+    top = 1 << 17
+    steps = [model.step_of(a) for a in range(top + 1)]
+    bounds = [model.step_bounds(k) for k in range(model.STEPS)]
+
+    # every magnitude within its step
+    outside = [a for a, k in enumerate(steps)
+               if not (bounds[k][0] <= a < bounds[k][1] or (k == model.STEPS - 1 and a == top == bounds[k][1]))]
+    expect(not outside, "{} magnitudes outside their step, first {}".format(len(outside), outside[:4]))
+    expect(steps[0] == 0 and all(0 <= after - before <= 1 for before, after in zip(steps, steps[1:])),
+           "steps fall or skip with the magnitude")
+    expect(steps[top - 1] == steps[top] == model.STEPS - 1, "step 63 does not hold 131071 and 131072")
+
+    # widths of 1/8, 1/4 and 1/2 sigma below 8 sigma, then four steps an octave
+    widths = [high - low for low, high in bounds[:32]]
+    expect(widths == [8] * 16 + [16] * 8 + [32] * 8, "step widths below 8 sigma {}".format(widths))
+    expect(bounds[0][0] == 0 and all(bounds[k][1] == bounds[k + 1][0] for k in range(model.STEPS - 1)),
+           "step bounds leave gaps")
+    expect(all(bounds[k + 4] == (2 * bounds[k][0], 2 * bounds[k][1]) for k in range(32, model.STEPS - 4))
+           and bounds[-1] == (7 << 14, top), "octave steps {}".format(bounds[32:]))
+
+    # the residual reads the same step, with s = 4 (u = res) and at the rails
+    wrong = [value for value in range(-32768, 32768)
+             if model.residual(value, model.row_phi(0, 0), 4, [0] * 4)[3] != model.step_of(abs(value))]
+    expect(not wrong, "residual step differs at u {}".format(wrong[:4]))
+    for m, s, p0 in ((32767, 8, -(32768 << 8)), (-32768, 16, 32767 << 8), (32767, 65535, 0)):
+        _, u, _, k = model.residual(m, model.row_phi(0, 0), s, [p0, 0, 0, 0])
+        expect(abs(u) >= 131070 and k == model.STEPS - 1, "u {} reads step {}".format(u, k))
+
+
+# ROBUST FIT
+
+OUTLIER_SIGMAS = (50, 100, 200, 500)
+OUTLIER_TRACKS = 40
+ERROR_LIMIT = 2.0
+MEAN_LIMIT = 1.5
+
+
+def test_huber_outliers():
+    generator = random.Random(4)
+    geometry = model.geometry_table()
+    huber = model.weight_table("huber", model.STANDARD_HUBER)
+
+    # fixed point against floating-point Huber, one r-phi outlier
+    # Each parameter is held to ERROR_LIMIT of its own standard error in the floating-point fit, not
+    # to a fixed number of units. Four passes do not converge where pass 0 is pulled far by an
+    # outlier on an inner layer, and the small differences of the table's step-centre weights and of
+    # the rounded prediction then carry into the later passes in proportion to those errors, which
+    # run from 0.8 to 5 units on p0 and from 1.4 to 8 on p1 here. The mean p0 distance is held to
+    # MEAN_LIMIT units, the half unit that the rounded prediction adds and about one hit sigma.
+    for sigmas in OUTLIER_SIGMAS:
+        beyond = 0
+        worst = 0.0
+        total = 0.0
+        for _ in range(OUTLIER_TRACKS):
+            truth = model.random_truth(generator)
+            modules = model.layer_modules(generator, 8)
+            outlier = generator.randrange(8)
+            size = generator.choice((-1, 1)) * round(sigmas * 256 / geometry[modules[outlier]][2])
+            hits = model.expand_hits(model.track_hits(generator, truth, modules, geometry, outliers=(outlier,),
+                                                      outlier_size=size), geometry)
+            start = model.first_fit(generator, truth)
+            result = model.fit(start, hits, huber)
+            reference, errors = huber_irls(start, hits, model.STANDARD_HUBER)
+            distance = [abs(result["p"][i] / 256.0 - reference[i]) for i in range(4)]
+            spread = max(distance[i] / errors[i] for i in range(4))
+            beyond += spread > ERROR_LIMIT
+            worst = max(worst, spread)
+            total += distance[0]
+        expect(beyond == 0, "outliers of {} sigma: {} of {} fits beyond {} standard errors of floating-point Huber, "
+               "worst {:.1f}".format(sigmas, beyond, OUTLIER_TRACKS, ERROR_LIMIT, worst))
+        expect(total / OUTLIER_TRACKS < MEAN_LIMIT, "outliers of {} sigma: p0 {:.2f} units from floating-point "
+               "Huber on average".format(sigmas, total / OUTLIER_TRACKS))
+
+    # the outlier candidate at the ports, each parameter within one unit of floating-point Huber
+    top = model.TrfModel()
+    top.packet(model.geometry_packet(geometry, 0, 128, 1))
+    top.packet(model.weight_packet(huber, 0, 256, 2))
+    words = cases.OUTLIER_CANDIDATE
+    value, mask = top.packet([(word, int(index == len(words) - 1)) for index, word in enumerate(words)])
+    decoded = model.decode_result(value)
+    start = [model.to_signed(model.field(words[1], 16 * i + 15, 16 * i), 16) for i in range(4)]
+    hits = [(model.field(word, 8, 0), model.to_signed(model.field(word, 31, 16), 16),
+             model.to_signed(model.field(word, 47, 32), 16)) for word in words[2:]]
+    reference, _ = huber_irls(start, model.expand_hits(hits, geometry), model.STANDARD_HUBER)
+    expect(mask == model.MASK128 and decoded["id"] == 0x123 and decoded["singular"] == 0
+           and all(abs(decoded["p"][i] - reference[i]) <= 1.0 for i in range(4)),
+           "outlier candidate gives p {} against floating-point Huber ({})".format(
+               decoded["p"], ", ".join("{:.1f}".format(value) for value in reference)))
 
 
 # TOP
@@ -321,9 +442,13 @@ def test_reset_cases():
 
 
 def main():
-    for test in (test_packing, test_fit, test_top, test_case_files, test_reset_cases):
+    for test in (test_packing, test_steps, test_fit, test_huber_outliers, test_top, test_case_files,
+                 test_reset_cases):
         before = len(failures)
-        test()
+        try:
+            test()
+        except Exception as error:
+            expect(False, "{} stopped: {}: {}".format(test.__name__, type(error).__name__, error))
         print("{}: {}".format(test.__name__, "pass" if len(failures) == before else "FAIL"))
     for message in failures:
         print("FAIL " + message)

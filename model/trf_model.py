@@ -68,8 +68,42 @@ def residual(m, h, s, p):
     res = sat(m - pred, 18)
     u = sat((res * s) >> 2, 18)
     g = [sat((h[i] * s) >> 10, 18) for i in range(4)]
-    k = min(abs(u) >> 3, STEPS - 1)
+    k = step_of(abs(u))
     return res, u, g, k
+
+
+def step_of(a):
+    """Weight step of a normalized residual of magnitude a = |u| (0 to 2^17,
+    1/64 sigma a unit): 1/8 sigma below 2 sigma, 1/4 sigma below 4, 1/2
+    sigma below 8, then four steps an octave up to 2^17 (2048 sigma)."""
+    if a < 128:
+        return a >> 3
+    if a < 256:
+        return 16 + ((a - 128) >> 4)
+    if a < 512:
+        return 24 + ((a - 256) >> 5)
+    e = bitlen(a) - 1
+    return min(32 + 4 * (e - 9) + ((a >> (e - 2)) & 3), STEPS - 1)
+
+
+def step_bounds(k):
+    """The magnitudes of step k: (low, high), low <= a < high; the last step
+    also holds a = high = 2^17."""
+    if k < 16:
+        return 8 * k, 8 * k + 8
+    if k < 24:
+        return 128 + 16 * (k - 16), 144 + 16 * (k - 16)
+    if k < 32:
+        return 256 + 32 * (k - 24), 288 + 32 * (k - 24)
+    e = 9 + (k - 32) // 4
+    quarter = (k - 32) % 4
+    return (4 + quarter) << (e - 2), (5 + quarter) << (e - 2)
+
+
+def step_centre(k):
+    """The centre of step k in sigma."""
+    low, high = step_bounds(k)
+    return (low + high) / 128.0
 
 
 def measurements(hits):
@@ -267,7 +301,7 @@ def weight_table(kind, constants):
             if constant is None:
                 table.append(32767)
             else:
-                table.append(q15(shape((k + 0.5) / 8, constant)))
+                table.append(q15(shape(step_centre(k), constant)))
     return table
 
 

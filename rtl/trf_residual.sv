@@ -61,6 +61,7 @@ module trf_residual #(
   logic signed [17:0]     row_slope_phi;
   logic signed [17:0]     row_radius_z;
   logic signed [17:0]     normalized;
+  logic [17:0]            magnitude;
   logic [5:0]             step_next;
   logic [5:0]             step_z;
 
@@ -400,16 +401,35 @@ module trf_residual #(
 
   // WEIGHT STEPS
   // The step is taken from the product in the cycle it appears, so the r-phi
-  // weight read leaves one cycle earlier.
+  // weight read leaves one cycle earlier. Steps cover the whole range of the
+  // magnitude a = |u| (1/64 sigma a unit): 1/8 sigma below 2 sigma, 1/4 sigma
+  // below 4, 1/2 sigma below 8, then four steps an octave up to a = 2^17.
+  function automatic logic [5:0] step_of(input logic [17:0] a);
+    logic [5:0] k;
+    if (a[17:7] == '0) begin
+      k = {2'b00, a[6:3]};
+    end else if (a[17:8] == '0) begin
+      k = {3'b010, a[6:4]};
+    end else if (a[17:9] == '0) begin
+      k = {3'b011, a[7:5]};
+    end else begin
+      k = 6'd63;
+      for (int e = 9; e <= 16; e++) begin      // the highest bit set wins
+        if (a[e]) begin
+          k = {1'b1, 3'(e - 9), a[e-1 -: 2]};
+        end
+      end
+      if (a[17]) begin
+        k = 6'd63;
+      end
+    end
+    return k;
+  endfunction
+
   always_comb begin
     normalized = saturate_row(43'(normalize_product >>> 2));
-    if (normalized == ROW_MIN) begin
-      step_next = 6'd63;
-    end else if (normalized[17]) begin
-      step_next = 18'(-normalized) > 18'd503 ? 6'd63 : 6'(18'(-normalized) >> 3);
-    end else begin
-      step_next = normalized > 18'sd503 ? 6'd63 : 6'(normalized >>> 3);
-    end
+    magnitude = normalized[17] ? 18'(-normalized) : 18'(normalized);
+    step_next = step_of(magnitude);
   end
 
   always_ff @(posedge record_phi_clk) begin

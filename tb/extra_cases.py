@@ -358,6 +358,13 @@ def probe_terms(p, direction):
     return None
 
 
+def probe_offsets(s):
+    """Residuals whose u lies in step 63 below the rail at inverse resolution s, 16 units inside both
+    ends. A saturated u would hide the prediction's error."""
+    low, _ = model.step_bounds(model.STEPS - 1)
+    return -(-4 * low // s) + 16, (4 * ((1 << 17) - 1)) // s - 16
+
+
 def probe_candidate(generator, weights, module, direction):
     """A track on layers 0 to 6 and a probe hit on module, whose r and q put its pass-3 r-phi
     prediction sum within 16 of a multiple of 2^22. The probe's residuals stay at step 63, so it
@@ -374,7 +381,8 @@ def probe_candidate(generator, weights, module, direction):
             continue
         r, q = found
         sums = ((p[0] << 14) + r * p[1] + q * p[2], (p[2] << 14) + r * p[3])
-        m_phi, m_z = [(total >> 22) + generator.choice((-1, 1)) * generator.randint(40, 120) for total in sums]
+        m_phi, m_z = [(total >> 22) + generator.choice((-1, 1)) * generator.randint(*probe_offsets(s))
+                      for total, s in zip(sums, PROBE_RESOLUTIONS)]
         probe = (m_phi, m_z, r, q) + PROBE_RESOLUTIONS
         parameters = [[value << 8 for value in start]] + [passed["p"] for passed in history[:3]]
         steps = [model.residual(m, h, s, passed)[3] for passed in parameters
