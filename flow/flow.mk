@@ -4,7 +4,7 @@
 # content stamps, so it is redone only when their content changes. Netlists,
 # views and databases that make rebuilds in the same run enter by date as well.
 FLOW_LIB := flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/macros.tcl flow/lib/outline.tcl flow/lib/pins.tcl \
-  flow/lib/clock_sinks.tcl flow/lib/clock_tree.tcl
+  flow/lib/clock_sinks.tcl flow/lib/clock_tree.tcl flow/lib/fine_balance.tcl
 SRAM_LIBRARY := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 LANE_SDC := constraints/trf_lane.func.sdc

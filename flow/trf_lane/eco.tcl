@@ -27,7 +27,7 @@ foreach corner $corners {
 
 # STANDING LAYOUT
 source flow/trf_lane/tree.tcl
-set lane_fine_in_place 1
+set fine_in_place 1
 index_rows
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
@@ -122,7 +122,7 @@ if {$moved_leaves > 0} {
 # it. A subtree root keeps its size here: its net is the branch's longest,
 # and routed again it landed branches up to 0.08 ns from where they were
 # aimed.
-set lane_fine_topology 0
+set fine_topology 0
 set tree_swap_in_place 1
 free_clock_tree
 unset_timing_derate
