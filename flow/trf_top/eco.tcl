@@ -54,10 +54,18 @@ proc short_input_ends {margin data_margin} {
         if {[string first / $name] < 0} {
           continue
         }
-        if {[lindex [split $name /] end] in {RESET_B SET_B}
-            || ($corner eq "ff_n40C_1v95" && [get_property $path slack] < $data_margin)} {
-          dict set ends $name [get_name [get_nets -of_objects $pin]]
+        set slack [get_property $path slack]
+        if {[lindex [split $name /] end] in {RESET_B SET_B}} {
+          set lack [expr {$margin - $slack}]
+        } elseif {$corner eq "ff_n40C_1v95" && $slack < $data_margin} {
+          set lack [expr {$data_margin - $slack}]
+        } else {
+          continue
         }
+        if {[dict exists $ends $name]} {
+          set lack [expr {max($lack, [lindex [dict get $ends $name] 1])}]
+        }
+        dict set ends $name [list [get_name [get_nets -of_objects $pin]] $lack]
       }
     }
   }
@@ -82,7 +90,7 @@ proc near_hold_ends {margin} {
     }
     set setup [get_property $pin slack_max]
     if {$setup ne "" && $setup > 1.0} {
-      dict set ends $name [get_name [get_nets -of_objects $pin]]
+      dict set ends $name [list [get_name [get_nets -of_objects $pin]] [expr {$margin - [get_property $path slack]}]]
     }
   }
   return $ends
@@ -112,7 +120,7 @@ proc sram_hold_ends {margin} {
     set pin [get_property $path endpoint]
     set setup [get_property $pin slack_max]
     if {$setup ne "" && $setup > 1.0} {
-      dict set ends [get_full_name $pin] [get_name [get_nets -of_objects $pin]]
+      dict set ends [get_full_name $pin] [list [get_name [get_nets -of_objects $pin]] [expr {$margin - [get_property $path slack]}]]
     }
   }
   return $ends
@@ -160,7 +168,24 @@ proc upsize_slew_drivers {} {
   return $swapped
 }
 
-if {$slews + $caps + $setup_ends + $hold_ends + [dict size $input_ends] > 0} {
+# CLOCK BALANCE
+# Skew and the taps' spread are judged with the derates, less only the tree
+# that two sinks share, and the four taps share only the root: 0.07 ns of
+# nominal spread between taps becomes 0.19 ns, and 0.56 ns of skew over all
+# sinks 0.94 ns. The global route stage balanced the tree on its routes'
+# estimates, which put the taps 0.4 ns late and left top branches 0.5 ns
+# apart once routed. The first step balances the extracted tree at the slow
+# corner without derates: each tap's branch buffer and tap take the masters
+# that bring it nearest the latest tap, and each branch's trims, gate or
+# leaf driver are set as in the lane's fine balance, with trims added or
+# taken away, toward the mean tap plus the routed lane's mean insertion. The
+# cells and nets that change are legalized and routed again below.
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+}
+set balance_tree [expr {$step == 0}]
+
+if {$slews + $caps + $setup_ends + $hold_ends + [dict size $input_ends] + $balance_tree > 0} {
   # REPAIR
   # Cells that stand are locked while the new and resized ones are
   # legalized, so that only those move.
@@ -170,6 +195,26 @@ if {$slews + $caps + $setup_ends + $hold_ends + [dict size $input_ends] > 0} {
   }
   set_routing_layers -signal met1-met4 -clock met1-met4
   global_route -start_incremental
+  if {$balance_tree} {
+    foreach net [$block getNets] {
+      set pins_before([$net getName]) [net_pins $net]
+    }
+    source flow/lib/fine_balance.tcl
+    set fine_in_place 0
+    set fine_topology 1
+    free_clock_tree
+    unset_timing_derate
+    set tree_late_only 1
+    balance_taps
+    lassign [lane_insertion build/trf_lane/logs/final.log] lane_early lane_late
+    set balance_target [top_target [expr {($lane_early + $lane_late) / 2.0}]]
+    set branches [find_branches]
+    foreach pass {1 2 3} {
+      fine_balance $branches $balance_target
+    }
+    set tree_late_only 0
+    read_constraints
+  }
   keep_clock_tree
   set locked [lock_clock_sinks]
   if {$slews + $caps > 0} {
@@ -180,17 +225,30 @@ if {$slews + $caps + $setup_ends + $hold_ends + [dict size $input_ends] > 0} {
     repair_timing -setup -setup_margin 0.1
   }
   unlock_cells $locked
+  # Reset pins take a clock delay buffer (0.85 to 0.97 ns at ss, twice the
+  # drive of the delay gates): behind a delay gate, the reset synchronizer's
+  # far registers gained too little removal slack for their slower edge, and
+  # one delay gate a round left them short after four rounds.
   set nets [dict create]
-  dict for {pin net} $input_ends {
+  set lacks [dict create]
+  dict for {pin entry} $input_ends {
+    lassign $entry net lack
     dict lappend nets $net $pin
+    if {![dict exists $lacks $net] || $lack > [dict get $lacks $net]} {
+      dict set lacks $net $lack
+    }
   }
   set index 0
   dict for {net pins} $nets {
     set pattern [lmap pin $pins {string map {[ \\[ ] \\]} $pin}]
-    set delay [insert_buffer -load_pins [get_pins $pattern] -buffer_cell sky130_fd_sc_hd__dlygate4sd1_1 \
+    set cell sky130_fd_sc_hd__dlygate4sd1_1
+    if {[lsearch -regexp $pins {/(RESET_B|SET_B)$}] >= 0} {
+      set cell sky130_fd_sc_hd__clkdlybuf4s50_2
+    }
+    set delay [insert_buffer -load_pins [get_pins $pattern] -buffer_cell $cell \
       -buffer_name input_hold_${round}_$index -net_name input_hold_${round}_${index}_net]
     set_dont_touch [get_cells [$delay getName]]
-    puts "eco: [$delay getName] ahead of [llength $pins] ends on $net"
+    puts [format "eco: %s %s ahead of %d ends on %s, %.3f ns short" [$delay getName] [string range $cell 17 end] [llength $pins] $net [dict get $lacks $net]]
     incr index
   }
   if {[sta::endpoint_violation_count min] > 0} {
@@ -218,12 +276,21 @@ if {$slews + $caps + $setup_ends + $hold_ends + [dict size $input_ends] > 0} {
   }
 
   # ROUTING
-  # Every net of a new, resized or moved cell is routed again.
+  # Every net of a new, resized or moved cell is routed again, and every net
+  # that the balance gave other pins.
   set nets {}
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+      }
+    }
+  }
+  if {$balance_tree} {
+    foreach net [$block getNets] {
+      if {[info exists pins_before([$net getName])] && $pins_before([$net getName]) ne [net_pins $net]
+          && [lsearch -exact $nets $net] < 0} {
         lappend nets $net
       }
     }
@@ -246,7 +313,7 @@ if {$slews + $caps + $setup_ends + $hold_ends + [dict size $input_ends] > 0} {
 # next step, which checks it again; one that found nothing leaves the
 # stage as the step before saved it, or as routed.
 set mode [lindex [split [file tail $::env(FLOW_SDC)] .] 1]
-if {$slews + $caps + $setup_ends + $hold_ends + [dict size $input_ends] > 0 || $step == 0} {
+if {$slews + $caps + $setup_ends + $hold_ends + [dict size $input_ends] + $balance_tree > 0 || $step == 0} {
   report_stage eco
   save_stage eco
   set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
@@ -255,7 +322,7 @@ if {$slews + $caps + $setup_ends + $hold_ends + [dict size $input_ends] > 0 || $
     write_spef $build_dir/eco.$corner.spef
   }
 }
-if {$slews + $caps + $setup_ends + $hold_ends + [dict size $input_ends] > 0} {
+if {$slews + $caps + $setup_ends + $hold_ends + [dict size $input_ends] + $balance_tree > 0} {
   puts "eco: round $round $mode repaired"
 } else {
   puts "eco: round $round $mode clean"

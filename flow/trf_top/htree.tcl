@@ -49,6 +49,54 @@ proc top_target {lane_mean} {
   return [expr {$tap_sum / 4 + $lane_mean}]
 }
 
+# TAP BALANCE
+# On the routed top each tap and the cell that drives it take the masters,
+# of clkbuf_16 and clkbuf_8, that bring the tap's arrival nearest the
+# latest tap's, where neither net's slew rises over the branch leg's limit.
+# Smaller masters only slow a tap, so the latest keeps its clkbuf_16s.
+set htree_tap_masters {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
+set htree_leg_slew_limit 0.5
+proc balance_taps {} {
+  set block [ord::get_db_block]
+  set arrivals {}
+  foreach tile {0 1 2 3} {
+    lappend arrivals [pin_arrival u_lane$tile/clk]
+  }
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set changed 0
+  foreach tile {0 1 2 3} {
+    set tap [$block findInst clk_tap$tile]
+    set driver [net_driver [[$tap findITerm A] getNet]]
+    set cells [list $driver $tap]
+    set original [lmap cell $cells {[$cell getMaster] getName}]
+    set best [list $original [expr {abs([pin_arrival u_lane$tile/clk] - $latest)}]]
+    foreach driver_master $::htree_tap_masters {
+      foreach tap_master $::htree_tap_masters {
+        set masters [list $driver_master $tap_master]
+        foreach cell $cells master $masters {
+          replace_cell [get_cells [$cell getName]] [get_lib_cells */$master]
+        }
+        if {[net_slew [[$tap findITerm A] getNet]] > $::htree_leg_slew_limit
+            || [net_slew [[$tap findITerm X] getNet]] > $::htree_leg_slew_limit} {
+          continue
+        }
+        set off [expr {abs([pin_arrival u_lane$tile/clk] - $latest)}]
+        if {$off < [lindex $best 1] - 0.002} {
+          set best [list $masters $off]
+        }
+      }
+    }
+    foreach cell $cells master [lindex $best 0] {
+      replace_cell [get_cells [$cell getName]] [get_lib_cells */$master]
+    }
+    if {[lindex $best 0] ne $original} {
+      incr changed
+    }
+    puts [format "htree: tap %d %s, %.3f ns from the latest tap" $tile [join [lindex $best 0] /] [lindex $best 1]]
+  }
+  return $changed
+}
+
 # The latest arrival that each tile's distribution reaches from the mean
 # tap with no balancing delay; the lane's insertion is aimed at the latest
 # of them.
