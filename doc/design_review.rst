@@ -349,6 +349,35 @@ run that has not yet been made is marked as not run.
        and subtrees together with R32's cross-level term.
      - The breakdown table of the run record "Lane clock lateness", whose
        parts sum to sign-off's figure.
+   * - R34
+     - The weight step was ``min(|u| >> 3, 63)``, so every residual from
+       7.875 sigma up read step 63's weight. No table could hold Huber's
+       ``c / |u|`` or Tukey's zero beyond a c over 7.875 sigma, and a gross
+       outlier pulled the fit by its size: 20 units on p0 for one hit 105
+       sigma off.
+     - high
+     - The steps cover the whole range of ``|u|`` up to 2048 sigma, where u
+       saturates: 1/8 sigma below 2 sigma, 1/4 below 4, 1/2 below 8, then
+       four an octave ("Fixed-point fit", section Residual), in the RTL,
+       the model, the interface and every case. No pipeline stage was
+       added.
+     - The model's self-test (160 tracks with an outlier of 50 to 500 sigma
+       against a floating-point Huber fit, and every step's bounds) and the
+       config case's outlier candidates under the Huber table, both failing
+       on the old mapping.
+   * - R35
+     - Skew over both levels was judged on nominal arrivals and the tap
+       spread on the taps' mean arrivals, both without the 5% OCV that the
+       requirements name. With the derates and the shared path's credit
+       release 1.7 had 0.943 ns of skew against 0.8.
+     - high
+     - Both are judged with the derates, the latest late arrival against
+       the earliest early one less the credit of the tree the pair shares,
+       over every pair ("Midnightblue-TRF plan", Clocking). The top's ECO
+       balances the taps and every branch on the extracted tree.
+     - ``make check-clock-top`` (tap spread and skew as targets, a listed
+       miss in ``tb/pending`` allowed) and ``make check-clock-shared-bad``,
+       which shows a pair sharing no clock cell taking no credit.
 
 Second review
 -------------

@@ -224,15 +224,18 @@ planned insertion is about 2.5 ns of trunk, 1.2 ns of arms and branches and
 the four taps is held to 150 ps and the skew over every register and SRAM
 clock pin of both levels to 0.8 ns.
 
-From release 1.6 the skew over both levels is the spread of nominal
-arrivals at the slow corner at every sink: the top's from its routed and
-extracted layout with the derates taken off, and each lane's as the
-arrival at its clock pin plus the routed lane's own nominal arrivals at its
-registers. On-chip variation is applied in the timing checks, path by
-path, with credit for the shared clock path. The clock check gives the
-derated figure beside it, without and with that credit, the lanes' part
-then from the lane's final stage report. A lane's own skew is the spread
-of its registers' arrivals at the slow corner, which sign-off reports.
+Skew and tap spread are judged at the slow corner with the constraints'
+5% derates. For a pair of sinks, the latest late arrival at one less the
+earliest early arrival at the other, less the credit of the clock path the
+two share (the late less the early arrival at the output of their last
+common cell), is the pair's figure; the skew over both levels is the worst
+figure over every pair of sinks, and the tap spread the worst over the four
+lane clock pins. A lane's registers count at its clock pin's arrival plus
+the routed lane's own earliest early and latest late insertion from its
+final stage report, and a pair inside one lane takes credit only to the
+lane's pin. The top's clock check (``make check-clock-top``) computes both,
+tree node by tree node. A lane's own skew is the spread of its registers'
+arrivals at the slow corner, which sign-off reports.
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` behind ``trf_clock_gate``,
 with the test enable on ``scan_en``, so every clock runs in ``shift``. Each
@@ -348,6 +351,25 @@ lateness (run record "Lane clock lateness"):
   stages, the floor that flat timing needs, since flat timing follows the
   flow's lane slack, and to 0.2 ns in its ECO, since sign-off reads the
   lane's input paths only 0.05 ns better than the flow.
+
+Release 1.8 balances the top once more on its routed and extracted tree,
+since the derated skew and tap spread leave little room (run record
+"Clock skew with derates"):
+
+- The first step of the top's ECO gives each tap and the branch buffer
+  ahead of it the masters, of ``clkbuf_16`` and ``clkbuf_8``, that bring
+  the tap nearest the latest one.
+- It then sets every branch's trims, gate or leaf driver as the lane's fine
+  balance does, with trims added or taken away, toward the mean tap plus
+  the routed lane's mean insertion. The ECO legalizes and routes again
+  every cell and net that changed.
+- In the lane's fine balance at the clock stage a late branch also tries a
+  shorter trim with a small buffer in place of its last trim, since the
+  delay masters step by up to 0.3 ns.
+- Column 1's gate keeps its two groups apart as well, since its copy is
+  worth 25 uW of the top's balancing delay a lane against 8.3 uW. The
+  solver's gate stays whole: its four groups would take three copies, 24.9
+  uW, for at most 9.8 uW.
 
 The block's workload power is the top's own cells, four lanes and 5 mW for
 each of the ten SRAMs. Against release 1.6's guard of 127.1 mW, with 50 mW

@@ -300,7 +300,7 @@ check-clock-top: build/trf_top/$(TOP_CLOCK_CHECK_STAGE).odb build/trf_lane/logs/
 	CHECK_DB=build/trf_top/$(TOP_CLOCK_CHECK_STAGE).odb CHECK_SPEF=build/trf_top/$(TOP_CLOCK_CHECK_STAGE).ss_100C_1v60.spef \
 	  LANE_CLOCK_LOG=build/trf_lane/logs/final.log LANE_CLOCK_LEAVES=$(LANE_CLOCK_LEAVES) LANE_HOLD_REPORT=build/trf_lane/reports/hold_cells.rpt \
 	  CHECK_REPORT=build/trf_top/reports/check_clock.rpt FLOW_SDC=$(TOP_SDC) $(PNR_RUN) flow/trf_top/check_clock.tcl \
-	  > build/trf_top/logs/check_clock.log 2>&1; status=$$?; grep -h '^PASS\|^FAIL\|^CLOCK' build/trf_top/logs/check_clock.log; exit $$status
+	  > build/trf_top/logs/check_clock.log 2>&1; status=$$?; grep -h '^PASS\|^FAIL\|^MISS\|^CLOCK' build/trf_top/logs/check_clock.log; exit $$status
 
 # FLAT TIMING
 # Both levels as gates with their parasitics, one session for each mode and
@@ -390,18 +390,18 @@ check-clock-lane-late: build/trf_lane/scan.odb tests/clock/lane_late.tcl $(FLOW_
 
 .PHONY: check-clock-lane-late
 
-# The clock check must fail when its two extremes share no clock cell, as
-# when a register takes its clock straight from the port: the shared-path
-# credit then has no cell to be read at.
+# The clock check must give no credit to a pair of sinks that share no clock
+# cell, as when a register takes its clock straight from the port, and must
+# fail on the skew when no pending list names it.
 check-clock-shared-bad: build/trf_top/$(TOP_CLOCK_CHECK_STAGE).odb build/trf_lane/logs/final.log $(LANE_CLOCK_LEAVES) flow/trf_top/check_clock.tcl tests/clock/no_shared.tcl
 	mkdir -p build/clock-shared-bad
 	CHECK_SOURCE_DB=build/trf_top/$(TOP_CLOCK_CHECK_STAGE).odb CHECK_BAD_DB=build/clock-shared-bad/final.odb \
 	  $(PNR_RUN) tests/clock/no_shared.tcl > build/clock-shared-bad/make.log 2>&1 || { tail -n 20 build/clock-shared-bad/make.log; exit 1; }
-	if CHECK_DB=build/clock-shared-bad/final.odb CHECK_SPEF= \
+	if CHECK_DB=build/clock-shared-bad/final.odb CHECK_SPEF= CHECK_PENDING=/dev/null \
 	  LANE_CLOCK_LOG=build/trf_lane/logs/final.log LANE_CLOCK_LEAVES=$(LANE_CLOCK_LEAVES) LANE_HOLD_REPORT=build/trf_lane/reports/hold_cells.rpt \
 	  CHECK_REPORT=build/clock-shared-bad/check_clock.rpt FLOW_SDC=$(TOP_SDC) $(PNR_RUN) flow/trf_top/check_clock.tcl \
 	  > build/clock-shared-bad/check.log 2>&1; then echo "the clock check passed a register clocked from the port"; exit 1; fi
-	grep -h '^FAIL shared_path' build/clock-shared-bad/check.log
+	grep -h '^FAIL skew: .* to u_reset_sync.drive_q.* early, with 0.000 ns of credit to port' build/clock-shared-bad/check.log | cut -c1-200
 
 .PHONY: check-clock-shared-bad
 

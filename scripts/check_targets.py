@@ -3,10 +3,10 @@
 Usage: python3 scripts/check_targets.py [--build DIR] [--pending FILE]
 
 Each target reads one figure of the last sign-off run of a level (its
-report.json) or one line of the flat timing's log. A missed target fails
-unless the pending list names its key, and a listed target that is met
-fails too, so that the list is kept true. A figure that can't be read
-fails.
+report.json) or one line of the log of flat timing or of the top's clock
+check. A missed target fails unless the pending list names its key, and a
+listed target that is met fails too, so that the list is kept true. A
+figure that can't be read fails.
 """
 
 import argparse
@@ -21,6 +21,8 @@ TARGETS = [
     ("lane-power", "signoff/trf_lane/report.json", "power_mw", "max", 14.0),
     ("block-power", "signoff/trf_top/report.json", "power_mw", "max", 124.0),
     ("flat-setup-margin", "flat/func.ss_100C_1v60.log", "flat: func ss_100C_1v60 setup worst slack", "min", 0.10),
+    ("clock-skew", "trf_top/logs/check_clock.log", "clock clock-skew", "max", 0.8),
+    ("tap-spread", "trf_top/logs/check_clock.log", "clock tap-spread", "max", 0.150),
 ]
 
 

@@ -24,6 +24,39 @@ proc rule {name passed detail} {
   }
 }
 
+# Skew and tap spread are targets: a miss listed in the pending list under
+# its key is reported and does not fail the check, and a listed one that is
+# met fails it.
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "tb/pending"}]
+set pending {}
+if {[file exists $pending_file]} {
+  set channel [open $pending_file]
+  foreach line [split [read $channel] "\n"] {
+    if {[string trim $line] ne "" && ![string match "#*" $line]} {
+      lappend pending [lindex [split [string trim $line]] 0]
+    }
+  }
+  close $channel
+}
+proc target_rule {name key value passed detail} {
+  global failures lines pending pending_file
+  puts [format "clock %s %.3f ns" $key $value]
+  set listed [expr {[lsearch -exact $pending $key] >= 0}]
+  if {$passed && $listed} {
+    set line "FAIL $name: $detail, met but listed as $key in $pending_file"
+    incr failures
+  } elseif {!$passed && $listed} {
+    set line "MISS $name: $detail, listed as $key in $pending_file"
+  } elseif {$passed} {
+    set line "PASS $name: $detail"
+  } else {
+    set line "FAIL $name: $detail"
+    incr failures
+  }
+  puts $line
+  lappend lines $line
+}
+
 # DESIGN
 # The slow corner, as the tree was built, with the clock propagated and the
 # SDC read as after the tree. Parasitics come from the database's SPEF when
@@ -113,10 +146,6 @@ foreach lane [lsort $lanes] {
 foreach line $tap_lines {
   puts $line
 }
-set means [lmap {lane pair} $taps {expr {([lindex $pair 0] + [lindex $pair 1]) / 2}}]
-set spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
-rule tap_spread [expr {$spread <= $tap_spread_limit}] \
-  [format "%.3f ns between the taps' mean arrivals (limit %.3f)" $spread $tap_spread_limit]
 
 # INSERTION AND SKEW
 # Arrivals at every top sink and, for the lanes, at the clock pin plus the
@@ -188,15 +217,15 @@ foreach line $leaf_lines {
 lassign [clock_extremes $top_sinks $taps $lane_early $lane_late] earliest latest
 rule insertion [expr {[lindex $latest 1] <= $insertion_limit}] \
   [format "latest %.3f ns at %s (limit %.1f)" [lindex $latest 1] [lindex $latest 0] $insertion_limit]
-set derated_skew [expr {[lindex $latest 1] - [lindex $earliest 1]}]
 
-# Shared-path credit: the two ends share the tree from the port to the
-# last cell common to both, where the late and early derates differ by the
-# credit that timing gives a path between them.
+# WORST PAIRS
+# Skew and tap spread are judged with the SDC's derates: the latest late
+# arrival at one end against the earliest early arrival at another, less the
+# credit of the tree that the two share, the difference of late and early
+# arrival at the output of their last common cell. Every pair of ends is
+# weighed, node by node of the tree. An end is its name, its tree cells from
+# the port, and its early and late arrival.
 proc tree_drivers {name} {
-  if {[regexp {^(u_lane[0-3]) registers$} $name -> lane]} {
-    set name $lane/clk
-  }
   set drivers {}
   set net [[find_iterm $name] getNet]
   while {$net ne "NULL"} {
@@ -209,29 +238,99 @@ proc tree_drivers {name} {
   }
   return $drivers
 }
-set shared {}
-foreach early_driver [tree_drivers [lindex $earliest 0]] late_driver [tree_drivers [lindex $latest 0]] {
-  if {$early_driver eq {} || $early_driver ne $late_driver} {
-    break
-  }
-  set shared $early_driver
-}
-if {$shared eq {}} {
-  rule shared_path 0 "no common clock cell between [lindex $earliest 0] and [lindex $latest 0]"
-  set credit 0.0
-} else {
-  set shared_pin [sta::find_pin [$shared getName]/[expr {[is_clock_gate $shared] ? "GCLK" : "X"}]]
-  set credit [expr {[get_property $shared_pin arrival_max_rise] - [get_property $shared_pin arrival_min_rise]}]
-}
-set derated_detail [format "%.3f ns from %s to %s, %.3f ns with the shared path's credit (%.3f ns to %s)" $derated_skew \
-  [lindex $earliest 0] [lindex $latest 0] [expr {$derated_skew - $credit}] $credit [expr {$shared eq {} ? "none" : [$shared getName]}]]
 
-# Skew over both levels is the spread of nominal arrivals at the slow
-# corner at every sink: the top's with its derates taken off, and each
-# lane's at its clock pin plus the routed lane's own nominal arrivals at its
-# registers, from the lane's clock leaf table. On-chip variation is judged
-# by the setup and hold of the paths, so the derated figures, without and
-# with the shared path's credit, stand beside it only.
+proc cell_credit {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      return [expr {[get_property $pin arrival_max_rise] - [get_property $pin arrival_min_rise]}]
+    }
+  }
+  return 0.0
+}
+
+proc worst_pair {ends} {
+  set nodes [dict create]
+  foreach end $ends {
+    lassign $end name path early late
+    set parent port
+    foreach child [concat $path [list "end $name"]] {
+      if {![dict exists $nodes $parent $child]} {
+        dict set nodes $parent $child [list $late $name $early $name]
+      } else {
+        lassign [dict get $nodes $parent $child] child_late late_name child_early early_name
+        if {$late > $child_late} {
+          set child_late $late
+          set late_name $name
+        }
+        if {$early < $child_early} {
+          set child_early $early
+          set early_name $name
+        }
+        dict set nodes $parent $child [list $child_late $late_name $child_early $early_name]
+      }
+      set parent $child
+    }
+  }
+  set worst [list -1e30 {} {} 0.0 port]
+  dict for {parent children} $nodes {
+    if {[dict size $children] < 2} {
+      continue
+    }
+    set lates [lsort -real -decreasing -index 1 [lmap {child value} $children {list $child [lindex $value 0] [lindex $value 1]}]]
+    set earlies [lsort -real -increasing -index 1 [lmap {child value} $children {list $child [lindex $value 2] [lindex $value 3]}]]
+    set pairs {}
+    foreach late_entry [lrange $lates 0 1] {
+      foreach early_entry [lrange $earlies 0 1] {
+        if {[lindex $late_entry 0] ne [lindex $early_entry 0]} {
+          lappend pairs [list [expr {[lindex $late_entry 1] - [lindex $early_entry 1]}] [lindex $late_entry 2] [lindex $early_entry 2]]
+        }
+      }
+    }
+    set best [lindex [lsort -real -decreasing -index 0 $pairs] 0]
+    set credit [expr {$parent eq "port" ? 0.0 : [cell_credit $parent]}]
+    set figure [expr {[lindex $best 0] - $credit}]
+    if {$figure > [lindex $worst 0]} {
+      set worst [list $figure [lindex $best 1] [lindex $best 2] $credit [expr {$parent eq "port" ? "port" : [$parent getName]}]]
+    }
+  }
+  return $worst
+}
+
+# Tap spread over the four lane clock pins.
+set tap_ends {}
+foreach lane [dict keys $taps] {
+  lassign [dict get $taps $lane] early late
+  lappend tap_ends [list $lane/clk [tree_drivers $lane/clk] $early $late]
+}
+lassign [worst_pair $tap_ends] spread spread_late spread_early spread_credit spread_shared
+set means [lmap {lane pair} $taps {expr {([lindex $pair 0] + [lindex $pair 1]) / 2}}]
+set mean_spread [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
+target_rule tap_spread tap-spread $spread [expr {$spread <= $tap_spread_limit}] \
+  [format "%.3f ns from %s late to %s early, with %.3f ns of credit to %s (limit %.3f); %.3f ns between the taps' mean arrivals" \
+    $spread $spread_late $spread_early $spread_credit $spread_shared $tap_spread_limit $mean_spread]
+
+# Skew over both levels: every top sink, and each lane's registers at its
+# clock pin's arrival plus the lane's own insertion from its final stage
+# report. A pair inside one lane is given credit only to the lane's pin.
+set skew_ends {}
+foreach name $top_sinks {
+  set pin [sta::find_pin $name]
+  lappend skew_ends [list $name [tree_drivers $name] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+}
+foreach lane [dict keys $taps] {
+  lassign [dict get $taps $lane] early late
+  lappend skew_ends [list "$lane registers" [tree_drivers $lane/clk] [expr {$early + $lane_early}] [expr {$late + $lane_late}]]
+}
+lassign [worst_pair $skew_ends] skew skew_late skew_early skew_credit skew_shared
+set inside_lane [expr {$lane_late - $lane_early}]
+if {$inside_lane > $skew} {
+  lassign [list $inside_lane "a lane's latest register" "its earliest" 0.0 "the lane's pin"] skew skew_late skew_early skew_credit skew_shared
+}
+
+# Nominal arrivals at the slow corner, for the report: the top's with its
+# derates taken off, and each lane's at its clock pin plus the routed lane's
+# own nominal arrivals at its registers, from the lane's clock leaf table.
 if {![file exists $lane_leaves]} {
   rule skew 0 "no lane clock leaf table $lane_leaves"
   set lane_nominal {0.0 0.0}
@@ -266,11 +365,11 @@ if {![file exists $lane_leaves]} {
 }
 unset_timing_derate
 lassign [clock_extremes $top_sinks $taps {*}$lane_nominal] earliest latest
-set skew [expr {[lindex $latest 1] - [lindex $earliest 1]}]
-rule skew [expr {$skew <= $skew_limit}] \
-  [format "%.3f ns nominal at ss from %s (%.3f) to %s (%.3f) (limit %.1f), the lanes' registers at %.3f to %.3f ns from their pin (%s); with the SDC's derates and the lane's final stage report %s" \
-    $skew [lindex $earliest 0] [lindex $earliest 1] [lindex $latest 0] [lindex $latest 1] $skew_limit \
-    {*}$lane_nominal $lane_leaves $derated_detail]
+set nominal_skew [expr {[lindex $latest 1] - [lindex $earliest 1]}]
+target_rule skew clock-skew $skew [expr {$skew <= $skew_limit}] \
+  [format "%.3f ns with the SDC's derates from %s late to %s early, with %.3f ns of credit to %s (limit %.1f), the lanes at their final stage report's %.3f to %.3f ns; nominal %.3f ns from %s (%.3f) to %s (%.3f), the lanes' registers at %.3f to %.3f ns from their pin (%s)" \
+    $skew $skew_late $skew_early $skew_credit $skew_shared $skew_limit $lane_early $lane_late \
+    $nominal_skew [lindex $earliest 0] [lindex $earliest 1] [lindex $latest 0] [lindex $latest 1] {*}$lane_nominal $lane_leaves]
 
 # HOLD CELLS
 # Under the limit in each level, the lane's against the lane's cells, and

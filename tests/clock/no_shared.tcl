@@ -1,8 +1,8 @@
 # NO SHARED CLOCK CELL
 # A bad copy of the routed top for the clock check: one register of the
 # reset synchronizer takes its clock straight from the clk port, so the
-# earliest sink shares no clock cell with the latest and the check's
-# shared-path credit has nothing to credit. The check must fail there.
+# earliest sink shares no clock cell with the latest, and the pair must
+# be given no credit. The check must fail there.
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 read_db $::env(CHECK_SOURCE_DB)
 set block [ord::get_db_block]
