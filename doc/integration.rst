@@ -115,8 +115,9 @@ least 3 cycles of a running ``clk`` ("Midnightblue-TRF interface", section
 "Reset"), which covers the two-register synchronizer, the register that
 drives every lane's reset, and the handshake registers at the lane
 boundary. The block releases reset on its own clock, so the chip does not
-time the rising edge. While ``rst_n`` is 0 and for three cycles after it
-rises, ``cand_ready`` and ``fit_valid`` are 0.
+time the rising edge. While ``rst_n`` is 0, in the cycle in which it rises
+and for at least three full cycles after it, ``cand_ready`` and
+``fit_valid`` are 0.
 
 A reset drops every packet in flight and every result not yet taken, and
 the first word accepted after it is taken as a header. The track finder
@@ -150,8 +151,9 @@ first. The packet formats are given in "Midnightblue-TRF interface",
 section "Packets".
 
 A reset leaves both tables as they were, except inside a configuration
-packet's window, which runs from the acceptance of the packet's header
-until three cycles after its echo is taken on ``fit_*``. A reset inside the
+packet's window, which runs from the acceptance of the packet's header until the
+third rising edge of ``clk`` after the edge at which its echo is taken on
+``fit_*``. A reset inside the
 window drops the rest of the packet and leaves the whole table that the
 packet loads undefined. The controller must then load that table again
 before any candidate that reads it ("Midnightblue-TRF interface", section
@@ -162,11 +164,15 @@ its ID, flags and place in the output order.
 Throughput and latency
 ----------------------
 
-In steady state the block takes one candidate with eight hits every 156
-cycles, against the goal of 160 (bench run ``test=workload`` in run
-top-1.3). The latency of a candidate at the ports is 52 to 10,138
-cycles (bench figures ``latency_cycles_min`` and ``latency_cycles_max``,
-bench runs ``test=lane_order`` and ``test=workload`` in run top-1.3),
+With every solve run, four lanes take one candidate with eight hits every
+158 cycles by the plan's cycle budget (632 cycles a lane), against the
+goal of 160. Bench run ``test=workload`` (128 such candidates back to back)
+measures 156 cycles a candidate over its window from the 32nd result to
+the last, and 158 over the whole run (figures ``cycles_per_candidate`` and
+``cycles_per_candidate_whole_run``). The latency of a candidate at the
+ports is 52 to 10,138 cycles (bench figures ``latency_cycles_min`` and
+``latency_cycles_max``, bench runs ``test=lane_order`` and
+``test=workload``),
 measured as "Midnightblue-TRF interface", section "Latency",
 defines it. With ``fit_ready`` held at 0 the block takes exactly 64
 candidate headers and then holds ``cand_ready`` at 0, so the output
@@ -226,7 +232,7 @@ gated by its select, and the 5 mW for each SRAM that the specification
 assumes, so it is an estimate. The activity comes from a simulation
 without cell delays, so glitch power is left out. Power rises with the
 share of cycles in which the gates open; a workload denser than the bench's
-sustained one (156 cycles a candidate) draws more.
+sustained one (158 cycles a candidate) draws more.
 
 The static IR drop limit is 3% of the supply on each rail within the
 block, shared as 2% in the top and 1% inside a lane, because the two drops
@@ -300,8 +306,8 @@ Release 1.2
 
 Release 1.2 keeps release 1.1's function, ports, pins, outline, layers,
 supply pins, reset, configuration and test chains; the latency and
-throughput at the ports are unchanged (52 to 10,138 cycles, 156 cycles a
-candidate). Both levels were laid out again from their gated RTL, so every
+throughput at the ports are unchanged (52 to 10,138 cycles of latency, 158
+cycles a candidate). Both levels were laid out again from their gated RTL, so every
 view of both levels is new: the lane's and the top's netlists, SPEF, GDS
 and Liberty differ from release 1.1's, and the LEFs keep the same outline
 and pins. ``make check-views`` gives all 24 port groups within 6.4 ps of
@@ -312,7 +318,7 @@ Release 1.3
 
 Release 1.3 keeps release 1.2's function, ports, layers, reset,
 configuration, test chains, latency and throughput (52 to 10,138 cycles,
-156 cycles a candidate) in a smaller outline, so the chip must take a new
+158 cycles a candidate) in a smaller outline, so the chip must take a new
 LEF and place the block again:
 
 ================ ======================== ========================
@@ -355,8 +361,8 @@ Release 1.5
 
 Release 1.5 keeps release 1.4's function, ports, pins, outline, layers,
 supply pins, reset, configuration, test chains, latency and throughput
-(52 to 10,138 cycles, 156 cycles a candidate). The lane's clock tree was
-rebuilt (run record "Lane clock tree") and the top's tree balanced again
+(52 to 10,138 cycles of latency, 158 cycles a candidate). The lane's
+clock tree was rebuilt (run record "Lane clock tree") and the top's tree balanced again
 to the routed lane; the lane's floorplan, pins and power grid are release
 1.4's, and so are the RTL and the top's floorplan. Every view of both
 levels is new except the LEFs, which keep the same outline and pins:

@@ -135,7 +135,7 @@ Configuration echo:
 ========== ========================================================
 Bits       Field
 ========== ========================================================
-8:0        start address
+8:0        start address as used, bit 8 is 0 for the weight table
 16         target
 41:32      number of data words written, saturating at 1023
 79:64      packet ID
@@ -187,14 +187,19 @@ Word        Contents
 10 + 3j     15:0 ``s_phi``, 31:16 ``s_z`` of the hit's module
 =========== ===================================================
 
-Only the words of the hits stored are written.
+Only the words of the hits stored are written. The lane reads nothing
+else of a slot (bits 31:26 of word 0, words 3 to 7, the words of hits not
+stored).
 
 Where requests meet
 -------------------
 
 Lane choice. The dispatcher gives each candidate to the lane with the
-fewest occupied slots, and to the lowest lane number on a tie. A lane's
-slots are used as a ring in order.
+fewest occupied slots, and to the lowest lane number on a tie. The
+occupied slots are counted when the dispatcher takes the header from the
+input buffer, which can be tens of cycles after the header's transfer on
+``cand_*``, while the hits ahead of it are written. A lane's slots are used
+as a ring in order.
 
 Slot ownership. A slot belongs to the dispatcher from the candidate's
 header until its job is taken by the lane, and then to the lane until its
@@ -203,7 +208,8 @@ therefore never use one address of a hit bank in the same cycle, and the
 dispatcher never writes outside the slot's 32 words.
 
 Occupancy. A slot is counted as occupied from the candidate's header until
-its result is taken on ``fit_*``, not when the lane finishes. The order
+its result is taken on ``fit_*``, not when the lane finishes. In the cycle
+in which its result is taken a slot still counts as occupied. The order
 queue has 64 entries and never holds more, and with ``fit_ready`` held at 0
 exactly 64 candidate headers are taken.
 
@@ -225,8 +231,10 @@ cycles, so the buffer fills while hits arrive back to back, and none is
 lost with ``cand_valid`` held at 1. Between packets the rule is stricter:
 after the last word of a packet, no further word is taken while 64
 candidates occupy slots, or while a configuration packet has been taken and
-its echo has not yet been presented on ``fit_data``. ``cand_ready`` is also
-0 during reset and for three cycles after it.
+its echo has not yet been presented on ``fit_data``. Words are taken again
+from the cycle in which the echo is first valid on ``fit_data``.
+``cand_ready`` is also 0 while ``rst_n`` is 0, in the cycle in which it
+rises and for at least three full cycles after it.
 
 Banks never configured. Parameters, chi-square, weight sum and the
 singular flag of a candidate are unspecified where its fit read a geometry
@@ -271,8 +279,9 @@ Reset
 -----
 
 ``rst_n`` at 0 clears every control register of both levels at once.
-Datapath registers and the SRAMs are not reset. While ``rst_n`` is 0, and
-for three cycles after it rises, ``cand_ready`` and ``fit_valid`` are 0.
+Datapath registers and the SRAMs are not reset. While ``rst_n`` is 0, in
+the cycle in which it rises and for at least three full cycles after it,
+``cand_ready`` and ``fit_valid`` are 0.
 Every packet in flight, every queued result and every half-received packet
 is dropped, and the first word accepted after reset is taken as the first
 word of a packet, a header, whatever its bits. The block does not look for
@@ -286,8 +295,8 @@ header, whose data words would overwrite a table.
 
 Tables and reset. A reset leaves the geometry and weight tables as they
 were, except while a configuration packet is in progress, from the
-acceptance of its header until three cycles after its echo is taken on
-``fit_*``. The last table write reaches the macros within that time. A
+acceptance of its header until the third rising edge of ``clk`` after the
+edge at which its echo is taken on ``fit_*``. The last table write reaches the macros within that time. A
 reset inside that window drops the rest of the packet and may leave the
 word being written undefined, since the write select can change inside the
 macro's setup window when ``rst_n`` falls just before an edge. The table
@@ -335,10 +344,12 @@ A read takes four cycles from the lane's address register to its input
 register. The address and enable leave the lane's register in cycle t, the
 top presents the word on ``hit_rd_data`` from its data register in cycle
 t + 3, and the lane's input register holds it in cycle t + 4. The limit is
-five cycles. The weight bank port behaves the same way.
+five cycles. The weight bank port behaves the same way. The lane ignores
+``hit_rd_data`` and ``wgt_rd_data`` in every cycle but t + 3.
 
-A result is four beats, bits 31:0 of the result word first, with
-``res_last`` on the fourth.
+The lane reads a job's slot only from taking the job until the last beat
+of its result is taken. A result is four beats of the candidate result word
+(Results), bits 31:0 first, with ``res_last`` on the fourth.
 
 Clocks
 ------

@@ -167,8 +167,9 @@ one candidate, fourth solve overlapped      632            562
 =========================================== ============== =============
 
 Four lanes then take 158 cycles a candidate by this budget, against the
-goal of 160. The bench's workload run measures 156 in steady state. A
-singular pivot ends a solve early, in 3 to 42 cycles.
+goal of 160. The bench's workload run measures 156 over its window from
+the 32nd result to the last, and 158 over the whole run. A singular pivot
+ends a solve early, in 3 to 42 cycles.
 
 The solver has one multiplier, not the two of the first plan. Its latency
 is set by the dependent chain of four reciprocals and ten products, and a
@@ -198,7 +199,7 @@ No value reaches the planned 19,000 cells. The solver alone takes about
 one for one with the RTL for sign-off's comparison. The nearest value,
 ``COLUMNS`` = 1, would cost two and a half times the goal of 160 cycles a
 candidate. We set ``COLUMNS`` = 4, the value nearest 19,000 cells that holds
-the goal. Its margin is small (156 against 160), and ``COLUMNS`` = 5 would
+the goal. Its margin is small (158 against 160), and ``COLUMNS`` = 5 would
 give 140 for about 380 more cells a lane.
 
 Clocking
