@@ -161,6 +161,26 @@ proc legalize_changed {} {
 legalize_changed
 incr balanced [fine_balance $branches $balance_target]
 legalize_changed
+
+# A branch still more than 0.05 ns off found no room to grow in place: a
+# gate's branch was left 0.14 ns early on one clkbuf_1 once its second trim
+# went. Its cells may then take any master, the legalizer puts them beside
+# where they stood, and every branch is trimmed in place once more.
+set stuck [dict create]
+dict for {name branch} $branches {
+  if {abs([branch_error [lindex $branch 2] $balance_target]) > 0.05} {
+    dict set stuck $name $branch
+  }
+}
+if {[dict size $stuck] > 0} {
+  puts "eco: [dict size $stuck] branches still over 0.05 ns off grow without room"
+  set fine_in_place 0
+  incr balanced [fine_balance $stuck $balance_target]
+  set fine_in_place 1
+  legalize_changed
+  incr balanced [fine_balance $branches $balance_target]
+  legalize_changed
+}
 set tree_late_only 0
 read_constraints
 keep_clock_tree
