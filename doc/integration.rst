@@ -4,17 +4,22 @@ Integration notes
 ``trf_top`` is a hard block of 2549.32 x 2211.36 um (5.64 mm2) in the
 sky130 high-density cells, with its four lanes and ten SRAMs inside. It
 takes track candidates from the track finder on its west edge and returns
-results to the output formatter on its east edge. Both levels are signed
-off, the lane (1223.60 x 372.64 um) in run lane-1.3 and the top with the
-lanes merged in run top-1.3; section "Release 1.3" lists what changed for
-the chip. The behaviour at the ports is specified in "Midnightblue-TRF
-interface", and the port budgets are derived in "Constraints".
+results to the output formatter on its east edge. The current release is
+release 1.8, the lane (1223.60 x 372.64 um) in run lane-1.8 and the top
+with the lanes merged in run top-1.8. It is not signed off: both levels
+are SIGNOFF OPEN on two power guards, the lane's clock tree at 3.840 mW
+against 3.72 mW and the block at 127.29 mW against 127.1 mW, which stand
+in the pending list; every other check of sign-off and every target
+passes. Section "Release 1.8" lists what changed for the chip. The
+behaviour at the ports is specified in "Midnightblue-TRF interface", and
+the port budgets are derived in "Constraints".
 
 Pins
 ----
 
 Positions are pin centres for the block in R0, measured from the die's
-lower-left corner on the routed top of run top-1.3. The floorplan places
+lower-left corner on the routed top of run top-1.8 (the same as in run
+top-1.3, when they were last moved). The floorplan places
 every signal pin by rule ("Floorplan", Top): each group on its layer's
 tracks in the order given, and the LEF abstract is the reference for a
 single pin.
@@ -46,7 +51,7 @@ The chip must not route over the block. The block's signals use met1 to
 met4 over the whole die. met5, the kit's top metal, carries the block's
 supply straps from the west edge to the east edge and, in the band along
 the die's horizontal centre line that the straps leave free, the block's
-clock trunk (2,684 um of met5 in run top-1.3). Chip wiring therefore
+clock trunk (2,730 um of met5 in run top-1.8). Chip wiring therefore
 meets the block only at its edge pins, and the chip's supply only at the
 strap ends.
 
@@ -73,24 +78,23 @@ extraction at the corner and without the constraints' derates:
 =============== =============== ================ ================ ================ ========
 Corner          Mean, sign-off  Earliest, all    Mean, all        Latest, all      Run
 =============== =============== ================ ================ ================ ========
-ss_100C_1v60    5.71 ns         5.38 ns          5.52 ns          5.95 ns          top-1.7
-tt_025C_1v80    3.19 ns         2.96 ns          3.04 ns          3.33 ns          top-1.7
-ff_n40C_1v95    2.12 ns         1.96 ns          2.03 ns          2.21 ns          top-1.7
+ss_100C_1v60    5.92 ns         5.58 ns          5.71 ns          6.08 ns          top-1.8
+tt_025C_1v80    3.32 ns         3.07 ns          3.15 ns          3.41 ns          top-1.8
+ff_n40C_1v95    2.21 ns         2.04 ns          2.10 ns          2.26 ns          top-1.8
 =============== =============== ================ ================ ================ ========
 
 The lanes' part of these figures is read from the routed and extracted
 lane (its final stage report), not from its clock stage's estimate.
-Release 1.6 gave 5.89, 3.31 and 2.21 ns in the first column (5.74, 3.17
-and 2.11 ns over all sinks): release 1.7's lane is balanced on estimates
-that foretell its extraction and two of its gates keep their register
-groups apart, so it is aimed earlier, and the mean moved 0.18 ns earlier
-at ss, 0.12 ns at tt and 0.09 ns at ff. The chip's tree must take the
-first column of this release. ``make check-clock-top`` on release 1.7's
-layout gives 6.25 ns at the latest sink with the derates against the limit
-of 7.5 ns, 0.573 ns of skew over all sinks against 0.8 ns as nominal
-arrivals at ss (1.140 ns with the constraints' derates, 0.943 ns with the
-shared path's credit; release 1.6's layouts give 0.471, 1.053 and 0.857
-ns), and 37 ps between the four lane taps.
+Release 1.7 gave 5.71, 3.19 and 2.12 ns in the first column: release 1.8's
+lane and top were laid out again on the mended RTL, and the top's ECO
+balances its taps and branches on the extracted tree, so the mean moved
+0.21 ns later at ss, 0.13 ns at tt and 0.09 ns at ff. The chip's tree must
+take the first column of this release. ``make check-clock-top`` on release
+1.8's layout gives 6.38 ns at the latest sink with the derates against the
+limit of 7.5 ns, 0.760 ns of skew over all sinks against 0.8 ns and 0.143
+ns of spread between the four lane taps against 0.150 ns, both with the
+constraints' derates and the shared path's credit ("Midnightblue-TRF
+plan", Clocking; nominal, 0.371 ns and 0.031 ns).
 
 Below the taps, the top's tree is shared: each tile has one
 distribution from its tap and the centre band one from the root, every
@@ -98,7 +102,7 @@ gate stands beside its registers (some gates have copies, one beside each
 group of their registers) and every clock cell is sized to its load.
 Since release 1.5 the lane's tree is scripted the same way: two roots
 beside its ``clk`` pin, eleven points, every gate beside its registers
-(three copies of two gates in release 1.7), the free registers under four
+(four copies of three gates in release 1.8), the free registers under four
 leaf drivers,
 and every branch trimmed to one arrival on the routed lane ("Midnightblue-TRF plan", Clocking). The chip sees the same pin, the
 same clock and the same modes. Clock gates inside the block stop most of
@@ -209,22 +213,22 @@ registers are shared out as segments of 395 on chains 0 to 5 and 394 on
 chains 6 and 7. The lock-up latches add no shift cycle. The chains hold
 20,514 registers, and a full load takes 2,565 shift cycles. The shift check
 of ``make scan`` flushed every chain with no wrong bit on the routed
-layouts of release 1.3.
+layouts of release 1.8.
 
 Power
 -----
 
 At the workload (bench run ``test=workload``, ``func``, tt_025C_1v80)
-sign-off puts the block at 127.2 mW, about 71 mA at 1.80 V (release 1.6:
-128.3 mW, release 1.5: 126.9 mW):
+sign-off puts the block at 127.3 mW, about 71 mA at 1.80 V (release 1.7:
+127.2 mW, release 1.6: 128.3 mW):
 
 ================================ ========== ==============
 Part                             Power      Run
 ================================ ========== ==============
-four lanes, 14.83 mW each        59.3 mW    lane-1.7
-ten SRAMs                        54.0 mW    top-1.7
-the top's own cells              13.8 mW    top-1.7
-total                            127.2 mW   top-1.7
+four lanes, 14.81 mW each        59.2 mW    lane-1.8
+ten SRAMs                        54.0 mW    top-1.8
+the top's own cells              14.0 mW    top-1.8
+total                            127.3 mW   top-1.8
 ================================ ========== ==============
 
 The SRAM figure is 4.0 mW of their typical Liberty, with each port clock
@@ -237,10 +241,10 @@ sustained one (158 cycles a candidate) draws more.
 The static IR drop limit is 3% of the supply on each rail within the
 block, shared as 2% in the top and 1% inside a lane, because the two drops
 add. With the supply held ideal at the 72 strap ends of each net, the top's
-worst drop is 0.21% (3.81 mV, run top-1.7). A lane's own drop, with its
+worst drop is 0.21% (3.86 mV, run top-1.8). A lane's own drop, with its
 supply fed only where the top's met5 straps cross its met4 straps, is
-0.019% (0.34 mV, run lane-1.7, upright lanes; ``make signoff`` also runs
-the mirrored lanes' feed), so the two add to 0.23%. The chip's grid
+0.017% (0.31 mV, run lane-1.8, upright lanes) and 0.020% (0.37 mV) fed at
+the mirrored lanes' pieces, so the two add to 0.23%. The chip's grid
 must feed every strap end on both edges, and its own drop up to them lies
 outside the block's 3%.
 
@@ -266,7 +270,7 @@ SDC        the constraints of ``func`` and of ``shift``
 ``make check-views`` compares the top's Liberty views with the timing of
 the routed top itself: for every port group the setup and hold of each
 input and the clock-to-output of each output agree within 10 ps or 2% at
-ss and ff (runs top-1.3 to top-1.5). Every output that also feeds logic inside
+ss and ff (within 3.6 ps in run top-1.8). Every output that also feeds logic inside
 the block has a buffer of its own, so the load on a pin moves no inner
 path. The Liberty's setup and hold arcs include the 5% variation of the
 constraints, and its delay arcs do not, so the chip's timing must apply the
@@ -438,6 +442,31 @@ floorplans and the LEFs are release 1.6's; every other view is new:
   check-views`` gives all 24 port groups within 4.9 ps of the top's own
   timing at ss and ff (run top-1.7).
 
+Release 1.8
+-----------
+
+Release 1.8 keeps release 1.7's ports, pins, outline, layers, supply pins,
+configuration, test chains, latency and throughput. The lane's residual
+stage maps normalized residuals to weight steps up to 2048 sigma, so the
+weight table's meaning changed ("Midnightblue-TRF interface", Banks): a
+table written for release 1.7 weighs residuals above 2 sigma at other
+steps, and the controller must load tables built for the new steps. Both
+levels were laid out again, so every view but the LEFs is new:
+
+- The lane's netlist holds the RTL's 75 ``sdlclkp`` cells and four copies
+  (one each of column 0's and column 1's gates, two of the measurement
+  gate). The top's holds 88 for its 54.
+- The lane's Liberty views are timed from the routed lane: its clock
+  arrival at sign-off is 2.66, 1.46 and 0.97 ns at ss, tt and ff (release
+  1.7: 2.53, 1.39 and 0.92 ns), and its own arrival spread at sign-off is
+  0.182 ns (release 1.7: 0.171 ns).
+- Three of the four taps are ``clkbuf_8`` (tap 2 stays ``clkbuf_16``), so
+  the lanes' ``clk`` pins see a slower edge than in release 1.7; the
+  block's mean clock insertion moved 0.21 ns later at ss (Clock above).
+- The block's power rose by 0.1 mW to 127.3 mW (Power above), and ``make
+  check-views`` gives all 24 port groups within 3.6 ps of the top's own
+  timing at ss and ff (run top-1.8).
+
 Estimates and limits
 --------------------
 
@@ -456,6 +485,6 @@ Estimates and limits
   timing (release 1.5: 0.09 and 0.19 ns). Input hold read that way is that
   much more optimistic than flat timing. The top's ECO holds data pins
   reached from an input port to 0.12 ns of hold at ff for this reason, and
-  flat hold is +0.051 ns (run flat-1.7; +0.053 ns in run flat-1.6).
+  flat hold is +0.074 ns (run flat-1.8; +0.051 ns in run flat-1.7).
 - Only the shift mode is constrained for test. No capture mode is timed and
   no test patterns have been generated.

@@ -59,6 +59,9 @@ top-1.6       top    2026-12-24 0c21eee  sign-off   +0.317   0         +0.040 0 
 lane-1.7      lane   2026-12-25 209c2a6  sign-off   +0.328   0         +0.095 0        0     287,680    30,600
 flat-1.7      flat   2026-12-25 209c2a6  routed     +0.214   0         +0.051 -        -     -          -
 top-1.7       top    2026-12-25 209c2a6  sign-off   +0.748   0         +0.074 0        0     170,039    14,605
+lane-1.8      lane   2026-12-25 aa10edb  sign-off   +0.374   0         +0.080 0        0     284,903    30,625
+flat-1.8      flat   2026-12-25 aa10edb  routed     +0.167   0         +0.074 -        -     -          -
+top-1.8       top    2026-12-25 aa10edb  sign-off   +0.722   0         +0.070 0        0     172,357    14,838
 ============= ====== ========== ======== ========== ======== ========= ====== ======== ===== ========== ========
 
 Records: synth-first (first synthesis of both levels, with the lane's units
@@ -194,3 +197,11 @@ The record "Release 1.7" holds the release checks of commit 7944d8b: CI and
 power guards that ``tb/pending`` lists, on layouts identical to those of
 the rows lane-1.7 and top-1.7, and ``signoff run --release``, which fails
 on those guards.
+
+Rows lane-1.8, flat-1.8 and top-1.8 come from the record "Clock skew with
+derates": the layouts of the flow of commit aa10edb, on the RTL with the
+mended weight steps (commit 6f7d202), signed off with ``--record``. The
+lane is open only on its tree's power guard and the top on the block's
+power guard and its level check, which reads the lane's run; both guards
+stand in ``tb/pending`` after the third attempt. The skew over both levels
+and the tap spread are judged with the derates from this release on.
