@@ -205,3 +205,9 @@ lane is open only on its tree's power guard and the top on the block's
 power guard and its level check, which reads the lane's run; both guards
 stand in ``tb/pending`` after the third attempt. The skew over both levels
 and the tap spread are judged with the derates from this release on.
+
+The record "Release 1.8" holds the release checks of commit decedef: CI and
+``make signoff`` in clean clones, passing with both levels open on the two
+power guards that ``tb/pending`` lists, on layouts identical to those of
+the rows lane-1.8 and top-1.8, and ``signoff run --release``, which fails
+on those guards.
