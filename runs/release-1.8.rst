@@ -79,6 +79,10 @@ Sign-off
   SIGNOFF FAIL trf_top (not signed off): 29 passed; failed: levels, goals; ...
           fail power_mw: 127.29 (at most 127.1)
 
-Not run for this release: the tool row of release 1.1 (its frozen check
-with the start equal to the final layout), which stays on that release's
-list, and the top at another thread count.
+The tool row of release 1.1 (``trf_top_eco1:frozen``) was tried again in
+form, with release 1.1's ``[frozen]`` table (its keep list and layers) on
+a configuration that includes ``signoff/trf_top.toml`` and names release
+1.8's final top DEF as the start, run with ``--only frozen``: sign-off 1.6d
+still stops with ``error run: frozen.start is the final layout itself``.
+That release's configuration is not on main, so its row stays as it was.
+The top was not rebuilt at another thread count.
