@@ -367,6 +367,9 @@ since the derated skew and tap spread leave little room (run record
 - In the lane's fine balance at the clock stage a late branch also tries a
   shorter trim with a small buffer in place of its last trim, since the
   delay masters step by up to 0.3 ns.
+- In the lane's routed ECO a branch still more than 0.05 ns off after the
+  two passes in place may take any master without free sites beside it;
+  the legalizer places it and every branch is trimmed in place once more.
 - Column 1's gate keeps its two groups apart as well, since its copy is
   worth 25 uW of the top's balancing delay a lane against 8.3 uW. The
   solver's gate stays whole: its four groups would take three copies, 24.9
