@@ -157,9 +157,10 @@ What failed or was not checked
   reverted.
 - A ``clkbuf_4`` for the branch buffer ahead of a tap gave no tap a nearer
   arrival (the leg's slew limit of 0.5 ns); tap 1 stays 0.028 ns early.
-- The tap spread has 7 ps of margin and the skew 40 ps. Neither was tried
-  at another thread count, and the top's tree was not rebuilt with the
-  global route stage's balance removed.
+- The tap spread has 7 ps of margin and the skew 40 ps. Both levels
+  rebuilt on 8 router threads give the same final DEFs (run record
+  "Release 1.8"). The top's tree was not rebuilt with the global route
+  stage's balance removed.
 - The lane's flow setup is +0.167 ns after its ECO, below the ECO's own
   floor of 0.2 ns, since the ECO's growth step follows its setup repair's
   estimate; sign-off reads the lane at +0.374 ns and flat timing at +0.167

@@ -85,4 +85,6 @@ a configuration that includes ``signoff/trf_top.toml`` and names release
 1.8's final top DEF as the start, run with ``--only frozen``: sign-off 1.6d
 still stops with ``error run: frozen.start is the final layout itself``.
 That release's configuration is not on main, so its row stays as it was.
-The top was not rebuilt at another thread count.
+Both levels were rebuilt from commit 0dc729e (the flow of aa10edb) in a
+clean clone with the router on 8 threads (``PNR_THREADS=8``): both final
+DEFs have the md5 sums of the 4-thread build.
