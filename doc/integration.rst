@@ -176,9 +176,8 @@ the last, and 158 over the whole run (figures ``cycles_per_candidate`` and
 ``cycles_per_candidate_whole_run``). The latency of a candidate at the
 ports is 52 to 10,138 cycles (bench figures ``latency_cycles_min`` and
 ``latency_cycles_max``, bench runs ``test=lane_order`` and
-``test=workload``),
-measured as "Midnightblue-TRF interface", section "Latency",
-defines it. With ``fit_ready`` held at 0 the block takes exactly 64
+``test=workload``), measured as "Midnightblue-TRF interface", section
+"Latency", defines it. With ``fit_ready`` held at 0 the block takes exactly 64
 candidate headers and then holds ``cand_ready`` at 0, so the output
 formatter may stall without loss.
 
